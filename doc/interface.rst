@@ -54,7 +54,8 @@ Trigger output
 ``acq_trigger`` is high for exactly one smp_clk cycle a burst. ``acq_index``
 and ``acq_desc`` change only in the cycle of a strobe and hold until the next
 one. All three are low after an smp reset. ``acq_arm`` and ``acq_holdoff`` are
-registered at the port and apply to the peak tested in the following cycle.
+registered at the port, and the values sampled at edge t+8 decide for a peak
+at sample t (accepted at edge 0).
 
 Records
 -------
@@ -102,10 +103,12 @@ address         access domain contents
                               THRESHOLD; read [0] busy, [6:4] applied entry,
                               [31:16] applied threshold
 0x0010          R      est    STATUS: [0] smp in reset, [1] bank 0 owned,
-                              [2] bank 1 owned, [5:3] queued descriptors
+                              [2] bank 1 owned, [5:3] descriptors accepted and
+                              not yet answered by a record
 0x0014          R      est    LOST: [15:0] sum of the lost counts of all
                               descriptors since the est reset, saturating
-0x0018          R      est    RECORDS: [15:0] records sent since the est reset
+0x0018          R      est    RECORDS: [15:0] records taken by the TVALID and
+                              TREADY handshake since the est reset, modulo 65,536
 0x0020          R      est    STORE0: [4:0] sequence of the burst held,
                               [8] complete, [9] frozen
 0x0024          R      est    STORE1: as STORE0
@@ -153,7 +156,119 @@ Symbol store
 
 Trigger with no free bank
     The qualified peak is an overrun: a strobe with overrun set, if the
-    descriptor handshake is free, and an overrun record.
+    descriptor handshake is free, and an overrun record. The strobe's
+    ``acq_index`` and the record's index field are zero, and the strobe opens
+    a burst window like any other.
 
 Record while rec_tready is low
     The record waits in the FIFO. Records keep their order.
+    ``rec_tvalid`` stays high and ``rec_tdata`` stays unchanged until the
+    record is taken, and the pipeline goes on until the FIFO is full.
+
+Reference entry in use
+    Every pass of a burst uses the entry that its descriptor carries, which
+    is the entry applied in the smp domain when the burst's strobe was given.
+    An APPLY during a burst changes the entry of later bursts only.
+
+Counters and status read while they change
+    A read of LOST, RECORDS, STATUS or STOREn in the cycle in which est
+    updates it returns the old or the new value. Either is correct.
+
+Freeze and store selection
+    An apply pass chooses its store in its first cycle, from the freeze bits
+    that est holds in that cycle. STOREn[9] shows est's copy of the freeze
+    bit, two or three est_clk cycles after the CONTROL write. A pass that
+    begins after STOREn[9] reads 1 never writes store n. A pass that begins
+    between the CONTROL write and that moment may or may not write it, so
+    read STOREn[9] before you start a readout, and check STOREn[4:0] and
+    STOREn[8] after it. A host read of the store that a pass is writing
+    returns the word of the old or of the new burst (either).
+
+APPLY while busy
+    A write to APPLY while it is busy ends with ``apb_pslverr`` high and
+    changes nothing. Busy lasts until smp has taken the configuration, which
+    waits for an open burst window to close, so it can last up to 1,024
+    smp_clk cycles plus the crossings. A write with bit 0 low, while not
+    busy, does nothing.
+
+Two peaks for one handshake
+    A qualified peak that finds the descriptor handshake busy is lost, with
+    or without a free bank, and is counted in the ``lost`` field of the next
+    strobe.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released after two cycles of its
+own clock. While the logic behind a port is in reset, the port accepts no
+transfer.
+
+=================== =============================================================
+port                during the reset and right after it
+=================== =============================================================
+``ddc_*``           Samples are dropped while smp is in reset and for two smp_clk
+                    cycles after ``smp_rst_n`` rises.
+``acq_*`` outputs   Low during an smp reset. No strobe is given while est is in
+                    reset, because a peak qualifies only while est is out of
+                    reset.
+``acq_arm``,        Registered, with no effect until smp has left reset.
+``acq_holdoff``
+``rec_*``           ``rec_tvalid`` falls at once when ``est_rst_n`` falls and
+                    stays low until a record of a strobe given after the reset
+                    is ready. During an smp reset, records go on (aborted
+                    records among them).
+APB, apb domain     While ``apb_rst_n`` is low no access completes. An access
+                    whose setup phase is in the first cycle after the reset ends
+                    completes normally, with wait states until the APB domain
+                    has left reset.
+APB, est resources  An access ends with ``apb_pslverr`` high while est is in reset
+                    and until two apb_clk cycles after ``est_rst_n`` rises.
+                    After that, est is out of reset and the access completes
+                    normally.
+=================== =============================================================
+
+The table below gives the outcome of each reset alone in the middle of each
+transfer between two domains. Where it says "either", both outcomes are
+correct, and a testbench must accept both.
+
+=================== ======================= ======================= =======================
+transfer            est reset               smp reset               apb reset
+=================== ======================= ======================= =======================
+burst descriptor,   The descriptor in       The descriptor is       No effect.
+smp to est          flight is lost, with    delivered, and est
+                    every record not yet    answers it with an
+                    sent. The next strobe's aborted record. Every
+                    sequence number goes on accepted, unfinished
+                    from the last one.      burst is also answered
+                                            with an aborted record,
+                                            in order.
+configuration,      smp keeps the           smp loses its           No effect.
+est to smp          configuration it held   configuration and
+                    when the reset began,   APPLY stops being busy.
+                    either the old or the   No trigger fires until
+                    new one. APPLY reads    the host applies again.
+                    zero afterwards.        APPLY's applied fields
+                                            read zero.
+bank release,       smp frees both banks    Both banks are free     No effect.
+est to smp          until the reset ends.   after the reset.
+write address and   The est copies clear    Both ends clear. The    No effect.
+complete flags,     and follow the smp      write addresses start
+smp to est          values again after the  from zero.
+                    reset.
+APB access,         An access in flight     Only APPLY is affected  The access ends with
+apb to est          ends with               (PSLVERR while smp is   the reset. A write in
+                    ``apb_pslverr`` high    in reset).              flight took effect or
+                    within two apb_clk                              not (either), and a
+                    cycles. A write in                              read returns nothing.
+                    flight took effect or
+                    not (either).
+freeze bits,        est's copies clear and  No effect.              CONTROL clears, so both
+apb to est          follow CONTROL again                            stores are unfrozen from
+                    after the reset.                                the next apply pass.
+=================== ======================= ======================= =======================
+
+When several resets overlap, each has its own effect, and every transfer
+between two domains starts from its reset state once the later of the two
+resets ends. No reset clears the SRAMs, so the reference entries survive every
+reset and need not be loaded again. The minimum length of each reset is given
+in the specification.

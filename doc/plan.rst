@@ -80,7 +80,8 @@ Taps
 
 Correlation
     C(t) = CI + j·CQ is the sum over all positions for the newest sample t.
-    Each component needs 13 + ceil(log2(N_TAPS)) bits.
+    Each component lies between -4,096·N_TAPS and 4,096·N_TAPS, so it needs
+    14 + floor(log2(N_TAPS)) bits (19 at N_TAPS = 32).
 
 Energy
     e(t) = xcI² + xcQ² of the newest reduced sample (24 bits unsigned). Two
@@ -106,10 +107,10 @@ Local peak
     samples. The test is made when sample t+1 has been accepted.
 
 Qualification
-    A peak at t qualifies when every condition holds: the configuration is
-    applied and at least 2·N_TAPS+2 samples have been accepted since it was
-    applied (refill), ``acq_arm`` is high and ``acq_holdoff`` low (the values
-    registered at the east port in the cycle of the test), no burst window is
+    A peak at t qualifies when every condition holds: a configuration is
+    applied and sample t is at least the (2·N_TAPS+2)-th sample accepted since
+    it was taken (refill), ``acq_arm`` is high and ``acq_holdoff`` low (the
+    values sampled at edge t+8), no burst window is
     open, and the est domain is out of reset. A burst window opens at a
     strobe and closes once the burst's sample 1,023 has been accepted.
 
@@ -277,10 +278,11 @@ Record
 The verdict latency budget, for P = 60, is as follows. The preamble is in the
 bank about 125 est_clk cycles after the burst's first sample. The frequency pass
 takes about 80 cycles, the phase pass about 110, training 6 cycles a symbol
-(about 350), and the apply pass can't pass the write address, so it ends a few
-cycles after the burst's last sample. The finish pass takes about 60 cycles, so
-a record follows its burst's last sample by about 100 est_clk cycles, against
-the limit of 1,080.
+(about 350), so the apply pass starts about 665 cycles into the burst. At one
+symbol a cycle it can't pass the write address, and it ends about 110 cycles
+after the burst's last sample. The finish pass takes about 60 cycles, so a
+record follows its burst's last sample by about 170 est_clk cycles plus the
+pipeline depth, against the limit of 1,080.
 
 Memories
 --------
@@ -322,7 +324,7 @@ released through a two-flop synchronizer of its own clock (bypassed in
 scan_mode). Every domain keeps a synchronized copy of the other domains'
 reset state, asserted at once and released two of its own cycles after the
 other reset ends. Each reset must be held low for at least 100 ns, which is
-longer than five cycles of apb_clk, the slowest functional clock. Every
+five cycles of apb_clk, the slowest functional clock. Every
 receiving synchronizer is therefore cleared before the sender leaves reset.
 
 ============== ===================================================================
@@ -388,3 +390,308 @@ the chains, and no chain ends on a synchronizer's first stage.
 
 Functional clock gates stop the estimator, rotator, equalizer and EVM units
 between bursts.
+
+In capture, the tester must give each capture request its own fall and rise of
+scan_en. The sequence is timed as follows. The first scan_clk rise after the
+fall of scan_en comes at most 40 ns later. The two-flop synchronizer takes up
+to three cycles of the fast clock, and the two pulses take two more, so the
+pulses of the slower fast clock (smp_clk, 8.888 ns) end at most 44.4 ns after
+that rise, and at most 84.4 ns after the fall. The next shift pulse can't come
+before scan_en rises, which is at least 120 ns after the fall, so about 35 ns
+separate the capture pulse from the next shift pulse.
+
+Scan chains
+-----------
+
+Every functional flop becomes a mux-D scan flop (sg13g2_sdfrbpq_1) after the
+floorplan, and the chains are stitched by location after the first global
+placement. A chain never mixes domains, so every shift path stays inside one
+clock tree and its hold margin depends only on that tree's skew, with no
+lock-up latches. The chains are shared out over the domains in proportion to their flop
+counts, the chains of one domain differ by one flop at most, and the longest
+chain must be at most 15% above the mean of all eight. scan_en is driven
+through a buffer tree of its own, because it reaches every flop.
+
+========== =========== ================================================
+chain      domain      contents
+========== =========== ================================================
+0          apb         register file, APB side of the bridge
+1 to 7     est or smp  shared by flop count, the smp chains first
+========== =========== ================================================
+
+The split is fixed after the first synthesis from the real counts, and the
+scan check measures the longest chain against the mean of all eight. Because
+the APB domain is small and keeps a chain of its own, the rule holds only when
+the est and smp counts share out evenly over the seven other chains.
+
+Clock structure
+---------------
+
+est_clk and smp_clk enter on the south edge and go straight into their OCC,
+which is placed next to the pin. Each OCC output drives one balanced tree for
+its domain. The est tree reaches the est logic, the read ports of the capture
+SRAMs, the reference and symbol SRAMs, the record port registers and the four
+functional clock gates, which sit at the roots of their units' subtrees. The
+smp tree reaches the ingress, the correlator, the trigger, the write ports of
+the capture SRAMs and the acq port registers. apb_clk passes through the clock
+mux, next to its pin, to a small tree for the register file and the APB side
+of the bridge.
+
+=============================== =============== ==========================================
+quantity                        limit           applies to
+=============================== =============== ==========================================
+insertion delay                 2.7 ns          est_clk and smp_clk, port to every sink,
+                                                OCC included, slow corner
+skew                            0.6 ns          within est_clk and within smp_clk
+setup uncertainty               3% of period    0.256 ns est, 0.267 ns smp, 0.6 ns apb,
+                                                1.2 ns scan
+hold uncertainty                50 ps           every clock
+port register arrival in shift  1.2 ns          every port register, from the mean arrival
+=============================== =============== ==========================================
+
+The OCC puts a clock gate and an OR gate into the path, which leaves about
+2.2 ns of the insertion budget for the tree below it (an estimate from the
+cells' timing models, to be replaced by the first clock tree run). The SRAM
+clock pins are balanced with the registers that take their DOUT, because the
+read access leaves little margin (see Sizes and margins).
+
+The east budgets are referred to a clock that arrives with the block's own
+insertion delay, so the time left inside the block is measured from the
+domain's mean arrival. The acq and rec port registers are placed at their pins
+and must arrive near that mean, and any deviation is taken from the time
+inside the block.
+
+In shift, all three trees carry scan_clk, and every port register must arrive
+within 1.2 ns (3% of 40 ns) of the mean arrival of all port registers. The est
+and smp trees reach their sinks through the scan gate of their OCC and the
+APB tree through the clock mux, so the three trees are balanced in shift to
+about 1 ns.
+
+Floorplan
+---------
+
+The core is a rectangle of 1.3:1, wide east to west, and the standard cells
+and macros fill 52% of it at the floorplan. Halos are not counted. The macro
+areas come from their LEF views, and the standard-cell area is an estimate,
+because synthesis has not been run yet. It assumes that about a fifth of the
+32,000 cells are scan flops.
+
+========================================= ====== ========== ==========
+item                                      count  each (µm²) area (µm²)
+========================================= ====== ========== ==========
+RM_IHPSG13_2P_512x32 (685.49 × 219.77)    4      150,650    602,600
+RM_IHPSG13_1P_256x32 (416.64 × 118.78)    2      49,488     98,977
+RM_IHPSG13_1P_512x32 (416.64 × 191.34)    2      79,720     159,440
+scan flops, sg13g2_sdfrbpq_1 (estimate)   6,700  63.5       425,500
+other cells (estimate)                    25,300 11         278,300
+total                                                       1,564,800
+core at 52%                                                 3,009,000
+========================================= ====== ========== ==========
+
+With W = 1.3·H and W·H = 3,009,000 µm², the core is about 1,980 µm wide and
+1,520 µm high. The floorplan script computes the same from the synthesized
+cell area, and every macro position below is computed by query from the
+macro sizes and the core outline.
+
+Every macro keeps a halo of 10 µm and uses R0 or MX only. Macros block Metal1
+to Metal4, so no signal crosses a macro north to south, and Metal5 crosses
+them east to west. A gap between two halos, or between a halo and the core
+edge, is either closed or at least 14 µm wide, because shorter pieces of row
+get no tap cells.
+
+Capture buffers
+    The four two-port SRAMs lie along the north edge, from the north-west
+    corner, as two facing pairs: cb0 and cb1 side by side in R0 at the top,
+    and cb2 and cb3 in MX directly below them. Their pin edges face each
+    other across a channel of 80 µm, which holds the wrapper registers. The
+    write bus enters the channel from its west end and the read bus leaves
+    from its east end, so the smp and est trees meet there. The stack takes
+    1,411 µm by 540 µm with its halos.
+
+Reference and symbol SRAMs
+    The four single-port SRAMs form a column at the east edge, in the
+    north-east corner: ref0 (R0) above ref1 (MX), then sym0 (R0) above sym1
+    (MX). Each pair faces a channel of 40 µm that holds its DOUT registers and
+    opens to the west. The column takes 437 µm by 740 µm with its halos, and
+    leaves a gap of about 130 µm to the capture stack.
+
+Logic
+    The ingress and the correlator sit west of the center under the capture
+    stack, next to the west pins. The energy and trigger units lie east of
+    the correlator, and the acq port registers at the east edge. The est
+    pipeline fills the east half under the SRAM column, with the record port
+    registers at the east edge. The register file, the bridge's APB side, the
+    OCCs, the clock mux and the reset synchronizers sit near the south pins.
+
+Pins
+----
+
+====== ====== ============================================= =====
+edge   layer  ports                                         count
+====== ====== ============================================= =====
+west   Metal3 ``ddc_tdata[31:0]`` and ``ddc_tvalid``,       33
+              south of the capture stack
+east   Metal3 ``acq_*`` and ``rec_*``, south of the SRAM    96
+              column
+south  Metal2 clocks, resets, ``apb_*`` and ``scan_*``      107
+====== ====== ============================================= =====
+
+On the south edge smp_clk is placed in the west half and est_clk in the east
+half, each under its OCC, and apb_clk, scan_clk, the resets, the APB and the
+scan ports lie between them. Every port has a buffer or a register next to its
+pin. The supply pins are the TopMetal1 stripes of the power grid.
+
+Power grid
+----------
+
+The block has one supply, VDD and VSS at 1.2 V. The macros' VDD! and
+VDDARRAY! pins join VDD, and VSS! joins VSS.
+
+Metal1 carries the rails of the standard-cell rows. TopMetal1 carries
+vertical stripes, VDD and VSS alternating, one of each every 100 µm, 4 µm wide,
+over the full height of the core. A via stack from Metal1 to TopMetal1 joins a
+stripe to every rail of its net that it crosses. Metal1 and Metal5 both run
+horizontally, so a Metal5 stripe can't reach the rails, and Metal2 to Metal4
+carry no stripes, because they are signal layers. The farthest point of a
+rail is 50 µm from a via stack of its net.
+
+Over every SRAM, horizontal Metal5 stripes cross the macro's vertical Metal4
+supply pins and are joined to them, and to the TopMetal1 stripes above
+through TopVia1. Metal5 is the only signal layer over a macro, so the stripes
+take at most a fifth of its tracks there. With a track pitch of 0.42 µm, a
+stripe of 2.2 µm takes six tracks, and a VDD and a VSS stripe every 40 µm take
+12 of 95 tracks (13%).
+
+TopMetal2 belongs to the chip. Its horizontal straps feed the block where they
+cross the TopMetal1 stripes of their net, and the static drop is computed with
+those crossings as the only sources. The integration notes state the assumed
+strap positions. The static drop must stay within 3% (36 mV) on each rail,
+measured from the feed points.
+
+Sizes and margins
+-----------------
+
+Delay line
+    A tap at position j reads ``d[2j]``, so the deepest tap reads
+    ``d[2·N_TAPS-2]``. The energy sum of the longest sync word subtracts
+    ``d[2L]`` with L = N_TAPS. The line therefore holds ``d[0]`` to
+    ``d[2·N_TAPS]``, which is 2·N_TAPS+1 samples (65 at N_TAPS = 32).
+
+Energy width
+    A reduced component lies between -2,048 and 2,047, so e(t) is at most
+    2·2,048² = 2^23 and fits 24 bits unsigned. A sum holds at most N_TAPS
+    terms, at most 48·2^23 < 2^29, and the update adds e(t) before the
+    oldest term leaves. 30 bits hold both with a bit to spare.
+
+Correlator range
+    A term ``a·dI + b·dQ`` lies between -4,096 and 4,096, and the sum of
+    N_TAPS terms between -N_TAPS·4,096 and N_TAPS·4,096.
+
+Threshold range
+    For a clean sync word of length L, C = 2AL and E = 2A²L for a symbol
+    amplitude A, so Pc/E = 2L. A threshold of ρ·2L with L up to 48 is below
+    96, which the 8 integer bits of ``thr`` hold.
+
+Trigger latency
+    The edge that accepts sample t is edge 0. The delay line takes the sample
+    at edge 1, the terms at edge 2, the adder tree at edges 3 and 4, Pc and
+    thr·E at edges 5 and 6, and the compare at edge 7. Pc(t+1) is in its
+    register at edge 7, so the local peak test is registered at edge 8, and
+    the qualification sets the ``acq_trigger`` register at edge 9. The
+    controller first samples it high at edge 10, which is the limit of 10
+    cycles. After a configuration is taken, the refill of 2·N_TAPS+2
+    samples covers the delay line (2·N_TAPS+1 samples) and the neighbour
+    sample of the local peak test.
+
+Verdict latency and throughput
+    Times are est_clk cycles from the acceptance of a burst's first sample,
+    for P = 60. One smp_clk cycle is 1.044 est_clk cycles, so the burst's
+    last sample comes at 1,068 and the next burst's first sample at 1,086.
+
+    ============ ====== ======== ========================================
+    pass         cycles ends at  units busy
+    ============ ====== ======== ========================================
+    preamble in  125    125      sample 120 written and synchronized
+    frequency    80     205      estimator
+    phase        110    315      estimator, rotator
+    training     348    663      rotator, equalizer (6 cycles × 58)
+    apply        512    1,175    rotator, equalizer, evm, symbol store
+    finish       60     1,235    evm, record
+    ============ ====== ======== ========================================
+
+    The apply pass reads symbol k+1 (sample 2k+2) at about cycle 664+k, and
+    that sample is written and synchronized by about cycle 2.09k+7, so the
+    read rule never stalls it. The pass ends about 107 cycles after the last
+    sample, plus the depth of the rotator and equalizer pipelines, and the
+    record follows the last sample by about 170 cycles plus that depth,
+    against the limit of 1,080.
+
+    The rotator is the busiest unit, with 110 + 348 + 512 = 970 cycles a
+    burst, against the burst period of 1,086. The next burst's phase pass
+    needs it at cycle 1,086 + 205 = 1,291, which leaves 116 cycles for the
+    depth of the apply pipeline, so a sustained stream of bursts never
+    queues.
+
+East budgets
+    The acq ports have 8.888 - 5.78 - 0.267 = 2.84 ns inside the block in
+    each direction, and the rec ports 8.510 - 3.4 - 0.256 = 4.85 ns. An acq
+    output path is a clock-to-output of about 0.5 ns at the slow corner plus
+    the output buffer and the wire to the pin. With a port register up to
+    0.6 ns from the mean arrival, about 1.7 ns is left for the buffer and the
+    wire, so the port registers must sit at their pins.
+
+SRAM read access
+    At the slow corner the read access is 6.56 ns for the two-port, 5.13 ns
+    for the single-port 256x32 and 6.38 ns for the single-port 512x32, at
+    the lightest load of their timing models. With the est period of
+    8.510 ns, an uncertainty of 0.256 ns and a setup of about 0.3 ns, the
+    two-port read leaves about 1.4 ns for the skew between the macro's clock
+    pin and its DOUT register and for the wire. That is why every DOUT is
+    registered at the macro, before any mux, and the clock pins are balanced
+    with those registers. The macros' input hold times reach 1.4 ns at the
+    slow corner and 0.64 ns at the fast one, so hold buffers are expected on
+    their address and data inputs.
+
+Symbol store
+    The two stores alternate, so a store is rewritten every second burst,
+    every 2,172 cycles. The apply pass writes it for 512 of those cycles, so
+    a finished burst stays whole for about 1,660 cycles (14 µs). A readout of
+    512 words takes at least 1,024 apb_clk cycles (20.5 µs) without any wait,
+    and several times more through the bridge, so the host must freeze a
+    store before reading it.
+
+Record FIFO
+    A processed burst gives one record every 1,086 cycles. Four entries let
+    ``rec_tready`` stay low for about four burst periods (37 µs) before the
+    pipeline stops at the finish pass.
+
+Descriptor queue
+    Two captured bursts can be outstanding, one in each bank. Every strobe
+    opens a burst window, so further descriptors, which are then overruns,
+    arrive at most once every 1,040 smp_clk cycles. Four entries hold the two
+    bursts and two overruns behind them. When the queue is full, the
+    descriptor handshake is not acknowledged, and further qualified peaks are
+    lost.
+
+Reset length
+    Every reset clears its flops asynchronously, and the copies of its state
+    in the other domains are asserted at once, so no clear waits for a clock
+    edge. The minimum of 100 ns is five apb_clk cycles and more than eleven
+    est_clk and smp_clk cycles, so every clock-gate latch and every SRAM
+    select register of the domain has seen a clock edge while the reset is
+    still asserted. The copies of the reset state are released two cycles of
+    the receiving clock after the reset ends, so both ends of every
+    handshake leave reset within about 40 ns of each other, and each end
+    starts from its reset value.
+
+Sizing of N_TAPS
+----------------
+
+N_TAPS is planned at 32. The unit estimates add up to about 34,600 cells at
+that size, above the planned 32,000. The correlator holds about 11,000 cells,
+about 340 cells a tap, so the rule below is expected to move N_TAPS toward 24
+to 26. After the first synthesis, N_TAPS is set, within 24 to 48, to the value
+whose cell count comes nearest to 32,000. If the count at N_TAPS = 24 is still
+above 32,000, the planned size is corrected to the measured figure, and no
+function is cut to reach it. The longest sync word follows N_TAPS, and the
+reference entry has room for 48 sync symbols.

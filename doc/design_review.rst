@@ -1,0 +1,144 @@
+Design review
+=============
+
+The plan of `bmt` was reviewed before any design work, from the requirements
+and the plan alone. The reviewers worked concrete cases through ordinary
+operation, limits, errors and mode changes, and recomputed the budgets. The
+table gives every fault found, with the fix now in the specification and the
+testbench run or flow run that covers it. Rows 10 to 13 were found later by
+reading the specification against the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - 1
+     - A single write count for the current bank jumps to the other bank's ring
+       when a burst ends, so the last symbols of the burst never pass the read
+       rule, the apply pass stalls and no record comes. The jump is not a Gray
+       step either.
+     - high
+     - Each bank has its own 10-bit Gray write address and a complete flag. A
+       complete bank is read freely, and its release clears the flag.
+     - workload (one record a burst, on time), and the capture wrapper's
+       assertion on reads of incomplete banks
+   * - 2
+     - After an odd number of bursts an est reset alone clears est's copy of
+       the descriptor toggle, so est takes the old descriptor again and sends a
+       record that answers no strobe. An smp reset alone clears the request,
+       which est reads as a new descriptor.
+     - high
+     - Both ends of every handshake are held in reset while either domain is in
+       reset, and a receiving synchronizer stays cleared until the sender has
+       left reset. The descriptor sender is the exception below.
+     - reset_est, reset_smp, reset_all
+   * - 3
+     - A recursive energy sum stays wrong after L changes. From 16 to 32 it is
+       short by 16·A², so noise triggers, and from 32 to 16 it stays high, so a
+       burst 6 dB below the previous tail is missed.
+     - high
+     - The energy sums are cleared whenever a configuration is taken, and
+       triggers wait for a refill of 2·N_TAPS+2 samples.
+     - reconfig
+   * - 4
+     - Metal1 and Metal5 both run horizontally, so Metal5 stripes within a
+       fifth of the tracks touch about one rail in five, and most rows have no
+       path to TopMetal1.
+     - high
+     - TopMetal1 stripes reach the rails through via stacks at every crossing.
+       Metal5 forms macro grids over the SRAMs.
+     - floorplan run (grid check on VDD and VSS), sign-off grid and static drop
+   * - 5
+     - A burst's symbols stay in a store for about 1,660 est_clk cycles (14
+       µs), while a readout over APB takes 20 to 77 µs, so every readout mixes
+       bursts without a flag.
+     - medium
+     - A freeze bit for each store, with burst number and complete flag
+       readable, pipeline priority and a stated longest wait.
+     - freeze
+   * - 6
+     - The OCCs' synchronizers and counters run on the fast clocks, which must
+       run in shift to see scan_en fall, but the fast clocks were constrained
+       in func and capture only.
+     - medium
+     - Every clock is constrained in every mode, and the shift constraints hold
+       the fast clock gates off by case analysis.
+     - first synthesis run (shift constraints read without error), OCC netlist
+       simulation (no fast pulse during shift)
+   * - 7
+     - Symbol-spaced taps slide by two samples, so the energy update needs
+       x(t-2L), which lies beyond a line of 2·N_TAPS-1 samples, and one sum
+       updated every sample mixes the two phases.
+     - low
+     - A delay line of 2·N_TAPS+1 samples and two interleaved sums, one for
+       each sample phase.
+     - workload, full_length
+   * - 8
+     - The unit estimates add up to 34,600 cells at N_TAPS = 32, above the
+       planned 32,000, with no room if synthesis comes out larger.
+     - medium
+     - The sum is stated. N_TAPS is set from the first synthesis, and if 24
+       taps still exceed 32,000 cells the planned size is corrected to the
+       measured figure, with no function cut.
+     - first synthesis run
+   * - 9
+     - The cell bar in the sign-off limits (64,000) passes up to 96,000 cells,
+       against about 32,000 planned.
+     - medium
+     - None. The bar guards against runaway synthesis and is not the target.
+       The size is held by the sizing rule (row 8) and by the 52% utilization.
+     - floorplan run (utilization check), first synthesis run
+   * - 10
+     - Clearing only the energy sums after a reconfiguration leaves a lasting
+       error, because the delay line still holds the old window, which the
+       first subtractions remove from sums they were never added to.
+     - high
+     - After a clear, the oldest term is subtracted only when at least 2L
+       samples have been accepted since the clear.
+     - reconfig, with a reconfiguration directly after a full-power burst
+   * - 11
+     - A burst is not tied to the reference entry under which it was captured,
+       so an APPLY during the est passes mixes two entries.
+     - medium
+     - The entry goes with the configuration to smp, comes back in every
+       descriptor, and every est pass of a burst uses that entry.
+     - reconfig
+   * - 12
+     - A bank released while a sync word is passing gives a burst that starts
+       with stale samples.
+     - medium
+     - A qualified peak is captured only when the bank holds the whole sync
+       word without a gap. Otherwise it is an overrun.
+     - backpressure
+   * - 13
+     - The OCC's launch pulse can merge with the last shift pulse when scan_en
+       falls early in a scan_clk high phase.
+     - high
+     - The fast pulses start only after a scan_clk rise that the scan gate did
+       not pass.
+     - OCC netlist simulation, sweeping the scan_en edge over its window and
+       the fast clock's phase
+
+The review also recomputed these figures without finding a fault: the trigger
+path takes 9 cycles against 10, a record follows its burst's last sample by
+about 170 est_clk cycles against 1,080, and the east budgets leave 2.84 ns
+(acq) and 4.85 ns (rec) inside the block. In shift all port registers run on
+scan_clk through three trees, so the trees are balanced in shift.
+
+Descriptor sender and the smp reset
+-----------------------------------
+
+The descriptor sender is cleared by an est reset but not by an smp reset. A
+strobe that has been given has told the acquisition controller that a burst
+is coming, so its descriptor must reach est, which answers it with an aborted
+record. Clearing the sender with the smp domain would leave a strobe with no
+record, and every strobe must be answered by exactly one record. The sender
+holds only the descriptor and its request, both stable during the smp reset,
+and est's receiver is not cleared by an smp reset either, so the handshake
+never sees a one-sided reset. The reset_smp run checks one record for every
+strobe, with the reset in each cycle of the descriptor handshake.

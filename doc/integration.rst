@@ -1,0 +1,142 @@
+Integration
+===========
+
+`bmt` is one flat hard block, placed between the digital down-converter and
+the acquisition controller. It uses Metal1 to Metal5 for signals and Metal5
+and TopMetal1 for its power grid, and leaves TopMetal2 to the chip. The core
+is planned at about 1,980 by 1,520 µm, wide east to west. The outline in the
+LEF view of the hand-off is the one to use.
+
+Pins
+----
+
+================ ====== ===================================================== =====
+edge             layer  ports                                                 count
+================ ====== ===================================================== =====
+west             Metal3 ``ddc_tdata[31:0]``, ``ddc_tvalid``                   33
+east             Metal3 ``acq_trigger``, ``acq_index[10:0]``,                 96
+                        ``acq_desc[15:0]``, ``acq_arm``, ``acq_holdoff``,
+                        ``rec_tdata[63:0]``, ``rec_tvalid``, ``rec_tready``
+south            Metal2 ``est_clk``, ``smp_clk``, ``apb_clk``, ``scan_clk``,  107
+                        ``est_rst_n``, ``smp_rst_n``, ``apb_rst_n``,
+                        ``apb_*``, ``scan_*``
+================ ====== ===================================================== =====
+
+The west pins lie south of the capture SRAMs, and the east pins south of the
+SRAM column in the north-east corner. On the south edge smp_clk is in the west
+half and est_clk in the east half. The exact positions are in the LEF view.
+Every input drives one buffer or register next to its pin, and every output
+comes from one.
+
+Clocks
+------
+
+========== ========== =============================================================
+clock      period     inside the block
+========== ========== =============================================================
+est_clk    8.510 ns   through its OCC, at most 2.7 ns from the port to any sink,
+                      with 0.6 ns of skew
+smp_clk    8.888 ns   through its OCC, at most 2.7 ns from the port to any sink,
+                      with 0.6 ns of skew
+apb_clk    20 ns      through the clock mux
+scan_clk   40 ns      every chain in shift, the APB domain in capture
+========== ========== =============================================================
+
+The three functional clocks are asynchronous to each other. smp_clk is
+shared with the DDC, and est_clk comes from a clock pad of its own. The
+Liberty view gives the insertion delay that the block measured on its own
+layout.
+
+Port budgets
+------------
+
+========== ========= ============ ==============================================
+ports      clock     budget       referred to
+========== ========= ============ ==============================================
+``ddc_*``  smp_clk   input 4.0 ns smp_clk at the block's pin
+``acq_*``  smp_clk   5.78 ns in   a clock that arrives with the block's own
+                     and out      insertion delay, so the controller's smp_clk
+                                  must be balanced to the block's mean arrival
+``rec_*``  est_clk   3.4 ns in    est_clk at the block's pin
+                     and out
+``apb_*``  apb_clk   10 ns in     apb_clk at the block's pin
+                     and out
+``scan_*`` scan_clk  20 ns in     scan_clk at the block's pin
+                     and out
+========== ========= ============ ==============================================
+
+The budgets are the time that the chip may use outside the block. Because the
+acq budgets are referred to the balanced clock, you must give the
+acquisition controller's smp_clk the insertion delay that the block's Liberty
+view states, or take the difference from the chip's side of the budget.
+
+Power
+-----
+
+The block has one supply, VDD and VSS at 1.2 V, on vertical TopMetal1 stripes
+that run the full height of the core. A VDD and a VSS stripe, 4 µm wide, come
+every 100 µm. The stripes are the supply pins.
+
+The static drop of the block (3% on each rail) is computed with these
+assumed TopMetal2 straps of the chip as its only sources:
+
+* The straps run east to west across the whole block, VDD and VSS
+  alternating.
+* A VDD strap is centred 50 µm above the block's south edge and then every
+  200 µm, and a VSS strap 150 µm above it and then every 200 µm, as far as the
+  north edge.
+* Each strap feeds the block through a via array wherever it crosses a
+  TopMetal1 stripe of its net.
+
+If the chip's straps differ from this, the static drop has to be computed
+again. The drop in the chip's own grid, up to those crossings, comes on top of
+the block's 3%, so the chip must budget it from its own share.
+
+Resets
+------
+
+``est_rst_n``, ``smp_rst_n`` and ``apb_rst_n`` are asynchronous and active
+low, and each one resets one clock domain. They can be asserted in any order
+and at any time. The minimum length of each reset, and what each reset alone
+does, are given in the specification.
+
+Scan and test modes
+-------------------
+
+======== ========= ======= =============================================================
+mode     scan_mode scan_en clocks
+======== ========= ======= =============================================================
+func     0         0       est_clk, smp_clk, apb_clk
+shift    1         1       scan_clk at 25 MHz on every chain, est_clk and smp_clk running
+capture  1         0       two pulses of each fast clock, APB domain on scan_clk
+======== ========= ======= =============================================================
+
+``scan_mode`` is static. The block has eight chains, from ``scan_in[n]`` to
+``scan_out[n]``, and each chain holds the flops of one clock domain. Chain 0
+holds the APB domain, and chains 1 to 7 the smp and est domains. In shift
+est_clk and smp_clk must keep running, because the OCCs watch ``scan_en`` on
+them. For a capture, you hold ``scan_en`` low for at least three scan_clk
+periods. Each OCC then gives exactly one launch and one capture pulse of its
+fast clock, and the APB domain captures on scan_clk. While ``scan_mode`` is
+high, the reset synchronizers are bypassed, so the tester controls the
+resets.
+
+Hand-off views
+--------------
+
+The Makefile builds these views from the routed database:
+
+============ ====================================================================
+view         contents
+============ ====================================================================
+GDS          the block merged with the standard cells and the SRAM macros
+LEF          outline, signal pins, TopMetal1 supply pins, obstructions on
+             Metal1 to TopMetal1
+Liberty      timing of the block at the slow and the fast corner
+netlist      Verilog of the routed block, with its scan chains
+SPEF         parasitics of the routed block
+SDC          constraints for func, shift and capture
+============ ====================================================================
+
+The Liberty views are made from constraints without the driving cells of the
+block's own sign-off, so the chip supplies its own drivers and loads.

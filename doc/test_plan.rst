@@ -1,0 +1,84 @@
+Test plan
+=========
+
+The testbench is self-checking. It drives the ports from the case files that
+the reference model writes, and compares every record (all 64 bits), every
+strobe with its index and descriptor, and every symbol that the host reads
+back with the model. The same runs are made on the RTL and on the netlists.
+Each run prints its progress and ends with a pass or fail line, and the
+workload run also prints the figures that the sign-off limits hold.
+
+Testbench runs
+--------------
+
+============ ======================================================================
+run          what it covers
+============ ======================================================================
+workload     At least eight back-to-back bursts of 1,024 samples with a guard of
+             16 samples, mixed QPSK, 16QAM and 64QAM, frequency offsets and
+             noise, with ``rec_tready`` always high. Checks every strobe and
+             record, the trigger latency (the same for every burst, at most 10
+             smp_clk cycles) and the verdict latency (at most 1,080 est_clk
+             cycles). Gives the activity for the power analysis.
+apb          Every register and window: reset values, writes and read-back,
+             read-only and unmapped and unaligned addresses (PSLVERR), APPLY while
+             busy and while smp is in reset, est resources while est is in reset,
+             and an access in the first cycle after each reset ends.
+reset_est    est reset alone in mid-traffic, after odd and even numbers of bursts,
+             starting in each cycle of the descriptor, release and configuration
+             handshakes and of an APB access to est. Checks that only est loses
+             records, and an access and a sample in the first cycle after the
+             reset.
+reset_smp    smp reset alone in mid-traffic, starting in each cycle of the
+             descriptor handshake. Checks one record for every strobe (aborted
+             ones included), the dropped samples, and that no trigger fires until
+             the host applies again.
+reset_apb    APB reset alone in mid-traffic and in each cycle of an APB access to
+             est. Checks that the applied configuration and the traffic go on,
+             and that the register file and the freeze bits return to their reset
+             values.
+reset_all    The three resets together and overlapping, at the minimum length of
+             100 ns, from a random start state, and starting in each cycle of a
+             transfer between clocks.
+backpressure ``rec_tready`` held low for long stretches: record order, the FIFO
+             full stall, overruns with no free bank, lost peaks while the
+             descriptor handshake is busy, and a bank released while a sync word
+             is passing, which must give an overrun.
+reconfig     Changes of L and of the reference entry between bursts, an APPLY
+             during a burst, and a reconfiguration directly after a full-power
+             burst. Checks every trigger decision and that every pass of a burst
+             uses the entry of its descriptor.
+freeze       A store frozen during sustained bursts, all 512 words read over APB
+             and compared with the model's burst, and the STOREn status.
+full_length  A sync word of L = N_TAPS symbols, which uses every tap and the last
+             word of the delay line.
+============ ======================================================================
+
+The capture wrapper holds an assertion that no read of an incomplete bank
+reaches the write address minus two, and it is checked in every run.
+
+Project scripts
+---------------
+
+================================ =====================================================
+script                           what it covers
+================================ =====================================================
+scan shift simulation            A pattern shifted through every chain of the netlist,
+                                 in and out, in shift mode.
+four-state reset simulation      From an unknown state, every control output is known
+                                 after each reset.
+OCC netlist simulation           Exactly two fast pulses for each capture request, none
+                                 during shift, and no cut pulse at either handover,
+                                 sweeping the fall of ``scan_en`` over a scan_clk
+                                 period and the phase of the fast clock.
+floorplan and scan check         The placed design and the flow settings against the
+                                 floorplan and scan targets: utilization, keep-outs,
+                                 pin sides, macro orientation, chains and routing
+                                 layers. Runs in CI.
+clock measurement                Insertion delay and skew of est_clk and smp_clk, and
+                                 the arrival of the port registers in every mode.
+================================ =====================================================
+
+The sign-off command runs the testbench on the RTL and the netlists, with
+coverage and mutants, and makes the equivalence, crossing, timing, physical
+and power checks. The project writes no test of those checks.
