@@ -108,8 +108,8 @@ Local peak
 
 Qualification
     A peak at t qualifies when every condition holds: a configuration is
-    applied and sample t is at least the (2·N_TAPS+2)-th sample accepted since
-    it was taken (refill), ``acq_arm`` is high and ``acq_holdoff`` low (the
+    applied and at least 2·N_TAPS+2 samples, counting sample t+1, have been
+    accepted since it was taken (refill), ``acq_arm`` is high and ``acq_holdoff`` low (the
     values sampled at edge t+8), no burst window is
     open, and the est domain is out of reset. A burst window opens at a
     strobe and closes once the burst's sample 1,023 has been accepted.
@@ -226,7 +226,8 @@ Vectoring CORDIC
     32,768, else at 0. Then for i = 0 to 15: if y >= 0, ``x += y >>> i``,
     ``y -= x_old >>> i``, ``angle += atan_i``; else ``x -= y >>> i``,
     ``y += x_old >>> i``, ``angle -= atan_i``. The results are the angle and
-    the magnitude x (gain 1.6468), with 24-bit internal values.
+    the magnitude x (gain 1.6468), with 24-bit internal values. A zero vector gives the
+    angle 18,182 and magnitude 0.
 
 Rotation CORDIC
     ROT(u, φ) rotates an 18-bit vector by φ. The quadrant is
