@@ -1,0 +1,462 @@
+// Frequency, phase and gain estimator
+
+module bmt_estimator
+  import bmt_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic flush,
+
+  input  logic frequency_start,
+  input  logic phase_start,
+  input  logic [5:0] symbol_count,
+
+  input  logic sample_valid,
+  input  logic [31:0] sample,
+  input  logic [31:0] preamble_word,
+
+  output logic derotated_valid,
+  output logic signed [17:0] derotated_i,
+  output logic signed [17:0] derotated_q,
+  input  logic rotated_valid,
+  input  logic signed [19:0] rotated_i,
+  input  logic signed [19:0] rotated_q,
+
+  output logic [15:0] frequency,
+  output logic [15:0] phase,
+  output logic [16:0] gain,
+  output logic frequency_done,
+  output logic phase_done,
+  output logic busy
+);
+
+  localparam logic [14:0] GAIN_SCALE = 15'd26981;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    COLLECT,
+    NORMALIZE,
+    ROTATE,
+    DIVIDE
+  } state_t;
+
+  state_t state_q;
+  logic phase_pass_q;
+  logic [5:0] count_q;
+  logic [5:0] received_q;
+  logic [5:0] rotated_count_q;
+
+  logic entry_valid_q;
+  logic [31:0] sample_q;
+  logic [31:0] reference_q;
+  logic product_valid_q;
+  logic derotated_valid_q;
+  logic signed [17:0] derotated_i_q;
+  logic signed [17:0] derotated_q_q;
+  logic signed [17:0] previous_i_q;
+  logic signed [17:0] previous_q_q;
+  logic have_previous_q;
+  logic lag_issue_q;
+  logic lag_valid_q;
+
+  logic signed [17:0] operand_x_i;
+  logic signed [17:0] operand_x_q;
+  logic signed [17:0] operand_w_i;
+  logic signed [17:0] operand_w_q;
+  logic signed [26:0] low [4];
+  logic signed [26:0] high [4];
+  logic signed [37:0] real_sum;
+  logic signed [37:0] imaginary_sum;
+
+  logic signed [15:0] reference_i;
+  logic signed [15:0] reference_q_part;
+  logic signed [24:0] square_low_i;
+  logic signed [24:0] square_low_q;
+  logic signed [22:0] square_high_i;
+  logic signed [22:0] square_high_q;
+  logic [37:0] power_q;
+  logic [51:0] scaled_power_q;
+  logic [3:0] scale_step_q;
+  logic scaling_q;
+
+  logic signed [43:0] sum_i_q;
+  logic signed [43:0] sum_q_q;
+  logic fits_i;
+  logic fits_q;
+
+  logic signed [23:0] vector_x_q;
+  logic signed [23:0] vector_y_q;
+  logic [15:0] angle_q;
+  logic [4:0] step_q;
+  logic signed [23:0] shifted_x;
+  logic signed [23:0] shifted_y;
+  logic [15:0] atan;
+
+  logic [23:0] remainder_q;
+  logic [16:0] quotient_q;
+  logic dividing_q;
+  logic [24:0] trial;
+
+  logic frequency_done_q;
+  logic phase_done_q;
+  logic [15:0] frequency_q;
+  logic [15:0] phase_q;
+  logic [16:0] gain_q;
+
+  logic collect_finished;
+  logic pipeline_busy;
+
+  // Register the symbol and its preamble word
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_valid_q <= 1'b0;
+      sample_q <= '0;
+      reference_q <= '0;
+    end else begin
+      entry_valid_q <= sample_valid && !flush;
+      if (sample_valid) begin
+        sample_q <= sample;
+        reference_q <= preamble_word;
+      end
+    end
+  end
+
+  // Choose the multiplier operands
+  // The frequency pass feeds the lag product in the cycle after each
+  // derotated symbol is registered. The scheduler reads on even cycles only,
+  // so the lag product never meets a symbol product.
+  always_comb begin
+    if (lag_issue_q) begin
+      operand_x_i = derotated_i_q;
+      operand_x_q = derotated_q_q;
+      operand_w_i = previous_i_q;
+      operand_w_q = previous_q_q;
+    end else begin
+      operand_x_i = 18'(signed'(sample_q[15:0]));
+      operand_x_q = 18'(signed'(sample_q[31:16]));
+      operand_w_i = 18'(signed'(reference_q[15:0]));
+      operand_w_q = 18'(signed'(reference_q[31:16]));
+    end
+  end
+
+  // Multiply x by the conjugate of w
+  bmt_multiplier #(.A_WIDTH(18), .B_WIDTH(18)) u_product_ii (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .a            (operand_x_i),
+    .b            (operand_w_i),
+    .low_product  (low[0]),
+    .high_product (high[0])
+  );
+
+  bmt_multiplier #(.A_WIDTH(18), .B_WIDTH(18)) u_product_qq (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .a            (operand_x_q),
+    .b            (operand_w_q),
+    .low_product  (low[1]),
+    .high_product (high[1])
+  );
+
+  bmt_multiplier #(.A_WIDTH(18), .B_WIDTH(18)) u_product_qi (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .a            (operand_x_q),
+    .b            (operand_w_i),
+    .low_product  (low[2]),
+    .high_product (high[2])
+  );
+
+  bmt_multiplier #(.A_WIDTH(18), .B_WIDTH(18)) u_product_iq (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .a            (operand_x_i),
+    .b            (operand_w_q),
+    .low_product  (low[3]),
+    .high_product (high[3])
+  );
+
+  assign real_sum = ((38'(high[0]) + 38'(high[1])) <<< 9) + 38'(low[0]) + 38'(low[1]);
+  assign imaginary_sum = ((38'(high[2]) - 38'(high[3])) <<< 9) + 38'(low[2]) - 38'(low[3]);
+
+  // Square the preamble word
+  assign reference_i = reference_q[15:0];
+  assign reference_q_part = reference_q[31:16];
+
+  bmt_multiplier #(.A_WIDTH(16), .B_WIDTH(16)) u_square_i (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .a            (reference_i),
+    .b            (reference_i),
+    .low_product  (square_low_i),
+    .high_product (square_high_i)
+  );
+
+  bmt_multiplier #(.A_WIDTH(16), .B_WIDTH(16)) u_square_q (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .a            (reference_q_part),
+    .b            (reference_q_part),
+    .low_product  (square_low_q),
+    .high_product (square_high_q)
+  );
+
+  // Track the product pipeline
+  // A 16 by 16 conjugate product ends below 2^31, so the shifted sum always
+  // fits 18 bits and the saturation of the derotation never acts.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_valid_q <= 1'b0;
+      derotated_valid_q <= 1'b0;
+      derotated_i_q <= '0;
+      derotated_q_q <= '0;
+      previous_i_q <= '0;
+      previous_q_q <= '0;
+      have_previous_q <= 1'b0;
+      lag_issue_q <= 1'b0;
+      lag_valid_q <= 1'b0;
+    end else begin
+      product_valid_q <= entry_valid_q && !flush;
+      derotated_valid_q <= product_valid_q && !flush;
+      lag_issue_q <= derotated_valid_q && !phase_pass_q && have_previous_q && !flush;
+      lag_valid_q <= lag_issue_q && !flush;
+      if (product_valid_q) begin
+        derotated_i_q <= real_sum[32:15];
+        derotated_q_q <= imaginary_sum[32:15];
+        previous_i_q <= derotated_i_q;
+        previous_q_q <= derotated_q_q;
+      end
+      if (frequency_start || phase_start || flush) begin
+        have_previous_q <= 1'b0;
+      end else if (derotated_valid_q) begin
+        have_previous_q <= 1'b1;
+      end
+    end
+  end
+
+  assign derotated_valid = derotated_valid_q && phase_pass_q;
+  assign derotated_i = derotated_i_q;
+  assign derotated_q = derotated_q_q;
+
+  // Count the symbols of the pass
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      received_q <= '0;
+      rotated_count_q <= '0;
+    end else if (frequency_start || phase_start) begin
+      received_q <= '0;
+      rotated_count_q <= '0;
+    end else begin
+      if (entry_valid_q) begin
+        received_q <= received_q + 6'd1;
+      end
+      if (rotated_valid) begin
+        rotated_count_q <= rotated_count_q + 6'd1;
+      end
+    end
+  end
+
+  assign pipeline_busy = entry_valid_q || product_valid_q || derotated_valid_q || lag_issue_q || lag_valid_q;
+  assign collect_finished = phase_pass_q ? (rotated_count_q == count_q) :
+                                           (received_q == count_q && !pipeline_busy);
+
+  // Scale the preamble energy by 26981
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scaling_q <= 1'b0;
+      scale_step_q <= '0;
+    end else if (flush) begin
+      scaling_q <= 1'b0;
+    end else if (state_q == COLLECT && collect_finished && !phase_pass_q) begin
+      scaling_q <= 1'b1;
+      scale_step_q <= 4'd14;
+    end else if (scaling_q) begin
+      scale_step_q <= scale_step_q - 4'd1;
+      if (scale_step_q == 4'd0) begin
+        scaling_q <= 1'b0;
+      end
+    end
+  end
+
+  // Sum the preamble energy and normalize with the residual sum
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      power_q <= '0;
+      scaled_power_q <= '0;
+    end else if (frequency_start) begin
+      power_q <= '0;
+      scaled_power_q <= '0;
+    end else if (product_valid_q && !phase_pass_q) begin
+      power_q <= power_q + 38'((38'(square_high_i) + 38'(square_high_q)) <<< 9) + 38'(square_low_i) + 38'(square_low_q);
+    end else if (scaling_q) begin
+      scaled_power_q <= (scaled_power_q << 1) + (GAIN_SCALE[scale_step_q] ? 52'(power_q) : 52'd0);
+    end else if (state_q == NORMALIZE && phase_pass_q && !(fits_i && fits_q)) begin
+      scaled_power_q <= scaled_power_q >> 1;
+    end
+  end
+
+  // Accumulate the lag product or the rotated residuals
+  assign fits_i = (sum_i_q[43:19] == {25{sum_i_q[19]}});
+  assign fits_q = (sum_q_q[43:19] == {25{sum_q_q[19]}});
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_i_q <= '0;
+      sum_q_q <= '0;
+    end else if (frequency_start || phase_start) begin
+      sum_i_q <= '0;
+      sum_q_q <= '0;
+    end else if (lag_valid_q) begin
+      sum_i_q <= sum_i_q + 44'(real_sum);
+      sum_q_q <= sum_q_q + 44'(imaginary_sum);
+    end else if (rotated_valid) begin
+      sum_i_q <= sum_i_q + 44'(rotated_i);
+      sum_q_q <= sum_q_q + 44'(rotated_q);
+    end else if (state_q == NORMALIZE && !(fits_i && fits_q)) begin
+      sum_i_q <= sum_i_q >>> 1;
+      sum_q_q <= sum_q_q >>> 1;
+    end
+  end
+
+  // Run the vectoring CORDIC and the gain division
+  assign shifted_x = vector_x_q >>> step_q[3:0];
+  assign shifted_y = vector_y_q >>> step_q[3:0];
+  assign atan = ATAN_TABLE[16*step_q[3:0] +: 16];
+  assign trial = {remainder_q, quotient_q[16]};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state_q <= IDLE;
+      phase_pass_q <= 1'b0;
+      count_q <= '0;
+      vector_x_q <= '0;
+      vector_y_q <= '0;
+      angle_q <= '0;
+      step_q <= '0;
+      remainder_q <= '0;
+      quotient_q <= '0;
+      dividing_q <= 1'b0;
+      frequency_q <= '0;
+      phase_q <= '0;
+      gain_q <= '0;
+      frequency_done_q <= 1'b0;
+      phase_done_q <= 1'b0;
+    end else if (flush) begin
+      state_q <= IDLE;
+      frequency_done_q <= 1'b0;
+      phase_done_q <= 1'b0;
+    end else begin
+      frequency_done_q <= 1'b0;
+      phase_done_q <= 1'b0;
+      case (state_q)
+        IDLE: begin
+          if (frequency_start || phase_start) begin
+            state_q <= COLLECT;
+            phase_pass_q <= phase_start;
+            count_q <= symbol_count;
+          end
+        end
+
+        COLLECT: begin
+          if (collect_finished) begin
+            state_q <= NORMALIZE;
+          end
+        end
+
+        NORMALIZE: begin
+          if (fits_i && fits_q) begin
+            state_q <= ROTATE;
+            step_q <= '0;
+            if (sum_i_q[19]) begin
+              vector_x_q <= -24'(signed'(sum_i_q[19:0]));
+              vector_y_q <= -24'(signed'(sum_q_q[19:0]));
+              angle_q <= 16'd32768;
+            end else begin
+              vector_x_q <= 24'(signed'(sum_i_q[19:0]));
+              vector_y_q <= 24'(signed'(sum_q_q[19:0]));
+              angle_q <= 16'd0;
+            end
+          end
+        end
+
+        ROTATE: begin
+          if (!vector_y_q[23]) begin
+            vector_x_q <= vector_x_q + shifted_y;
+            vector_y_q <= vector_y_q - shifted_x;
+            angle_q <= angle_q + atan;
+          end else begin
+            vector_x_q <= vector_x_q - shifted_y;
+            vector_y_q <= vector_y_q + shifted_x;
+            angle_q <= angle_q - atan;
+          end
+          step_q <= step_q + 5'd1;
+          if (step_q == 5'd15) begin
+            if (phase_pass_q) begin
+              state_q <= DIVIDE;
+              dividing_q <= 1'b0;
+            end else begin
+              state_q <= IDLE;
+              frequency_done_q <= 1'b1;
+            end
+          end
+        end
+
+        DIVIDE: begin
+          if (!dividing_q) begin
+            phase_q <= angle_q;
+            step_q <= '0;
+            if ({5'd0, scaled_power_q[51:33]} >= vector_x_q) begin
+              gain_q <= 17'h1FFFF;
+              state_q <= IDLE;
+              phase_done_q <= 1'b1;
+            end else begin
+              dividing_q <= 1'b1;
+              remainder_q <= 24'(scaled_power_q[51:33]);
+              quotient_q <= scaled_power_q[32:16];
+            end
+          end else begin
+            if (trial >= 25'(vector_x_q)) begin
+              remainder_q <= 24'(trial - 25'(vector_x_q));
+              quotient_q <= {quotient_q[15:0], 1'b1};
+            end else begin
+              remainder_q <= trial[23:0];
+              quotient_q <= {quotient_q[15:0], 1'b0};
+            end
+            step_q <= step_q + 5'd1;
+            if (step_q == 5'd16) begin
+              state_q <= IDLE;
+              phase_done_q <= 1'b1;
+              dividing_q <= 1'b0;
+            end
+          end
+        end
+
+        default: begin
+          state_q <= IDLE;
+        end
+      endcase
+      if (state_q == ROTATE && step_q == 5'd15 && !phase_pass_q) begin
+        frequency_q <= (!vector_y_q[23]) ? angle_q + atan : angle_q - atan;
+      end
+      if (state_q == DIVIDE && dividing_q && step_q == 5'd16) begin
+        gain_q <= (trial >= 25'(vector_x_q)) ? {quotient_q[15:0], 1'b1} : {quotient_q[15:0], 1'b0};
+      end
+    end
+  end
+
+  assign frequency = frequency_q;
+  assign phase = phase_q;
+  assign gain = gain_q;
+  assign frequency_done = frequency_done_q;
+  assign phase_done = phase_done_q;
+  assign busy = (state_q != IDLE) || pipeline_busy || scaling_q || frequency_done_q || phase_done_q;
+
+  // Check the slot discipline
+  products_apart: assert property (@(posedge clk) disable iff (!rst_n) !(lag_issue_q && entry_valid_q))
+    else $error("lag product met a symbol product");
+  start_when_idle: assert property (@(posedge clk) disable iff (!rst_n) (frequency_start || phase_start) |-> !busy)
+    else $error("estimator started while busy");
+  scaled_before_use: assert property (@(posedge clk) disable iff (!rst_n) (state_q == NORMALIZE && phase_pass_q) |-> !scaling_q)
+    else $error("energy scaling still running at the phase normalization");
+
+endmodule
