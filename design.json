@@ -12,6 +12,7 @@
     "rtl/bmt_energy.sv",
     "rtl/bmt_trigger.sv",
     "rtl/bmt_capture.sv",
+    "rtl/bmt_multiplier.sv",
     "rtl/bmt_scheduler.sv",
     "rtl/bmt_estimator.sv",
     "rtl/bmt_rotator.sv",
@@ -26,23 +27,57 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "est_clk", "period_ns": 8.510, "target_ns": 8.510},
-    {"port": "smp_clk", "period_ns": 8.888, "target_ns": 8.888},
-    {"port": "apb_clk", "period_ns": 20.0, "target_ns": 20.0},
-    {"port": "scan_clk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "est_clk",
+      "period_ns": 8.51,
+      "target_ns": 8.51
+    },
+    {
+      "port": "smp_clk",
+      "period_ns": 8.888,
+      "target_ns": 8.888
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "est_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "est_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "smp_rst_n", "active": "low", "sync": false},
-    {"port": "apb_rst_n", "active": "low", "sync": false}
+    {
+      "port": "smp_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "apb_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "bmt_tb",
-    "files": ["tb/bmt_tb.sv"],
+    "files": [
+      "tb/bmt_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/bmt_model.py",
@@ -52,7 +87,18 @@
     "RM_IHPSG13_1P_512x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
