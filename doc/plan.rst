@@ -112,7 +112,8 @@ Qualification
     accepted since it was taken (refill), ``acq_arm`` is high and ``acq_holdoff`` low (the
     values sampled at edge t+8), no burst window is
     open, and the est domain is out of reset. A burst window opens at a
-    strobe and closes once the burst's sample 1,023 has been accepted.
+    strobe and closes after the peak test of the burst's sample 1,022, so a
+    peak on sample 1,023 can qualify.
 
 Capture condition
     A qualified peak at t is captured when the current bank holds every sample
@@ -696,3 +697,34 @@ whose cell count comes nearest to 32,000. If the count at N_TAPS = 24 is still
 above 32,000, the planned size is corrected to the measured figure, and no
 function is cut to reach it. The longest sync word follows N_TAPS, and the
 reference entry has room for 48 sync symbols.
+
+Special cases
+-------------
+
+The following rules settle cases that normal operation does not reach.
+
+* A configuration is not taken in the cycle in which a peak is qualified, so a
+  strobe carries the entry under which it was found.
+* An entry whose L is 0 or larger than N_TAPS is applied with length 0. The
+  energy sums then stay at zero and no trigger fires.
+* P must be 1 to 60 and the modulation code 0 to 2. Other values give
+  unspecified results.
+* An est reset also ends a capture in progress. Its bank returns to ring
+  writing and is not marked complete.
+* After a stall, writing resumes in the released bank, or in bank 0 if both
+  are released in the same cycle.
+* On an smp reset, every descriptor whose record has not yet entered the record
+  FIFO is answered with an aborted record, overrun descriptors and bursts in
+  their finish pass included.
+* The capture read port serves the next burst's frequency pass before the
+  current burst's apply pass. A bank is released two cycles after the last read
+  of its sample 1,022.
+* The apply reads word 63 of the entry first, then words 60 to 62 only as far
+  as L needs. Pipeline reads of the reference come first, then the apply's
+  reads, then host accesses.
+* If smp is reset before the configuration request is sent, the apply completes
+  once smp leaves reset. If it is reset after, the handshake is cleared and
+  APPLY.busy falls without smp taking the configuration.
+* After an est reset the first apply pass writes store 0, and a pass that
+  writes no store leaves the alternation unchanged.
+
