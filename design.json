@@ -12,7 +12,6 @@
     "rtl/bmt_energy.sv",
     "rtl/bmt_trigger.sv",
     "rtl/bmt_capture.sv",
-    "rtl/bmt_multiplier.sv",
     "rtl/bmt_scheduler.sv",
     "rtl/bmt_estimator.sv",
     "rtl/bmt_rotator.sv",

@@ -38,28 +38,22 @@ module bmt_equalizer
   logic signed [15:0] tap_i_q [TAPS];
   logic signed [15:0] tap_q_q [TAPS];
   logic signed [15:0] window_i_q [TAPS];
-  logic signed [15:0] window_q_q [TAPS];
+  logic signed [16:0] window_difference_q [TAPS];
+  logic signed [16:0] window_sum_q [TAPS];
 
   logic step_start;
   logic [2:0] step_phase_q;
   logic [5:0] step_index_q;
   logic signed [16:0] error_i_q;
   logic signed [16:0] error_q_q;
-  logic use_error;
+  logic signed [17:0] error_sum_q;
+  logic use_error_q;
 
-  logic signed [16:0] operand_i [TAPS];
-  logic signed [16:0] operand_q [TAPS];
-  logic signed [25:0] low_ii [TAPS];
-  logic signed [25:0] low_qq [TAPS];
-  logic signed [25:0] low_iq [TAPS];
-  logic signed [25:0] low_qi [TAPS];
-  logic signed [23:0] high_ii [TAPS];
-  logic signed [23:0] high_qq [TAPS];
-  logic signed [23:0] high_iq [TAPS];
-  logic signed [23:0] high_qi [TAPS];
+  logic signed [33:0] product_a_q [TAPS];
+  logic signed [33:0] product_b_q [TAPS];
 
-  logic signed [37:0] output_sum_i;
-  logic signed [37:0] output_sum_q;
+  logic signed [35:0] output_sum_i;
+  logic signed [35:0] output_sum_q;
   logic signed [23:0] output_shifted_i;
   logic signed [23:0] output_shifted_q;
   logic signed [15:0] output_i;
@@ -119,6 +113,8 @@ module bmt_equalizer
 
   // Shift each rotated symbol into the window
   // The apply pass pads one zero symbol after symbol 511 to form the last output.
+  // The window keeps I, Q - I and I + Q of each symbol, the operands of the
+  // three-multiplier complex product.
   assign pad_now = applying_q && received_q == 10'd512 && !padded_q;
   assign shift_in = symbol_valid || pad_now;
 
@@ -128,22 +124,32 @@ module bmt_equalizer
       padded_q <= 1'b0;
       for (int m = 0; m < TAPS; m++) begin
         window_i_q[m] <= '0;
-        window_q_q[m] <= '0;
+        window_difference_q[m] <= '0;
+        window_sum_q[m] <= '0;
       end
     end else if (training_start || apply_start) begin
       received_q <= '0;
       padded_q <= 1'b0;
       for (int m = 0; m < TAPS; m++) begin
         window_i_q[m] <= '0;
-        window_q_q[m] <= '0;
+        window_difference_q[m] <= '0;
+        window_sum_q[m] <= '0;
       end
     end else if (shift_in) begin
-      window_i_q[0] <= window_i_q[1];
-      window_q_q[0] <= window_q_q[1];
-      window_i_q[1] <= window_i_q[2];
-      window_q_q[1] <= window_q_q[2];
-      window_i_q[2] <= symbol_valid ? symbol_i : 16'sd0;
-      window_q_q[2] <= symbol_valid ? symbol_q : 16'sd0;
+      for (int m = 0; m < TAPS - 1; m++) begin
+        window_i_q[m] <= window_i_q[m+1];
+        window_difference_q[m] <= window_difference_q[m+1];
+        window_sum_q[m] <= window_sum_q[m+1];
+      end
+      if (symbol_valid) begin
+        window_i_q[2] <= symbol_i;
+        window_difference_q[2] <= 17'(symbol_q) - 17'(symbol_i);
+        window_sum_q[2] <= 17'(symbol_i) + 17'(symbol_q);
+      end else begin
+        window_i_q[2] <= '0;
+        window_difference_q[2] <= '0;
+        window_sum_q[2] <= '0;
+      end
       if (symbol_valid) begin
         received_q <= received_q + 10'd1;
       end else begin
@@ -159,18 +165,20 @@ module bmt_equalizer
   assign step_start = training_q && step_phase_q == 3'd0 && received_q == 10'(step_index_q) + 10'd2;
   assign reference_request = step_start;
   assign reference_index = step_index_q;
-  assign use_error = (step_phase_q == 3'd3);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step_phase_q <= '0;
       step_index_q <= '0;
+      use_error_q <= 1'b0;
       training_done_q <= 1'b0;
     end else if (flush) begin
       step_phase_q <= '0;
+      use_error_q <= 1'b0;
       training_done_q <= 1'b0;
     end else begin
       training_done_q <= 1'b0;
+      use_error_q <= (step_phase_q == 3'd2);
       if (training_start) begin
         step_index_q <= 6'd1;
         training_done_q <= (symbol_count < 6'd3);
@@ -188,55 +196,48 @@ module bmt_equalizer
     end
   end
 
-  // Multiply the window by the taps or by the error
+  // Multiply the window by the taps or by the conjugate error
+  // Each complex product takes three multiplies that share c = (x_i + x_q)*v_i.
+  // The tap pass gives B as the real and A as the imaginary part, and the error
+  // pass, which multiplies by the conjugate symbol, gives them the other way round.
   for (genvar m = 0; m < TAPS; m++) begin : tap
-    assign operand_i[m] = use_error ? error_i_q : 17'(tap_i_q[m]);
-    assign operand_q[m] = use_error ? error_q_q : 17'(tap_q_q[m]);
+    logic signed [17:0] common_operand;
+    logic signed [16:0] difference_operand;
+    logic signed [16:0] sum_operand;
+    logic signed [33:0] common_product;
+    logic signed [33:0] product_a;
+    logic signed [33:0] product_b;
 
-    bmt_multiplier #(.A_WIDTH(17), .B_WIDTH(16)) u_product_ii (
-      .clk          (clk),
-      .rst_n        (rst_n),
-      .a            (operand_i[m]),
-      .b            (window_i_q[m]),
-      .low_product  (low_ii[m]),
-      .high_product (high_ii[m])
-    );
+    // Choose the operands of the pass
+    always_comb begin
+      if (use_error_q) begin
+        common_operand = error_sum_q;
+        difference_operand = error_q_q;
+        sum_operand = error_i_q;
+      end else begin
+        common_operand = 18'(tap_i_q[m]) + 18'(tap_q_q[m]);
+        difference_operand = 17'(tap_i_q[m]);
+        sum_operand = 17'(tap_q_q[m]);
+      end
+    end
 
-    bmt_multiplier #(.A_WIDTH(17), .B_WIDTH(16)) u_product_qq (
-      .clk          (clk),
-      .rst_n        (rst_n),
-      .a            (operand_q[m]),
-      .b            (window_q_q[m]),
-      .low_product  (low_qq[m]),
-      .high_product (high_qq[m])
-    );
+    assign common_product = 34'(common_operand * window_i_q[m]);
+    assign product_a = common_product + 34'(difference_operand * window_difference_q[m]);
+    assign product_b = common_product - 34'(sum_operand * window_sum_q[m]);
 
-    bmt_multiplier #(.A_WIDTH(17), .B_WIDTH(16)) u_product_iq (
-      .clk          (clk),
-      .rst_n        (rst_n),
-      .a            (operand_i[m]),
-      .b            (window_q_q[m]),
-      .low_product  (low_iq[m]),
-      .high_product (high_iq[m])
-    );
-
-    bmt_multiplier #(.A_WIDTH(17), .B_WIDTH(16)) u_product_qi (
-      .clk          (clk),
-      .rst_n        (rst_n),
-      .a            (operand_q[m]),
-      .b            (window_i_q[m]),
-      .low_product  (low_qi[m]),
-      .high_product (high_qi[m])
-    );
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        product_a_q[m] <= '0;
+        product_b_q[m] <= '0;
+      end else begin
+        product_a_q[m] <= product_a;
+        product_b_q[m] <= product_b;
+      end
+    end
 
     // Update the tap with the error times the conjugate symbol
-    logic signed [37:0] correction_i;
-    logic signed [37:0] correction_q;
-
-    assign correction_i = ((38'(high_ii[m]) + 38'(high_qq[m])) <<< 9) + 38'(low_ii[m]) + 38'(low_qq[m]);
-    assign correction_q = ((38'(high_qi[m]) - 38'(high_iq[m])) <<< 9) + 38'(low_qi[m]) - 38'(low_iq[m]);
-    assign updated_i[m] = saturate(24'(tap_i_q[m]) + 24'(correction_i >>> 15));
-    assign updated_q[m] = saturate(24'(tap_q_q[m]) + 24'(correction_q >>> 15));
+    assign updated_i[m] = saturate(24'(tap_i_q[m]) + 24'(product_a_q[m] >>> 15));
+    assign updated_q[m] = saturate(24'(tap_q_q[m]) + 24'(product_b_q[m] >>> 15));
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -265,8 +266,8 @@ module bmt_equalizer
     output_sum_i = '0;
     output_sum_q = '0;
     for (int m = 0; m < TAPS; m++) begin
-      output_sum_i = output_sum_i + (((38'(high_ii[m]) - 38'(high_qq[m])) <<< 9) + 38'(low_ii[m]) - 38'(low_qq[m]));
-      output_sum_q = output_sum_q + (((38'(high_iq[m]) + 38'(high_qi[m])) <<< 9) + 38'(low_iq[m]) + 38'(low_qi[m]));
+      output_sum_i = output_sum_i + 36'(product_b_q[m]);
+      output_sum_q = output_sum_q + 36'(product_a_q[m]);
     end
   end
 
@@ -284,6 +285,7 @@ module bmt_equalizer
       output_q_q <= '0;
       error_i_q <= '0;
       error_q_q <= '0;
+      error_sum_q <= '0;
     end else begin
       if (product_valid_q || step_phase_q == 3'd1) begin
         output_i_q <= output_i;
@@ -292,6 +294,7 @@ module bmt_equalizer
       if (step_phase_q == 3'd2) begin
         error_i_q <= 17'(signed'(preamble_word[15:0])) - 17'(output_i_q);
         error_q_q <= 17'(signed'(preamble_word[31:16])) - 17'(output_q_q);
+        error_sum_q <= 18'(signed'(preamble_word[15:0])) + 18'(signed'(preamble_word[31:16])) - 18'(output_i_q) - 18'(output_q_q);
       end
     end
   end

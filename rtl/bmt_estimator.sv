@@ -63,17 +63,14 @@ module bmt_estimator
   logic signed [17:0] operand_x_q;
   logic signed [17:0] operand_w_i;
   logic signed [17:0] operand_w_q;
-  logic signed [26:0] low [4];
-  logic signed [26:0] high [4];
-  logic signed [37:0] real_sum;
-  logic signed [37:0] imaginary_sum;
+  logic signed [36:0] common_product;
+  logic signed [36:0] real_sum;
+  logic signed [36:0] imaginary_sum;
+  logic signed [15:0] square_operand;
+  logic square_second_q;
+  logic square_valid_q;
+  logic [31:0] square_q;
 
-  logic signed [15:0] reference_i;
-  logic signed [15:0] reference_q_part;
-  logic signed [24:0] square_low_i;
-  logic signed [24:0] square_low_q;
-  logic signed [22:0] square_high_i;
-  logic signed [22:0] square_high_q;
   logic [37:0] power_q;
   logic [51:0] scaled_power_q;
   logic [3:0] scale_step_q;
@@ -140,66 +137,35 @@ module bmt_estimator
   end
 
   // Multiply x by the conjugate of w
-  bmt_multiplier #(.A_WIDTH(18), .B_WIDTH(18)) u_product_ii (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .a            (operand_x_i),
-    .b            (operand_w_i),
-    .low_product  (low[0]),
-    .high_product (high[0])
-  );
+  // The three multiplies share c = w_i*(x_i + x_q).
+  assign common_product = 37'(operand_w_i * (19'(operand_x_i) + 19'(operand_x_q)));
 
-  bmt_multiplier #(.A_WIDTH(18), .B_WIDTH(18)) u_product_qq (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .a            (operand_x_q),
-    .b            (operand_w_q),
-    .low_product  (low[1]),
-    .high_product (high[1])
-  );
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      real_sum <= '0;
+      imaginary_sum <= '0;
+    end else begin
+      real_sum <= 37'(common_product) - 37'(operand_x_q * (19'(operand_w_i) - 19'(operand_w_q)));
+      imaginary_sum <= 37'(common_product) - 37'(operand_x_i * (19'(operand_w_i) + 19'(operand_w_q)));
+    end
+  end
 
-  bmt_multiplier #(.A_WIDTH(18), .B_WIDTH(18)) u_product_qi (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .a            (operand_x_q),
-    .b            (operand_w_i),
-    .low_product  (low[2]),
-    .high_product (high[2])
-  );
+  // Square the preamble word, I then Q
+  // The frequency pass reads on even cycles only, so the word stays in its
+  // register for the second square.
+  assign square_operand = square_second_q ? reference_q[31:16] : reference_q[15:0];
 
-  bmt_multiplier #(.A_WIDTH(18), .B_WIDTH(18)) u_product_iq (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .a            (operand_x_i),
-    .b            (operand_w_q),
-    .low_product  (low[3]),
-    .high_product (high[3])
-  );
-
-  assign real_sum = ((38'(high[0]) + 38'(high[1])) <<< 9) + 38'(low[0]) + 38'(low[1]);
-  assign imaginary_sum = ((38'(high[2]) - 38'(high[3])) <<< 9) + 38'(low[2]) - 38'(low[3]);
-
-  // Square the preamble word
-  assign reference_i = reference_q[15:0];
-  assign reference_q_part = reference_q[31:16];
-
-  bmt_multiplier #(.A_WIDTH(16), .B_WIDTH(16)) u_square_i (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .a            (reference_i),
-    .b            (reference_i),
-    .low_product  (square_low_i),
-    .high_product (square_high_i)
-  );
-
-  bmt_multiplier #(.A_WIDTH(16), .B_WIDTH(16)) u_square_q (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .a            (reference_q_part),
-    .b            (reference_q_part),
-    .low_product  (square_low_q),
-    .high_product (square_high_q)
-  );
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      square_second_q <= 1'b0;
+      square_valid_q <= 1'b0;
+      square_q <= '0;
+    end else begin
+      square_second_q <= entry_valid_q && !phase_pass_q && !flush;
+      square_valid_q <= (entry_valid_q || square_second_q) && !phase_pass_q && !flush;
+      square_q <= 32'(square_operand * square_operand);
+    end
+  end
 
   // Track the product pipeline
   // A 16 by 16 conjugate product ends below 2^31, so the shifted sum always
@@ -256,7 +222,8 @@ module bmt_estimator
     end
   end
 
-  assign pipeline_busy = entry_valid_q || product_valid_q || derotated_valid_q || lag_issue_q || lag_valid_q;
+  assign pipeline_busy = entry_valid_q || product_valid_q || derotated_valid_q || lag_issue_q || lag_valid_q
+                         || square_second_q || square_valid_q;
   assign collect_finished = phase_pass_q ? (rotated_count_q == count_q) :
                                            (received_q == count_q && !pipeline_busy);
 
@@ -286,8 +253,8 @@ module bmt_estimator
     end else if (frequency_start) begin
       power_q <= '0;
       scaled_power_q <= '0;
-    end else if (product_valid_q && !phase_pass_q) begin
-      power_q <= power_q + 38'((38'(square_high_i) + 38'(square_high_q)) <<< 9) + 38'(square_low_i) + 38'(square_low_q);
+    end else if (square_valid_q) begin
+      power_q <= power_q + 38'(square_q);
     end else if (scaling_q) begin
       scaled_power_q <= (scaled_power_q << 1) + (GAIN_SCALE[scale_step_q] ? 52'(power_q) : 52'd0);
     end else if (state_q == NORMALIZE && phase_pass_q && !(fits_i && fits_q)) begin
@@ -456,6 +423,8 @@ module bmt_estimator
     else $error("lag product met a symbol product");
   start_when_idle: assert property (@(posedge clk) disable iff (!rst_n) (frequency_start || phase_start) |-> !busy)
     else $error("estimator started while busy");
+  square_apart: assert property (@(posedge clk) disable iff (!rst_n) !(square_second_q && entry_valid_q))
+    else $error("second square met a preamble word");
   scaled_before_use: assert property (@(posedge clk) disable iff (!rst_n) (state_q == NORMALIZE && phase_pass_q) |-> !scaling_q)
     else $error("energy scaling still running at the phase normalization");
 

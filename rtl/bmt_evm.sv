@@ -43,10 +43,7 @@ module bmt_evm
   logic signed [16:0] error_q_q;
   logic square_valid_q;
   logic square_last_q;
-  logic signed [25:0] square_low_i;
-  logic signed [25:0] square_low_q;
-  logic signed [24:0] square_high_i;
-  logic signed [24:0] square_high_q;
+  logic [33:0] error_power_q;
 
   logic [47:0] sum_q;
   logic [9:0] divisor;
@@ -141,23 +138,14 @@ module bmt_evm
   end
 
   // Square the errors
-  bmt_multiplier #(.A_WIDTH(17), .B_WIDTH(17)) u_square_i (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .a            (error_i_q),
-    .b            (error_i_q),
-    .low_product  (square_low_i),
-    .high_product (square_high_i)
-  );
-
-  bmt_multiplier #(.A_WIDTH(17), .B_WIDTH(17)) u_square_q (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .a            (error_q_q),
-    .b            (error_q_q),
-    .low_product  (square_low_q),
-    .high_product (square_high_q)
-  );
+  // Each error is below 2^16 in magnitude, so the sum of the squares fits 34 bits.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      error_power_q <= '0;
+    end else begin
+      error_power_q <= 34'(error_i_q * error_i_q) + 34'(error_q_q * error_q_q);
+    end
+  end
 
   // Divide by the symbol count after the preamble, then take the root
   // A mean of 2^32 or more has a root above 65535, so it gives 65535 at once
@@ -193,7 +181,7 @@ module bmt_evm
 
         ACCUMULATE: begin
           if (square_valid_q) begin
-            sum_q <= sum_q + 48'(((48'(square_high_i) + 48'(square_high_q)) <<< 9) + 48'(square_low_i) + 48'(square_low_q));
+            sum_q <= sum_q + 48'(error_power_q);
           end
           if (square_last_q) begin
             state_q <= CHECK;

@@ -64,15 +64,11 @@ module bmt_rotator
   logic signed [13:0] quadrant_residual_q;
 
   logic signed [17:0] gain_operand;
-  logic signed [WIDTH+8:0] low_i;
-  logic signed [WIDTH+8:0] low_q;
-  logic signed [WIDTH+8:0] high_i;
-  logic signed [WIDTH+8:0] high_q;
+  logic signed [WIDTH+17:0] scaled_i;
+  logic signed [WIDTH+17:0] scaled_q;
   logic scale_valid_q;
-  logic signed [WIDTH+18:0] scaled_i;
-  logic signed [WIDTH+18:0] scaled_q;
-  logic signed [25:0] shifted_i;
-  logic signed [25:0] shifted_q;
+  logic signed [24:0] shifted_i;
+  logic signed [24:0] shifted_q;
   logic symbol_valid_q;
   logic signed [15:0] symbol_i_q;
   logic signed [15:0] symbol_q_q;
@@ -233,42 +229,21 @@ module bmt_rotator
   // Scale by the gain
   assign gain_operand = {1'b0, gain_q};
 
-  bmt_multiplier #(
-    .A_WIDTH (WIDTH),
-    .B_WIDTH (18)
-  ) u_scale_i (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .a            (stage_i[ITERATIONS]),
-    .b            (gain_operand),
-    .low_product  (low_i),
-    .high_product (high_i)
-  );
+  assign scaled_i = stage_i[ITERATIONS] * gain_operand;
+  assign scaled_q = stage_q[ITERATIONS] * gain_operand;
 
-  bmt_multiplier #(
-    .A_WIDTH (WIDTH),
-    .B_WIDTH (18)
-  ) u_scale_q (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .a            (stage_q[ITERATIONS]),
-    .b            (gain_operand),
-    .low_product  (low_q),
-    .high_product (high_q)
-  );
-
+  // Register the scaled vector without the 13 bits that the shift drops
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       scale_valid_q <= 1'b0;
+      shifted_i <= '0;
+      shifted_q <= '0;
     end else begin
       scale_valid_q <= stage_valid[ITERATIONS] && !phase_mode_q && !flush;
+      shifted_i <= scaled_i[WIDTH+17:13];
+      shifted_q <= scaled_q[WIDTH+17:13];
     end
   end
-
-  assign scaled_i = (39'(high_i) <<< 9) + 39'(low_i);
-  assign scaled_q = (39'(high_q) <<< 9) + 39'(low_q);
-  assign shifted_i = 26'(scaled_i >>> 13);
-  assign shifted_q = 26'(scaled_q >>> 13);
 
   // Saturate to 16 bits
   always_ff @(posedge clk or negedge rst_n) begin
@@ -278,16 +253,16 @@ module bmt_rotator
       symbol_q_q <= '0;
     end else begin
       symbol_valid_q <= scale_valid_q && !flush;
-      if (shifted_i > 26'sd32767) begin
+      if (shifted_i > 25'sd32767) begin
         symbol_i_q <= 16'sd32767;
-      end else if (shifted_i < -26'sd32768) begin
+      end else if (shifted_i < -25'sd32768) begin
         symbol_i_q <= -16'sd32768;
       end else begin
         symbol_i_q <= shifted_i[15:0];
       end
-      if (shifted_q > 26'sd32767) begin
+      if (shifted_q > 25'sd32767) begin
         symbol_q_q <= 16'sd32767;
-      end else if (shifted_q < -26'sd32768) begin
+      end else if (shifted_q < -25'sd32768) begin
         symbol_q_q <= -16'sd32768;
       end else begin
         symbol_q_q <= shifted_q[15:0];
