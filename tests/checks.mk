@@ -1,0 +1,50 @@
+# Netlist simulation checks
+
+CHECK_DIR ?= build/checks
+NETLIST_SIM ?= tools/netlist_sim.sh
+PYTHON ?= python3
+export NETLIST_SIM
+
+OCC_NETLIST ?= $(FLOW_DIR)/1_synth.v
+SCAN_NETLIST ?= $(FLOW_DIR)/3_2_scan.v
+XCHECK_NETLIST ?= $(FLOW_DIR)/1_synth.v
+
+.PHONY: netlist-checks occ-check occ-check-bad scan-check scan-check-bad xcheck xcheck-bad
+
+netlist-checks: occ-check scan-check xcheck
+
+# Run a check on a netlist with known faults; it must fail and name each of them
+# Arguments: script, netlist, edit file, work folder, expected lines
+define expect_failure
+	rm -rf $(4) && mkdir -p $(4)
+	if $(PYTHON) $(1) --netlist $(2) --edits $(3) --work $(4) > $(4)/check.log 2>&1; then \
+	    cat $(4)/check.log; echo "FAIL $@: the check passed a netlist with known faults"; exit 1; fi
+	grep "^FAIL" $(4)/check.log | head -20
+	while read -r expected; do \
+	    grep -qF -- "$$expected" $(4)/check.log || { echo "FAIL $@: missed '$$expected'"; exit 1; }; \
+	done < $(5)
+	@echo "PASS $@: the check failed on every known fault"
+endef
+
+# Both OCCs in the synthesized netlist
+occ-check: $(OCC_NETLIST)
+	$(PYTHON) tests/occ/occ_check.py --netlist $(OCC_NETLIST) --work $(CHECK_DIR)/occ
+
+occ-check-bad: $(OCC_NETLIST)
+	$(call expect_failure,tests/occ/occ_check.py,$(OCC_NETLIST),tests/cases/occ_wrong_count.edit,$(CHECK_DIR)/occ_bad,tests/cases/occ_wrong_count.expected)
+
+# Every scan chain of the stitched netlist
+$(FLOW_DIR)/3_2_scan.v: $(FLOW_DIR)/3_2_scan.odb ;
+
+scan-check: $(SCAN_NETLIST)
+	$(PYTHON) tests/scan/scan_check.py --netlist $(SCAN_NETLIST) --work $(CHECK_DIR)/scan
+
+scan-check-bad: $(SCAN_NETLIST)
+	$(call expect_failure,tests/scan/scan_check.py,$(SCAN_NETLIST),tests/cases/scan_broken_chain.edit,$(CHECK_DIR)/scan_bad,tests/cases/scan_broken_chain.expected)
+
+# Control outputs after reset, from X
+xcheck: $(XCHECK_NETLIST)
+	$(PYTHON) tests/xcheck/xcheck.py --netlist $(XCHECK_NETLIST) --work $(CHECK_DIR)/xcheck
+
+xcheck-bad: $(XCHECK_NETLIST)
+	$(call expect_failure,tests/xcheck/xcheck.py,$(XCHECK_NETLIST),tests/cases/xcheck_unreset_flop.edit,$(CHECK_DIR)/xcheck_bad,tests/cases/xcheck_unreset_flop.expected)
