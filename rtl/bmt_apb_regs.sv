@@ -52,8 +52,10 @@ module bmt_apb_regs (
   logic pslverr_q;
   logic [31:0] prdata_q;
   logic est_pending_q;
+  logic started_q;
 
-  assign setup = apb_psel & ~apb_penable;
+  // Start in the setup phase, or in an access phase whose setup fell in reset
+  assign setup = apb_psel & (~apb_penable | ~started_q);
   assign access_done = apb_psel & apb_penable & pready_q;
 
   // Decode every address bit
@@ -110,7 +112,9 @@ module bmt_apb_regs (
       pslverr_q <= 1'b0;
       prdata_q <= 32'd0;
       est_pending_q <= 1'b0;
+      started_q <= 1'b0;
     end else if (setup) begin
+      started_q <= 1'b1;
       if (decode_error) begin
         pready_q <= 1'b1;
         pslverr_q <= 1'b1;
@@ -143,6 +147,7 @@ module bmt_apb_regs (
       pready_q <= 1'b0;
       pslverr_q <= 1'b0;
       prdata_q <= 32'd0;
+      started_q <= 1'b0;
     end
   end
 

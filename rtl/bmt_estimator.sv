@@ -30,7 +30,7 @@ module bmt_estimator
   output logic busy
 );
 
-  localparam logic [14:0] GAIN_SCALE = 15'd26981;
+  localparam logic [15:0] GAIN_SCALE = 16'd26981;
 
   typedef enum logic [2:0] {
     IDLE,

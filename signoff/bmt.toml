@@ -2,8 +2,8 @@ include = "signoff/bmt.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/synth/bmt_synth.v"
-def = "build/place/bmt_placed.def"
+synth = "build/flow/1_synth.v"
+def = "build/flow/3_3_detail.def"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"

@@ -1,0 +1,13 @@
+# Layout picture
+
+source flow/settings.tcl
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $sram_lefs {
+    read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# Draw the placement with the grid and pins
+save_image -resolution 1.5 $::env(PICTURE)
+puts "picture written to $::env(PICTURE)"

@@ -1,0 +1,38 @@
+# Floorplan with known faults
+
+read_db $::env(BAD_SOURCE)
+set block [ord::get_db_block]
+
+# Turn a capture buffer on its side
+set buffer [$block findInst u_capture.u_cb3]
+$buffer setPlacementStatus PLACED
+$buffer setOrient R90
+puts "u_capture.u_cb3 turned R90"
+
+# Drop the keep-out of a reference SRAM
+set reference [$block findInst u_reference.u_ref1]
+set halo [$reference getHalo]
+if {$halo ne "NULL"} {
+    odb::dbBox_destroy $halo
+}
+puts "u_reference.u_ref1 keep-out removed"
+
+# Move a DDC pin to the north edge
+set pin [lindex [[$block findBTerm {ddc_tdata[0]}] getBPins] 0]
+set box [lindex [$pin getBoxes] 0]
+set die [$block getDieArea]
+set layer [$box getTechLayer]
+set width [$box dx]
+set height [$box dy]
+set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+odb::dbBox_destroy $box
+odb::dbBox_create $pin $layer $middle [expr {[$die yMax] - $height}] [expr {$middle + $width}] [$die yMax]
+puts "ddc_tdata\[0\] moved to the north edge"
+
+# Take the scan input of chain 7 off its chain
+set port [$block findBTerm {scan_in[7]}]
+$port disconnect
+puts "scan_in\[7\] disconnected"
+
+write_db $::env(BAD_DB)
+puts "wrote $::env(BAD_DB)"
