@@ -109,3 +109,26 @@ eqcheck: $(FLOW_DIR)/3_2_scan.odb tools/eqcheck_netlist.tcl
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+# Reference model
+.PHONY: model-check model-check-bad cases
+model-check:
+	python3 model/selfcheck.py
+
+model-check-bad:
+	! python3 model/selfcheck.py --case tests/cases/selfcheck_bad
+
+cases:
+	python3 model/gen_cases.py
+
+# Sign-off on the sources and on the placed layout
+CI_DIR := build/ci
+.PHONY: ci signoff-function signoff-early
+signoff-function:
+	signoff run signoff/bmt.toml --only lock,design,bench,mutants --out $(CI_DIR)/function
+
+signoff-early: early-def
+	signoff run signoff/bmt.toml --early $(FLOW_DIR)/3_2_scan.def --out $(CI_DIR)/early
+
+# Continuous integration
+ci: model-check model-check-bad signoff-function ci-flow check-floorplan-bad eqcheck signoff-early netlist-checks

@@ -75,7 +75,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=apb",
+      "+test=reset_est",
+      "+test=reset_smp",
+      "+test=reset_apb",
+      "+test=reset_all",
+      "+test=backpressure",
+      "+test=reconfig",
+      "+test=freeze",
+      "+test=full_length",
+      "+test=arm_holdoff",
+      "+test=capture"
     ]
   },
   "spec": "doc/plan.rst",

@@ -31,3 +31,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after placement"
+
+[[extra_bench]]
+top = "bmt_tb"
+files = ["tb/bmt_tb.sv"]
+plusargs = ["+test=occ_pulses"]
