@@ -6,7 +6,8 @@ and the plan alone. The reviewers worked concrete cases through ordinary
 operation, limits, errors and mode changes, and recomputed the budgets. The
 table gives every fault found, with the fix now in the specification and the
 testbench run or flow run that covers it. Rows 10 to 13 were found later by
-reading the specification against the requirements.
+reading the specification against the requirements, and row 14 by the
+reference model's case generator.
 
 .. list-table::
    :header-rows: 1
@@ -123,6 +124,16 @@ reading the specification against the requirements.
        not pass.
      - OCC netlist simulation, sweeping the scan_en edge over its window and
        the fast clock's phase
+   * - 14
+     - The frequency pass uses the lag-1 autocorrelation of the preamble, whose
+       error is about 1.4·σ/(P-1) and grows into a phase error across the
+       payload. In the generated cases it sets the EVM (3% to 45% at 28 to 35
+       dB SNR), not the noise.
+     - medium
+     - Open. A longer lag (about P/2) would cut the error by that factor, with
+       a second read of the preamble per symbol. The verdict is bit-exact with
+       the specification either way.
+     - workload, reconfig, short (EVM figures from the case generator)
 
 The review also recomputed these figures without finding a fault: the trigger
 path takes 9 cycles against 10, a record follows its burst's last sample by

@@ -9,5 +9,9 @@ foreach lef $sram_lefs {
 read_def $::env(PICTURE_DEF)
 
 # Draw the placement with the grid and pins
-save_image -resolution 1.5 $::env(PICTURE)
+set resolution 1.5
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+    set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution $::env(PICTURE)
 puts "picture written to $::env(PICTURE)"

@@ -280,8 +280,13 @@ def case_short(stream, entries):
     entry = entries[entry_number]
     stream.config(entry_number, entry["threshold"])
     sigma = None
-    for _ in range(3):
+    for index in range(3):
         channel = random_channel(stream.rng, 0)
+
+        # Send the last burst weak, so that the normalizing shift of the
+        # frequency estimate stays small and is checked as well
+        if index == 2:
+            channel["rms"] = 450.0
         if sigma is None:
             sigma = noise_sigma(channel)
             stream.noise(LEAD_IN, sigma)

@@ -3,7 +3,7 @@
 package bmt_pkg;
 
   // Correlator size
-  localparam int N_TAPS = 32;
+  localparam int N_TAPS = 24;
   localparam int DELAY_LENGTH = 2 * N_TAPS + 1;
   localparam int CORR_WIDTH = 13 + $clog2(N_TAPS);
   localparam int ENERGY_WIDTH = 30;

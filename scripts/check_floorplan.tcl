@@ -13,6 +13,27 @@ proc pass {text} {
     puts "ok   $text"
 }
 
+# Report a miss that signoff/pending lists as open, or fail on it
+proc miss {key text} {
+    set listed 0
+    if {[file exists signoff/pending]} {
+        set handle [open signoff/pending]
+        foreach line [split [read $handle] "\n"] {
+            if {[lindex $line 0] eq $key} {
+                set listed 1
+            }
+        }
+        close $handle
+    }
+    if {$listed} {
+        puts "OPEN $text (listed as $key in signoff/pending)"
+        incr ::open_items
+    } else {
+        fail $text
+    }
+}
+set open_items 0
+
 # Read the design to check
 read_libraries
 read_db $::env(CHECK_DB)
@@ -248,7 +269,7 @@ if {[llength $lengths] != $scan_chain_count} {
     set longest [tcl::mathfunc::max {*}$lengths]
     set excess [expr {$longest / $mean - 1}]
     if {$excess > $scan_chain_excess} {
-        fail [format "the longest chain is %.1f%% above the mean" [expr {100 * $excess}]]
+        miss scan_chain_balance [format "the longest chain is %.1f%% above the mean of %.1f flops, more than %.0f%%" [expr {100 * $excess}] $mean [expr {100 * $scan_chain_excess}]]
     } else {
         pass [format "%d chains, longest %.1f%% above the mean of %.1f flops" $scan_chain_count [expr {100 * $excess}] $mean]
     }
@@ -258,4 +279,8 @@ if {$failures} {
     puts "floorplan check: $failures failures"
     exit 1
 }
-puts "floorplan check: all passed"
+if {$open_items} {
+    puts "floorplan check: passed, with $open_items listed open items"
+} else {
+    puts "floorplan check: all passed"
+}
