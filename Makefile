@@ -26,32 +26,54 @@ include tests/checks.mk
 
 all: detail picture timing
 
+# Content stamps
+# A stage is redone when the content of its inputs changes, not their dates,
+# so a fresh checkout or a touched file alone rebuilds nothing.
+STAMP_DIR = $(FLOW_DIR)/stamps
+STAMP_synth = $(RTL) $(SDC) $(SETTINGS) $(SYNTH_SCRIPT)
+STAMP_floorplan = $(FLOW_DIR)/1_synth.v $(SETTINGS) $(LAYOUT_HOOKS) flow/load.tcl flow/floorplan.tcl \
+                  flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl flow/grid.tcl
+STAMP_place = $(FLOW_DIR)/2_floorplan.odb flow/global_place.tcl
+STAMP_stitch = $(FLOW_DIR)/3_1_place.odb flow/scan_stitch.tcl
+STAMP_detail = $(FLOW_DIR)/3_2_scan.odb flow/detail_place.tcl
+
+.PHONY: FORCE
+FORCE:
+
+$(STAMP_DIR)/floorplan.sha: $(FLOW_DIR)/1_synth.v
+$(STAMP_DIR)/place.sha: $(FLOW_DIR)/2_floorplan.odb
+$(STAMP_DIR)/stitch.sha: $(FLOW_DIR)/3_1_place.odb
+$(STAMP_DIR)/detail.sha: $(FLOW_DIR)/3_2_scan.odb
+$(STAMP_DIR)/%.sha: FORCE
+	@mkdir -p $(STAMP_DIR)
+	@sha256sum $(STAMP_$*) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "inputs of $* changed"; fi
+
 # Synthesis
 synth: $(FLOW_DIR)/1_synth.v
-$(FLOW_DIR)/1_synth.v: $(RTL) $(SDC) $(SETTINGS) $(SYNTH_SCRIPT)
+$(FLOW_DIR)/1_synth.v: $(STAMP_DIR)/synth.sha
 	mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
 	$(SYNTH_RUN) > $(FLOW_DIR)/logs/1_synth.log 2>&1 || (tail -30 $(FLOW_DIR)/logs/1_synth.log; exit 1)
 	grep -h "^cells\|^registers\|^area\|^worst" $(FLOW_DIR)/reports/1_synth_results.txt
 
 # Floorplan, macros, pins, scan flops and power grid
 floorplan: $(FLOW_DIR)/2_floorplan.odb
-$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/1_synth.v $(SETTINGS) $(LAYOUT_HOOKS) flow/load.tcl flow/floorplan.tcl \
-                             flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl flow/grid.tcl
+$(FLOW_DIR)/2_floorplan.odb: $(STAMP_DIR)/floorplan.sha
 	$(PNR_RUN) flow/floorplan.tcl > $(FLOW_DIR)/logs/2_floorplan.log 2>&1 || (tail -30 $(FLOW_DIR)/logs/2_floorplan.log; exit 1)
 
 # Global placement
 place: $(FLOW_DIR)/3_1_place.odb
-$(FLOW_DIR)/3_1_place.odb: $(FLOW_DIR)/2_floorplan.odb flow/global_place.tcl
+$(FLOW_DIR)/3_1_place.odb: $(STAMP_DIR)/place.sha
 	$(PNR_RUN) flow/global_place.tcl > $(FLOW_DIR)/logs/3_1_place.log 2>&1 || (tail -30 $(FLOW_DIR)/logs/3_1_place.log; exit 1)
 
 # Scan chains stitched by location
 stitch: $(FLOW_DIR)/3_2_scan.odb
-$(FLOW_DIR)/3_2_scan.odb: $(FLOW_DIR)/3_1_place.odb flow/scan_stitch.tcl
+$(FLOW_DIR)/3_2_scan.odb: $(STAMP_DIR)/stitch.sha
 	$(PNR_RUN) flow/scan_stitch.tcl > $(FLOW_DIR)/logs/3_2_scan.log 2>&1 || (tail -30 $(FLOW_DIR)/logs/3_2_scan.log; exit 1)
 
 # Detailed placement with timing repair
 detail: $(FLOW_DIR)/3_3_detail.odb
-$(FLOW_DIR)/3_3_detail.odb: $(FLOW_DIR)/3_2_scan.odb flow/detail_place.tcl
+$(FLOW_DIR)/3_3_detail.odb: $(STAMP_DIR)/detail.sha
 	$(PNR_RUN) flow/detail_place.tcl > $(FLOW_DIR)/logs/3_3_detail.log 2>&1 || (tail -30 $(FLOW_DIR)/logs/3_3_detail.log; exit 1)
 
 # Layout picture, drawn from the DEF

@@ -12,7 +12,7 @@ run                             commit   stage      WNS (ns)    TNS (ns) hold   
 =============================== ======== ========== =========== ======== ======== ========= ======= ============
 first_synthesis (N=32)          234c4a7  synthesis  -1.448 est  n/a      not run  not run   not run 1,794,316
 sizing (N=24)                   234c4a7  synthesis  -1.561 est  n/a      not run  not run   not run 1,717,271
-placement_n24                   see rec. placement  +0.508 est  0.000    not run  not run   not run 1,859,903
+placement_n24                   cd1a5ec  placement  +0.508 est  0.000    not run  not run   not run 1,859,903
 =============================== ======== ========== =========== ======== ======== ========= ======= ============
 
 Synthesis slack is the synthesis tool's own estimate before any repair, so it
