@@ -344,6 +344,7 @@ module bmt_tb;
   int applied_entry = 0;
   int applied_threshold = 0;
   bit config_valid = 1'b0;
+  bit zero_length = 1'b0;
 
   // Reset bookkeeping
   bit excuse_smp = 1'b0;
@@ -403,7 +404,7 @@ module bmt_tb;
   endfunction
 
   function automatic bit excused_now();
-    return excuse_smp || excuse_est || smp_edge <= excuse_until_edge || !config_valid;
+    return excuse_smp || excuse_est || smp_edge <= excuse_until_edge || !config_valid || zero_length;
   endfunction
 
   function automatic void excuse_pending_peaks();
@@ -510,6 +511,7 @@ module bmt_tb;
       fail($sformatf("trigger at smp edge %0d while est is in reset", smp_edge));
     if (est_block_start > smp_edge_time) lost_at_once = 1'b1;
     if (!config_valid) fail($sformatf("trigger at smp edge %0d with no applied configuration", smp_edge));
+    if (zero_length) fail($sformatf("trigger at smp edge %0d under an entry that must apply with length 0", smp_edge));
 
     // Match a sync word
     for (int i = 0; i < peak_edge_q.size(); i++) begin
@@ -736,6 +738,16 @@ module bmt_tb;
   bit apb_on_scan = 1'b0;
   bit apb_in_access = 1'b0;
   int crossing_waits = 0;
+  int apb_output_changes = 0;
+
+  // Check that APB outputs change only while apb_clk is high, after its rising edge
+  always @(apb_pready or apb_pslverr or apb_prdata) begin
+    if (monitors_on && apb_rst_n === 1'b1 && scan_mode === 1'b0 && !apb_on_scan) begin
+      apb_output_changes++;
+      if (apb_clk !== 1'b1) fail($sformatf("APB outputs changed while apb_clk is low (pready %b pslverr %b prdata %h)",
+                                           apb_pready, apb_pslverr, apb_prdata));
+    end
+  end
 
   task automatic apb_rise();
     if (apb_on_scan) @(posedge scan_clk);
@@ -1232,6 +1244,54 @@ module bmt_tb;
     check_counters();
     if (strobe_total != trigger_count || records_equal != trigger_count)
       fail($sformatf("%0d triggers and %0d equal records, the model gives %0d", strobe_total, records_equal, trigger_count));
+    check_length_limits(config_entry(0), config_threshold(0));
+  endtask
+
+  // Replay burst 0 under an entry whose L must apply as length 0, then under the entry as loaded
+  task automatic check_length_limits(input int entry, input int threshold);
+    int base = 64 * entry;
+    logic [31:0] saved [4];
+    logic [95:0] signs;
+    int lengths [2];
+    int strobes;
+    int excused;
+
+    exact = 1'b0;
+    for (int w = 0; w < 4; w++) saved[w] = reference[base + 60 + w];
+
+    // Shift the sync signs up one symbol, so that L = N_TAPS + 1 ends in the same N_TAPS symbols
+    signs = {saved[2], saved[1], saved[0]} << 2;
+    lengths = '{N_TAPS + 1, 0};
+    foreach (lengths[i]) begin
+      for (int w = 0; w < 3; w++) reference[base + 60 + w] = lengths[i] == 0 ? saved[w] : signs[32 * w +: 32];
+      reference[base + 63] = {saved[3][31:14], 6'(lengths[i]), saved[3][7:0]};
+      for (int w = 60; w < 64; w++) apb_write(ADDR_REFERENCE + 13'(4 * (base + w)), reference[base + w]);
+      check_reference(base + 60, 4);
+      strobes = strobe_total;
+      excused = excused_peaks;
+      apply_config(entry, threshold);
+      zero_length = 1'b1;
+      $display("entry %0d with L = %0d, no trigger expected", entry, lengths[i]);
+      play(0, last_line(0) + 40);
+      drain();
+      zero_length = 1'b0;
+      if (strobe_total != strobes) fail($sformatf("%0d triggers with L = %0d", strobe_total - strobes, lengths[i]));
+      if (excused_peaks == excused) fail($sformatf("the sync word of burst 0 was not played with L = %0d", lengths[i]));
+    end
+
+    // Restore the entry, which must trigger again
+    for (int w = 0; w < 4; w++) begin
+      reference[base + 60 + w] = saved[w];
+      apb_write(ADDR_REFERENCE + 13'(4 * (base + 60 + w)), saved[w]);
+    end
+    check_reference(base + 60, 4);
+    strobes = strobe_total;
+    apply_config(entry, threshold);
+    $display("entry %0d restored to L = %0d", entry, sync_length(entry));
+    play(0, last_line(0) + 40);
+    drain();
+    if (strobe_total != strobes + 1) fail($sformatf("%0d triggers for burst 0 after the entry was restored, expected 1", strobe_total - strobes));
+    check_counters();
   endtask
 
   // Registers, reference loading, symbol readout and conflicts
@@ -1984,8 +2044,9 @@ module bmt_tb;
       "occ_pulses": run_occ_pulses();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
-    $display("%0d triggers, %0d records, %0d first triggers after a reset checked for their start address, %0d errors at %t",
-             strobe_total, records_received, fresh_ring_checks, errors, $realtime);
+    if (apb_output_changes == 0) fail("no APB output change was checked against apb_clk");
+    $display("%0d triggers, %0d records, %0d first triggers after a reset checked for their start address, %0d APB output changes, %0d errors at %t",
+             strobe_total, records_received, fresh_ring_checks, apb_output_changes, errors, $realtime);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);
     $finish;
