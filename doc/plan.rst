@@ -689,7 +689,10 @@ Reset length
 Sizing of N_TAPS
 ----------------
 
-N_TAPS is planned at 32. The unit estimates add up to about 34,600 cells at
+The first synthesis of the complete RTL gave 65,384 logic cells at
+N_TAPS = 32 and 60,532 at 24, so N_TAPS is 24 and the planned size is
+corrected to the measured figure (the run record First synthesis and
+sizing). N_TAPS was planned at 32. The unit estimates add up to about 34,600 cells at
 that size, above the planned 32,000. The correlator holds about 11,000 cells,
 about 340 cells a tap, so the rule below is expected to move N_TAPS toward 24
 to 26. After the first synthesis, N_TAPS is set, within 24 to 48, to the value
