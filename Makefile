@@ -76,6 +76,107 @@ detail: $(FLOW_DIR)/3_3_detail.odb
 $(FLOW_DIR)/3_3_detail.odb: $(STAMP_DIR)/detail.sha
 	$(PNR_RUN) flow/detail_place.tcl > $(FLOW_DIR)/logs/3_3_detail.log 2>&1 || (tail -30 $(FLOW_DIR)/logs/3_3_detail.log; exit 1)
 
+# Clock tree, routing and final views
+# These stages run on ROUTE_THREADS, and the earlier stages keep THREADS.
+ROUTE_THREADS ?= 8
+ROUTE_SETTINGS := flow/route_settings.tcl flow/scenes.tcl flow/load.tcl $(SETTINGS) $(LAYOUT_HOOKS) $(ROUTE_HOOKS)
+STAMP_cts = $(FLOW_DIR)/3_3_detail.odb flow/cts.tcl $(ROUTE_SETTINGS)
+STAMP_repair = $(FLOW_DIR)/4_1_cts.odb flow/cts_repair.tcl $(ROUTE_SETTINGS)
+STAMP_groute = $(FLOW_DIR)/4_2_repair.odb flow/global_route.tcl $(ROUTE_SETTINGS)
+STAMP_route = $(FLOW_DIR)/4_3_groute.odb flow/detail_route.tcl $(ROUTE_SETTINGS)
+STAMP_eco = $(FLOW_DIR)/4_4_route.odb flow/eco.tcl $(ROUTE_SETTINGS)
+STAMP_final = $(FLOW_DIR)/4_5_eco.odb flow/final.tcl $(ROUTE_SETTINGS)
+
+$(STAMP_DIR)/cts.sha: $(FLOW_DIR)/3_3_detail.odb
+$(STAMP_DIR)/repair.sha: $(FLOW_DIR)/4_1_cts.odb
+$(STAMP_DIR)/groute.sha: $(FLOW_DIR)/4_2_repair.odb
+$(STAMP_DIR)/route.sha: $(FLOW_DIR)/4_3_groute.odb
+$(STAMP_DIR)/eco.sha: $(FLOW_DIR)/4_4_route.odb
+$(STAMP_DIR)/final.sha: $(FLOW_DIR)/4_5_eco.odb
+
+ROUTE_STAGES := 4_1_cts 4_2_repair 4_3_groute 4_4_route 4_5_eco 5_final
+$(foreach stage,$(ROUTE_STAGES),$(FLOW_DIR)/$(stage).odb): private THREADS = $(ROUTE_THREADS)
+
+.PHONY: cts groute route eco final gds check-clocks check-clocks-bad signoff
+
+# Clock tree and the timing repair behind it
+cts: $(FLOW_DIR)/4_2_repair.odb
+$(FLOW_DIR)/4_1_cts.odb: $(STAMP_DIR)/cts.sha
+	$(PNR_RUN) flow/cts.tcl > $(FLOW_DIR)/logs/4_1_cts.log 2>&1 || (tail -30 $(FLOW_DIR)/logs/4_1_cts.log; exit 1)
+	grep -h "^cts " $(FLOW_DIR)/logs/4_1_cts.log
+$(FLOW_DIR)/4_2_repair.odb: $(STAMP_DIR)/repair.sha
+	$(PNR_RUN) flow/cts_repair.tcl > $(FLOW_DIR)/logs/4_2_repair.log 2>&1 || (tail -30 $(FLOW_DIR)/logs/4_2_repair.log; exit 1)
+	grep -h "^repair " $(FLOW_DIR)/logs/4_2_repair.log
+
+# Global routing, antenna repair and fill cells
+groute: $(FLOW_DIR)/4_3_groute.odb
+$(FLOW_DIR)/4_3_groute.odb: $(STAMP_DIR)/groute.sha
+	$(PNR_RUN) flow/global_route.tcl > $(FLOW_DIR)/logs/4_3_groute.log 2>&1 || (tail -30 $(FLOW_DIR)/logs/4_3_groute.log; exit 1)
+	grep -h "GRT-9010\|^groute_final\|^antenna" $(FLOW_DIR)/logs/4_3_groute.log
+
+# Detailed routing
+route: $(FLOW_DIR)/4_4_route.odb
+$(FLOW_DIR)/4_4_route.odb: $(STAMP_DIR)/route.sha
+	$(PNR_RUN) flow/detail_route.tcl > $(FLOW_DIR)/logs/4_4_route.log 2>&1 || (tail -30 $(FLOW_DIR)/logs/4_4_route.log; exit 1)
+	grep -h "^router violations\|^route " $(FLOW_DIR)/logs/4_4_route.log
+
+# Last hold and slew repair on the routed database
+eco: $(FLOW_DIR)/4_5_eco.odb
+$(FLOW_DIR)/4_5_eco.odb: $(STAMP_DIR)/eco.sha
+	$(PNR_RUN) flow/eco.tcl > $(FLOW_DIR)/logs/4_5_eco.log 2>&1 || (tail -30 $(FLOW_DIR)/logs/4_5_eco.log; exit 1)
+	grep -h "^router violations\|^antenna nets\|^eco " $(FLOW_DIR)/logs/4_5_eco.log
+
+# Final database, DEF, netlist and parasitics
+$(FLOW_DIR)/5_final.odb: $(STAMP_DIR)/final.sha
+	$(PNR_RUN) flow/final.tcl > $(FLOW_DIR)/logs/5_final.log 2>&1 || (tail -30 $(FLOW_DIR)/logs/5_final.log; exit 1)
+$(FLOW_DIR)/5_final.def $(FLOW_DIR)/5_final.v: $(FLOW_DIR)/5_final.odb ;
+
+# GDS merged by KLayout from the final DEF and the layouts of the cells and SRAMs
+KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+GDS_LEFS = $(shell echo 'source $(SETTINGS); puts [concat $$tech_lef $$cell_lef $$sram_lefs]' | tclsh)
+GDS_CELLS = $(shell echo 'set env(THREADS) 1; source flow/route_settings.tcl; puts [concat $$cell_gds $$sram_gds]' | tclsh)
+GDS_LAYER_MAP = $(shell echo 'set env(THREADS) 1; source flow/route_settings.tcl; puts $$layer_map' | tclsh)
+gds: $(FLOW_DIR)/5_final.gds
+$(FLOW_DIR)/5_final.gds: $(FLOW_DIR)/5_final.odb flow/gds_merge.py
+	GDS_DEF=$(FLOW_DIR)/5_final.def GDS_OUT=$@ GDS_LAYER_MAP="$(GDS_LAYER_MAP)" GDS_LEFS="$(GDS_LEFS)" \
+	    GDS_CELLS="$(GDS_CELLS)" $(KLAYOUT_PYTHON) flow/gds_merge.py
+
+# Picture of the final layout
+$(FLOW_DIR)/bmt_final.png: $(FLOW_DIR)/5_final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/5_final.def PICTURE=$@ \
+	    openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture_final.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/picture_final.log; exit 1)
+
+final: $(FLOW_DIR)/5_final.gds $(FLOW_DIR)/bmt_final.png
+
+# Insertion delay and skew of the fast trees in every mode
+CLOCK_DB ?= $(FLOW_DIR)/5_final.odb
+check-clocks: private THREADS = $(ROUTE_THREADS)
+check-clocks: $(CLOCK_DB) scripts/check_clocks.tcl
+	CHECK_DB=$(CLOCK_DB) $(PNR_RUN) scripts/check_clocks.tcl > $(FLOW_DIR)/logs/check_clocks.log 2>&1; status=$$?; \
+	    grep "^PASS\|^FAIL\|^checking\|sinks in\|^Error\|^     " $(FLOW_DIR)/logs/check_clocks.log; exit $$status
+
+# The clock check must fail where a limit lies below the measured figure
+CLOCKS_BAD_LOG := $(FLOW_DIR)/tests/check_clocks_bad.log
+check-clocks-bad: private THREADS = $(ROUTE_THREADS)
+check-clocks-bad: $(CLOCK_DB) scripts/check_clocks.tcl
+	mkdir -p $(dir $(CLOCKS_BAD_LOG))
+	if CHECK_DB=$(CLOCK_DB) INSERTION_LIMIT=1.0 SKEW_LIMIT=0.1 \
+	    $(PNR_RUN) scripts/check_clocks.tcl > $(CLOCKS_BAD_LOG) 2>&1; then \
+	    echo "the clock check passed limits below the measured figures"; exit 1; fi
+	grep "^FAIL" $(CLOCKS_BAD_LOG)
+	grep -q "^FAIL func .*insertion .* (limit 1.00)" $(CLOCKS_BAD_LOG)
+	@echo "the clock check failed on limits below the measured figures"
+
+# Full sign-off: the layout to GDS, the sign-off command and the project's own checks
+FINAL_NETLIST := $(FLOW_DIR)/5_final.v
+signoff: final
+	signoff run signoff/bmt.toml --out build/signoff_full; status=$$?; \
+	$(MAKE) check-clocks || status=1; \
+	$(MAKE) check-floorplan CHECK_DB=$(FLOW_DIR)/5_final.odb || status=1; \
+	$(MAKE) occ-check scan-check xcheck OCC_NETLIST=$(FINAL_NETLIST) SCAN_NETLIST=$(FINAL_NETLIST) \
+	    XCHECK_NETLIST=$(FINAL_NETLIST) || status=1; \
+	exit $$status
+
 # Layout picture, drawn from the DEF
 picture: $(FLOW_DIR)/bmt_placed.png
 $(FLOW_DIR)/bmt_placed.png: $(FLOW_DIR)/3_3_detail.odb flow/picture.tcl
@@ -147,7 +248,7 @@ cases:
 CI_DIR := build/ci
 .PHONY: ci signoff-function signoff-early
 signoff-function:
-	signoff run signoff/bmt.toml --only lock,design,bench,mutants --out $(CI_DIR)/function
+	signoff run signoff/bmt.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 
 signoff-early: early-def
 	signoff run signoff/bmt.toml --early $(FLOW_DIR)/3_2_scan.def --out $(CI_DIR)/early
