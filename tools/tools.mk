@@ -12,6 +12,7 @@ SYNTH_RUN = $(SYNTH) --run-record $(FLOW_DIR)/logs/1_synth.run.json $(SYNTH_SCRI
 # Layout steps are OpenROAD Tcl scripts, with settings of laypnr's own in a hook
 PNR_RUN = $(PNR) -no_splash -threads $(THREADS) -exit
 LAYOUT_HOOKS := tools/layout_hooks.tcl
+ROUTE_HOOKS := tools/route_hooks.tcl
 
 # Equivalence of the stitched netlist against the RTL; the checker refuses
 # paths through links, so it runs in the real folder with inputs one level down
