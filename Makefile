@@ -168,14 +168,19 @@ check-clocks-bad: $(CLOCK_DB) scripts/check_clocks.tcl
 	@echo "the clock check failed on limits below the measured figures"
 
 # Full sign-off: the layout to GDS, the sign-off command and the project's own checks
+# Each step has a line of its own and notes its failure, so that every step runs and
+# make -n runs none of them.
 FINAL_NETLIST := $(FLOW_DIR)/5_final.v
+SIGNOFF_FAILED := build/signoff_full.failed
 signoff: final
-	signoff run signoff/bmt.toml --out build/signoff_full; status=$$?; \
-	$(MAKE) check-clocks || status=1; \
-	$(MAKE) check-floorplan CHECK_DB=$(FLOW_DIR)/5_final.odb || status=1; \
+	rm -f $(SIGNOFF_FAILED)
+	signoff run signoff/bmt.toml --out build/signoff_full || echo "signoff" >> $(SIGNOFF_FAILED)
+	$(MAKE) check-clocks || echo "check-clocks" >> $(SIGNOFF_FAILED)
+	$(MAKE) check-floorplan CHECK_DB=$(FLOW_DIR)/5_final.odb || echo "check-floorplan" >> $(SIGNOFF_FAILED)
 	$(MAKE) occ-check scan-check xcheck OCC_NETLIST=$(FINAL_NETLIST) SCAN_NETLIST=$(FINAL_NETLIST) \
-	    XCHECK_NETLIST=$(FINAL_NETLIST) || status=1; \
-	exit $$status
+	    XCHECK_NETLIST=$(FINAL_NETLIST) || echo "netlist checks" >> $(SIGNOFF_FAILED)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "sign-off failed in:"; cat $(SIGNOFF_FAILED); exit 1; fi
+	@echo "sign-off and the project's checks passed"
 
 # Layout picture, drawn from the DEF
 picture: $(FLOW_DIR)/bmt_placed.png
@@ -255,3 +260,7 @@ signoff-early: early-def
 
 # Continuous integration
 ci: model-check model-check-bad signoff-function ci-flow check-floorplan-bad eqcheck signoff-early netlist-checks
+
+# Feed points of the static drop at the chip's assumed straps
+power-sources: $(FLOW_DIR)/5_final.def scripts/power_sources.py
+	python3 scripts/power_sources.py $(FLOW_DIR)/5_final.def > signoff/power_sources.toml

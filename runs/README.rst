@@ -3,9 +3,10 @@ Runs
 
 Each run that decided something has a record in this folder. Slack is setup
 slack at the slow corner (1.08 V, 125 C) with 5% derates and 3% uncertainty,
-on placement wire estimates and ideal clocks, in the worst of the three modes.
-Hold, the clock tree and routing have not been run yet, so those columns read
-"not run".
+in the worst of the three modes, on placement wire estimates and ideal clocks
+up to placement and on extracted wires with the built tree after routing. Hold
+is the worst at the slow and fast corners. Runs that stopped before the clock
+tree read "not run" in the later columns.
 
 =============================== ======== ========== =========== ======== ======== ========= ======= ============
 run                             commit   stage      WNS (ns)    TNS (ns) hold     overflow  DRC     area (um2)
@@ -13,6 +14,7 @@ run                             commit   stage      WNS (ns)    TNS (ns) hold   
 first_synthesis (N=32)          234c4a7  synthesis  -1.448 est  n/a      not run  not run   not run 1,794,316
 sizing (N=24)                   234c4a7  synthesis  -1.561 est  n/a      not run  not run   not run 1,717,271
 placement_n24                   cd1a5ec  placement  +0.508 est  0.000    not run  not run   not run 1,859,903
+route_n24                       9105849  routed     +0.193 est  0.000    +0.103   2 edges   0       1,884,052
 =============================== ======== ========== =========== ======== ======== ========= ======= ============
 
 Synthesis slack is the synthesis tool's own estimate before any repair, so it

@@ -1,9 +1,10 @@
-include = "signoff/bmt.limits.toml"
+include = ["signoff/bmt.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
 synth = "build/flow/1_synth.v"
-def = "build/flow/3_3_detail.def"
+def = "build/flow/5_final.def"
+gds = "build/flow/5_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
