@@ -144,8 +144,16 @@ foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {[[$shape getTechLayer] getRoutingLevel] > $metal5} {
+    set iterator [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+        if {[$shape isVia]} {
+            set layer [[$shape getTechVia] getTopLayer]
+        } else {
+            set layer [$shape getTechLayer]
+        }
+        if {[$layer getRoutingLevel] > $metal5} {
             fail "net [$net getName] routes above Metal5"
             break
         }
@@ -178,7 +186,7 @@ proc scan_loads {net} {
         set master [[$inst getMaster] getName]
         if {$pin eq "SCD"} {
             lappend found [$inst getName]
-        } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
+        } elseif {[regexp {^sg13g2_(buf|inv|dlygate4sd[0-9])_} $master]} {
             set output [[$inst getFirstOutput] getNet]
             if {$output ne "NULL"} {
                 lappend found {*}[scan_loads $output]
