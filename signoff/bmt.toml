@@ -37,3 +37,48 @@ reason = "the scan chains are stitched after placement"
 top = "bmt_tb"
 files = ["tb/bmt_tb.sv"]
 plusargs = ["+test=occ_pulses"]
+
+# Crossings
+
+[[crossing]]
+scheme = "other"
+modes = ["capture"]
+from = ["est_rst_n", "smp_rst_n", "apb_rst_n"]
+reason = "in scan mode the reset synchronizers are bypassed, so the tester drives every flop's reset directly and holds it high through the capture"
+
+[[crossing]]
+scheme = "other"
+from = ["est_rst_n", "smp_rst_n"]
+to = ["u_occ_est.pulse_count_q", "u_occ_smp.pulse_count_q", "u_occ_est.shift_done_q", "u_occ_smp.shift_done_q"]
+reason = "the OCC control flops act only in scan mode; in func mode scan_mode holds each fast gate open and the scan gate shut, so their reset release can't reach a clock"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["est_rst_n", "smp_rst_n", "apb_rst_n"]
+reason = "each raw reset reaches only reset synchronizers of its own and of the other domains"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.acknowledge_q", "u_apb_bridge.request_q", "u_apb_regs.control_freeze", "u_capture.complete_out_q", "u_capture.gray_q", "u_reference.request_q", "u_scheduler.acknowledge_q", "u_scheduler.release_q", "u_trigger.cfg_acknowledge", "u_trigger.desc_request", "u_occ_est.shift_done_q", "u_occ_smp.shift_done_q"]
+reason = "request and acknowledge toggles, per-bank Gray write addresses and complete flags, bank release toggles, freeze bits and the OCC's scan_en record, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reference.cfg_data"]
+reason = "the configuration is held from the request toggle until the acknowledge, and smp takes it only after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_trigger.desc_data"]
+reason = "the burst descriptor is held from the request toggle until the acknowledge, and est takes it only after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.address_q", "u_apb_bridge.write_q", "u_apb_bridge.write_data_q", "u_apb_bridge.entry_q", "u_apb_bridge.threshold_q"]
+reason = "the APB access is held from the four-phase request until the acknowledge, and est acts on it only after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.response_data_q", "u_apb_bridge.response_error_q"]
+reason = "the est answer is held until the request falls, and the APB side reads it only after its synchronized acknowledge"
