@@ -731,3 +731,12 @@ The following rules settle cases that normal operation does not reach.
 * After an est reset the first apply pass writes store 0, and a pass that
   writes no store leaves the alternation unchanged.
 
+
+RTL freeze and outline
+----------------------
+
+The RTL is frozen at commit cd1a5ec, where N_TAPS became 24. Its netlist
+gives, by the 52% utilization rule on a 1.3:1 rectangle, a core of 2072.64 by
+1595.16 µm (3,306,192 µm²) and a die of 2091.84 by 1610.28 µm
+(3,368,428 µm²). Later changes to the RTL need a reason from a report, a
+review or a failing test.

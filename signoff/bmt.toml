@@ -82,3 +82,12 @@ reason = "the APB access is held from the four-phase request until the acknowled
 scheme = "qualified"
 from = ["u_apb_bridge.response_data_q", "u_apb_bridge.response_error_q"]
 reason = "the est answer is held until the request falls, and the APB side reads it only after its synchronized acknowledge"
+
+# Outline at the RTL freeze
+[[goal]]
+figure = "core_area_um2"
+max = 3306200
+
+[[goal]]
+figure = "die_area_um2"
+max = 3368500
