@@ -177,8 +177,8 @@ signoff: final
 	signoff run signoff/bmt.toml --out build/signoff_full || echo "signoff" >> $(SIGNOFF_FAILED)
 	$(MAKE) check-clocks || echo "check-clocks" >> $(SIGNOFF_FAILED)
 	$(MAKE) check-floorplan CHECK_DB=$(FLOW_DIR)/5_final.odb || echo "check-floorplan" >> $(SIGNOFF_FAILED)
-	$(MAKE) occ-check scan-check xcheck OCC_NETLIST=$(FINAL_NETLIST) SCAN_NETLIST=$(FINAL_NETLIST) \
-	    XCHECK_NETLIST=$(FINAL_NETLIST) || echo "netlist checks" >> $(SIGNOFF_FAILED)
+	$(MAKE) occ-check scan-check xcheck latency-check OCC_NETLIST=$(FINAL_NETLIST) SCAN_NETLIST=$(FINAL_NETLIST) \
+	    XCHECK_NETLIST=$(FINAL_NETLIST) LATENCY_NETLIST=$(FINAL_NETLIST) || echo "netlist checks" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "sign-off failed in:"; cat $(SIGNOFF_FAILED); exit 1; fi
 	@echo "sign-off and the project's checks passed"
 
@@ -259,6 +259,8 @@ signoff-early: early-def
 	signoff run signoff/bmt.toml --early $(FLOW_DIR)/3_2_scan.def --out $(CI_DIR)/early
 
 # Continuous integration
+# CI stops at the stitched placement, so its workload runs on that netlist
+ci: LATENCY_NETLIST = $(FLOW_DIR)/3_2_scan.v
 ci: model-check model-check-bad signoff-function ci-flow check-floorplan-bad eqcheck signoff-early netlist-checks
 
 # Feed points of the static drop at the chip's assumed straps

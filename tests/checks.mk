@@ -8,10 +8,12 @@ export NETLIST_SIM
 OCC_NETLIST ?= $(FLOW_DIR)/1_synth.v
 SCAN_NETLIST ?= $(FLOW_DIR)/3_2_scan.v
 XCHECK_NETLIST ?= $(FLOW_DIR)/1_synth.v
+LATENCY_NETLIST ?= $(FLOW_DIR)/5_final.v
 
-.PHONY: netlist-checks occ-check occ-check-bad scan-check scan-check-bad xcheck xcheck-bad
+.PHONY: netlist-checks occ-check occ-check-bad scan-check scan-check-bad xcheck xcheck-bad \
+    latency-check latency-check-bad
 
-netlist-checks: occ-check scan-check xcheck
+netlist-checks: occ-check scan-check xcheck latency-check
 
 # Run a check on a netlist with known faults; it must fail and name each of them
 # Arguments: script, netlist, edit file, work folder, expected lines
@@ -48,3 +50,19 @@ xcheck: $(XCHECK_NETLIST)
 
 xcheck-bad: $(XCHECK_NETLIST)
 	$(call expect_failure,tests/xcheck/xcheck.py,$(XCHECK_NETLIST),tests/cases/xcheck_unreset_flop.edit,$(CHECK_DIR)/xcheck_bad,tests/cases/xcheck_unreset_flop.expected)
+
+# Trigger and verdict latencies of the workload run on the final netlist
+latency-check: $(LATENCY_NETLIST)
+	$(PYTHON) tests/latency/latency_check.py --netlist $(LATENCY_NETLIST) --work $(CHECK_DIR)/latency
+
+# Run it against goals tightened below the design's figures; it must fail on each
+latency-check-bad: $(LATENCY_NETLIST)
+	rm -rf $(CHECK_DIR)/latency_bad && mkdir -p $(CHECK_DIR)/latency_bad
+	if $(PYTHON) tests/latency/latency_check.py --netlist $(LATENCY_NETLIST) --work $(CHECK_DIR)/latency_bad \
+	    --tighten tests/cases/latency_tight.toml > $(CHECK_DIR)/latency_bad/check.log 2>&1; then \
+	    cat $(CHECK_DIR)/latency_bad/check.log; echo "FAIL $@: the check passed goals below the measured figures"; exit 1; fi
+	grep "^FAIL" $(CHECK_DIR)/latency_bad/check.log
+	while read -r expected; do \
+	    grep -qF -- "$$expected" $(CHECK_DIR)/latency_bad/check.log || { echo "FAIL $@: missed '$$expected'"; exit 1; }; \
+	done < tests/cases/latency_tight.expected
+	@echo "PASS $@: the check failed on every tightened goal"
