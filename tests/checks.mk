@@ -52,11 +52,11 @@ xcheck-bad: $(XCHECK_NETLIST)
 	$(call expect_failure,tests/xcheck/xcheck.py,$(XCHECK_NETLIST),tests/cases/xcheck_unreset_flop.edit,$(CHECK_DIR)/xcheck_bad,tests/cases/xcheck_unreset_flop.expected)
 
 # Trigger and verdict latencies of the workload run on the final netlist
-latency-check: $(LATENCY_NETLIST)
+latency-check:
 	$(PYTHON) tests/latency/latency_check.py --netlist $(LATENCY_NETLIST) --work $(CHECK_DIR)/latency
 
 # Run it against goals tightened below the design's figures; it must fail on each
-latency-check-bad: $(LATENCY_NETLIST)
+latency-check-bad:
 	rm -rf $(CHECK_DIR)/latency_bad && mkdir -p $(CHECK_DIR)/latency_bad
 	if $(PYTHON) tests/latency/latency_check.py --netlist $(LATENCY_NETLIST) --work $(CHECK_DIR)/latency_bad \
 	    --tighten tests/cases/latency_tight.toml > $(CHECK_DIR)/latency_bad/check.log 2>&1; then \
