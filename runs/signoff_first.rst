@@ -35,7 +35,7 @@ electrical       PASS     28 of 28 items
 sdc              PASS     32 of 32 items
 constrained      PASS     26 of 26 items
 exceptions       PASS     3 of 3 items
-drc              see below
+drc              not ended (see below)
 ================ ======== ==================================================
 
 Crossings
@@ -63,3 +63,12 @@ slow corner, against 2.7 ns and 0.6 ns.
 The static drop was computed at the feed points where the TopMetal1 stripes
 cross the chip's assumed TopMetal2 straps (the integration notes give their
 positions), 216 for VDD and 224 for VSS.
+
+DRC
+---
+
+The kit's decks front, back and wells and the extra rule decks 1, 2, 3 and 5
+ended with no marker. Extra decks 0 and 4, each on one thread, were still
+running after 77 minutes, and the run was stopped there, so DRC has no
+verdict and stands in signoff/pending. The run also did not reach its goals,
+record and faults checks.
