@@ -1,5 +1,8 @@
 include = ["signoff/bmt.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
+# The extra IHP rule decks run flat on one thread and took over 77 minutes
+# each on this die: allow every tool four times its usual time.
+patience = 4
 
 [files]
 synth = "build/flow/1_synth.v"
