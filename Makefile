@@ -112,7 +112,7 @@ $(FLOW_DIR)/4_2_repair.odb: $(STAMP_DIR)/repair.sha
 groute: $(FLOW_DIR)/4_3_groute.odb
 $(FLOW_DIR)/4_3_groute.odb: $(STAMP_DIR)/groute.sha
 	$(PNR_RUN) flow/global_route.tcl > $(FLOW_DIR)/logs/4_3_groute.log 2>&1 || (tail -30 $(FLOW_DIR)/logs/4_3_groute.log; exit 1)
-	grep -h "GRT-9010\|^groute_final\|^antenna" $(FLOW_DIR)/logs/4_3_groute.log
+	grep -h "^global route overflow\|^groute_final\|^antenna" $(FLOW_DIR)/logs/4_3_groute.log
 
 # Detailed routing
 route: $(FLOW_DIR)/4_4_route.odb

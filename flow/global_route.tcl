@@ -12,7 +12,11 @@ set_routing_layers -signal [join $routing_layers -]
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_report_file $flow_dir/reports/4_3_congestion.rpt -verbose
+# The router writes its congestion report only while gcell edges stay over their adjusted
+# capacity, so the report of the last routing call tells whether any overflow is left.
+set congestion_report $flow_dir/reports/4_3_congestion.rpt
+file delete -force $congestion_report
+global_route -congestion_report_file $congestion_report -verbose
 
 # Report timing on the global routes
 estimate_parasitics -global_routing
@@ -32,7 +36,20 @@ report_scenes groute_repair
 global_route -start_incremental
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
 detailed_placement
+file delete -force $congestion_report
 global_route -end_incremental
+
+# Detailed routing starts only from global routes without overflow
+set overflow_edges 0
+if {[file exists $congestion_report]} {
+    set report [open $congestion_report]
+    set overflow_edges [regexp -all -line {^violation type:} [read $report]]
+    close $report
+}
+puts "global route overflow: $overflow_edges gcell edges over their adjusted capacity"
+if {[file exists $congestion_report]} {
+    error "global routes overflow; see $congestion_report"
+}
 check_placement
 puts "antenna nets left: [check_antennas -report_file $flow_dir/reports/4_3_antenna.rpt]"
 
