@@ -2,12 +2,13 @@ Design review
 =============
 
 The plan of `bmt` was reviewed before any design work, from the requirements
-and the plan alone. The reviewers worked concrete cases through ordinary
+and the plan alone. The review worked concrete cases through ordinary
 operation, limits, errors and mode changes, and recomputed the budgets. The
 table gives every fault found, with the fix now in the specification and the
 testbench run or flow run that covers it. Rows 10 to 13 were found later by
-reading the specification against the requirements, and row 14 by the
-reference model's case generator.
+reading the specification against the requirements, row 14 by the
+reference model's case generator, and row 15 by the scan stitching of the
+first placement.
 
 .. list-table::
    :header-rows: 1
@@ -134,6 +135,21 @@ reference model's case generator.
        a second read of the preamble per symbol. The verdict is bit-exact with
        the specification either way.
      - workload, reconfig, short (EVM figures from the case generator)
+   * - 15
+     - The plan asks for eight chains of one domain each, shared out by flop
+       count, with the longest at most 15% above the mean. With 3,418 est,
+       2,869 smp and 126 APB flops on chains the mean is 801.6 and the
+       longest may hold 921. The est flops then need four chains and the smp
+       flops four, and the APB flops a ninth, so no split of eight chains
+       meets all three rules. The best (four est chains of 855, three smp
+       chains of 957) is 19.4% above the mean.
+     - medium
+     - Open. One domain per chain is kept, because a chain that crosses from
+       one clock tree to another needs a lock-up latch at the crossing, and
+       its shift hold then rests on the skew between two trees. The cost is shift time: 957 cycles a load against
+       855 for a split within 15%. Meeting the rule needs the APB flops on an
+       smp chain behind a lock-up latch, or a ninth scan port.
+     - scan check of the floorplan script (longest chain against the mean)
 
 The review also recomputed these figures without finding a fault: the trigger
 path takes 9 cycles against 10, a record follows its burst's last sample by

@@ -417,14 +417,19 @@ through a buffer tree of its own, because it reaches every flop.
 ========== =========== ================================================
 chain      domain      contents
 ========== =========== ================================================
-0          apb         register file, APB side of the bridge
-1 to 7     est or smp  shared by flop count, the smp chains first
+0 to 3     est         est flops, split by location
+4 to 6     smp         smp flops, split by location
+7          apb         register file, APB side of the bridge
 ========== =========== ================================================
 
 The split is fixed after the first synthesis from the real counts, and the
 scan check measures the longest chain against the mean of all eight. Because
 the APB domain is small and keeps a chain of its own, the rule holds only when
-the est and smp counts share out evenly over the seven other chains.
+the est and smp counts share out evenly over the seven other chains. With the
+counts of the frozen RTL (3,418 est, 2,869 smp and 126 APB flops on chains)
+they do not: four est chains of 855 and three smp chains of 957 are the best
+split, 19.4% above the mean of 801.6, and no split of seven chains reaches
+15% (row 15 of the review table).
 
 Clock structure
 ---------------
@@ -507,15 +512,19 @@ Capture buffers
     and cb2 and cb3 in MX directly below them. Their pin edges face each
     other across a channel of 80 µm, which holds the wrapper registers. The
     write bus enters the channel from its west end and the read bus leaves
-    from its east end, so the smp and est trees meet there. The stack takes
-    1,411 µm by 540 µm with its halos.
+    from its east end, so the smp and est trees meet there. The halos of the
+    west and east pairs abut, so that a gap of about 20 µm between them
+    carries the wires that reach the channel from the south; with a gap of
+    one halo, global routing left that gap over its capacity (run record
+    Routing without overflow). The stack takes 1,401 µm by 532 µm with its
+    halos.
 
 Reference and symbol SRAMs
     The four single-port SRAMs form a column at the east edge, in the
     north-east corner: ref0 (R0) above ref1 (MX), then sym0 (R0) above sym1
-    (MX). Each pair faces a channel of 40 µm that holds its DOUT registers and
-    opens to the west. The column takes 437 µm by 740 µm with its halos, and
-    leaves a gap of about 130 µm to the capture stack.
+    (MX). Each pair faces a channel of 60 µm that holds its DOUT registers and
+    opens to the west. The column takes 427 µm by 765 µm with its halos, and
+    leaves a gap of about 245 µm to the capture stack.
 
 Logic
     The ingress and the correlator sit west of the center under the capture
