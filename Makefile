@@ -97,7 +97,7 @@ $(STAMP_DIR)/final.sha: $(FLOW_DIR)/4_5_eco.odb
 ROUTE_STAGES := 4_1_cts 4_2_repair 4_3_groute 4_4_route 4_5_eco 5_final
 $(foreach stage,$(ROUTE_STAGES),$(FLOW_DIR)/$(stage).odb): private THREADS = $(ROUTE_THREADS)
 
-.PHONY: cts groute route eco final gds check-clocks check-clocks-bad signoff
+.PHONY: cts groute route eco final gds runs-picture check-clocks check-clocks-bad signoff
 
 # Clock tree and the timing repair behind it
 cts: $(FLOW_DIR)/4_2_repair.odb
@@ -147,6 +147,11 @@ $(FLOW_DIR)/bmt_final.png: $(FLOW_DIR)/5_final.odb flow/picture.tcl
 	    openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture_final.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/picture_final.log; exit 1)
 
 final: $(FLOW_DIR)/5_final.gds $(FLOW_DIR)/bmt_final.png
+
+# Small picture of the final layout for the README, committed as runs/bmt_routed.png
+runs-picture: $(FLOW_DIR)/5_final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/5_final.def PICTURE=runs/bmt_routed.png PICTURE_RESOLUTION=3.5 \
+	    openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture_runs.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/picture_runs.log; exit 1)
 
 # Insertion delay and skew of the fast trees in every mode
 CLOCK_DB ?= $(FLOW_DIR)/5_final.odb

@@ -15,6 +15,9 @@ first_synthesis (N=32)          234c4a7  synthesis  -1.448 est  n/a      not run
 sizing (N=24)                   234c4a7  synthesis  -1.561 est  n/a      not run  not run   not run 1,717,271
 placement_n24                   cd1a5ec  placement  +0.508 est  0.000    not run  not run   not run 1,859,903
 route_n24                       9105849  routed     +0.193 est  0.000    +0.103   2 edges   0       1,884,052
+signoff_first                   aebe571  sign-off   +0.020 est  0.000    +0.078   2 edges   unended 1,884,052
+gr_metal2_025 (dropped)         05f1e59  g. route   +0.212 est  0.000    +0.100   4 edges   not run not read
+route_no_overflow               7fb09f9  routed     +0.280 est  0.000    +0.098   0 edges   0       1,890,228
 =============================== ======== ========== =========== ======== ======== ========= ======= ============
 
 Synthesis slack is the synthesis tool's own estimate before any repair, so it
