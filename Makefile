@@ -97,7 +97,7 @@ $(STAMP_DIR)/final.sha: $(FLOW_DIR)/4_5_eco.odb
 ROUTE_STAGES := 4_1_cts 4_2_repair 4_3_groute 4_4_route 4_5_eco 5_final
 $(foreach stage,$(ROUTE_STAGES),$(FLOW_DIR)/$(stage).odb): private THREADS = $(ROUTE_THREADS)
 
-.PHONY: cts groute route eco final gds runs-picture check-clocks check-clocks-bad signoff
+.PHONY: cts groute route eco final gds views runs-picture check-clocks check-clocks-bad signoff
 
 # Clock tree and the timing repair behind it
 cts: $(FLOW_DIR)/4_2_repair.odb
@@ -147,6 +147,17 @@ $(FLOW_DIR)/bmt_final.png: $(FLOW_DIR)/5_final.odb flow/picture.tcl
 	    openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture_final.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/picture_final.log; exit 1)
 
 final: $(FLOW_DIR)/5_final.gds $(FLOW_DIR)/bmt_final.png
+
+# Hand-off views: LEF abstract, flat SDC of every mode, and a Liberty model of each corner,
+# written in a session of its own; the netlist, the SPEF and the GDS come from the final stage
+VIEW_DIR = $(FLOW_DIR)/views
+VIEW_STEPS := abstract slow typ fast
+views: $(foreach step,$(VIEW_STEPS),$(VIEW_DIR)/$(step).done) $(FLOW_DIR)/5_final.gds
+	@echo "hand-off views in $(VIEW_DIR): $$(cd $(VIEW_DIR) && ls bmt*); netlist, SPEF and GDS: $(FLOW_DIR)/5_final.v, 5_final.spef, 5_final.gds"
+$(VIEW_DIR)/%.done: $(FLOW_DIR)/5_final.odb flow/views.tcl $(SDC)
+	mkdir -p $(VIEW_DIR)
+	VIEW_STEP=$* $(PNR_RUN) flow/views.tcl > $(FLOW_DIR)/logs/views_$*.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/views_$*.log; exit 1)
+	touch $@
 
 # Small picture of the final layout for the README, committed as runs/bmt_routed.png
 runs-picture: $(FLOW_DIR)/5_final.odb flow/picture.tcl

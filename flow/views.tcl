@@ -1,0 +1,58 @@
+# Hand-off views of bmt, one step a session
+#
+# VIEW_STEP = abstract writes the LEF abstract and the constraints of every mode as flat SDC.
+# VIEW_STEP = slow, typ or fast writes the Liberty model of that corner in func mode. Each
+# corner has a session of its own, so that no delay of another corner enters its model, and
+# the model is timed without the driving cell of the inputs, so that no arc holds the delay
+# of a driver outside the block. The parasitics are the nominal extraction of the final
+# layout, since the kit's extraction rules have one corner only.
+
+source flow/route_settings.tcl
+source flow/load.tcl
+set flow_dir $::env(FLOW_DIR)
+set view_dir $flow_dir/views
+file mkdir $view_dir
+set step $::env(VIEW_STEP)
+set_thread_count $thread_count
+
+set corner_suffix {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+set sram_suffix {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
+
+if {$step eq "abstract"} {
+    read_libraries
+    read_db $flow_dir/5_final.odb
+    write_abstract_lef -bloat_occupied_layers $view_dir/bmt.lef
+    puts "wrote $view_dir/bmt.lef"
+    foreach mode $timing_modes {
+        read_sdc -mode $mode constraints/$mode.sdc
+    }
+    foreach mode $timing_modes {
+        set_mode $mode
+        set_propagated_clock [all_clocks]
+        write_sdc $view_dir/bmt_$mode.sdc
+        puts "wrote $view_dir/bmt_$mode.sdc"
+    }
+} elseif {[dict exists $corner_suffix $step]} {
+    read_liberty $platform_dir/lib/sg13g2_stdcell_[dict get $corner_suffix $step].lib
+    foreach cell $sram_cells {
+        read_liberty $kit_dir/sg13g2_sram/lib/${cell}_[dict get $sram_suffix $step].lib
+    }
+    read_db $flow_dir/5_final.odb
+
+    # The functional constraints, with the inputs' driving cell left out
+    rename set_driving_cell view_set_driving_cell
+    proc set_driving_cell {args} {
+        puts "left out: set_driving_cell $args"
+    }
+    read_sdc constraints/func.sdc
+    rename set_driving_cell {}
+    rename view_set_driving_cell set_driving_cell
+    set_propagated_clock [all_clocks]
+
+    extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+    report_checks -path_delay max -group_path_count 1 -format end
+    write_timing_model -library_name bmt_$step -cell_name bmt $view_dir/bmt_$step.lib
+    puts "wrote $view_dir/bmt_$step.lib"
+} else {
+    error "VIEW_STEP must be abstract, slow, typ or fast, not $step"
+}
