@@ -22,3 +22,8 @@ route_no_overflow               7fb09f9  routed     +0.280 est  0.000    +0.098 
 
 Synthesis slack is the synthesis tool's own estimate before any repair, so it
 reads worse than the placed figures.
+
+runs/signoff.csv holds the main figures against which the sign-off command's
+record check compares each run. It is written by the command itself, with
+``signoff run signoff/bmt.toml --only size,placement,routing,slack,clocks,electrical,power,ir,bench,coverage,mutants --record``,
+and was last written on the layout of commit 7fb09f9.
