@@ -4,8 +4,8 @@ Integration
 `bmt` is one flat hard block, placed between the digital down-converter and
 the acquisition controller. It uses Metal1 to Metal5 for signals and Metal5
 and TopMetal1 for its power grid, and leaves TopMetal2 to the chip. The core
-is planned at about 1,980 by 1,520 µm, wide east to west. The outline in the
-LEF view of the hand-off is the one to use.
+is 2,072.64 by 1,595.16 µm in a die of 2,091.84 by 1,610.28 µm, wide east
+to west. The outline in the LEF view of the hand-off is the one to use.
 
 Pins
 ----
@@ -140,3 +140,34 @@ SDC          constraints for func, shift and capture
 
 The Liberty views are made from constraints without the driving cells of the
 block's own sign-off, so the chip supplies its own drivers and loads.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the final layout into build/flow/views,
+next to the final netlist (build/flow/5_final.v, with supplies in
+5_final_pg.v), the parasitics (5_final.spef) and the GDS (5_final.gds):
+
+============================ ===============================================
+view                         content
+============================ ===============================================
+bmt.lef                      abstract: outline, signal pins with antenna
+                             values, VDD and VSS stripes on TopMetal1, and
+                             Metal1 to Metal5 blocked over the whole die
+bmt_func.sdc, bmt_shift.sdc, the constraints of each mode, flat, with the
+bmt_capture.sdc              propagated clocks of the built trees
+bmt_slow.lib, bmt_typ.lib,   a timing model of the block in func mode at the
+bmt_fast.lib                 slow (1.08 V, 125 C), typical (1.2 V, 25 C) and
+                             fast (1.32 V, -40 C) corners
+============================ ===============================================
+
+Each Liberty model is written in a session of its own, with only its
+corner's libraries loaded, so that no delay of another corner enters it, and
+without the driving cell of the inputs, so that its arcs hold no delay of a
+driver outside the block. Its wires are the nominal extraction of the kit's
+rules, which have one corner only. The models leave out the path exceptions
+that have ``-through`` or ``-to``, so they may be tighter than the block; the
+exceptions stand in the SDC. The views were written on the layout of commit
+7fb09f9 and read back by the layout tool: the LEF as a block of 2,091.84 by
+1,610.28 µm with 238 pins, and each Liberty file as one cell. No chip-level
+timing has been run with them.
