@@ -19,6 +19,7 @@ signoff_first                   aebe571  sign-off   +0.020 est  0.000    +0.078 
 gr_metal2_025 (dropped)         05f1e59  g. route   +0.212 est  0.000    +0.100   4 edges   not run not read
 route_no_overflow               7fb09f9  routed     +0.280 est  0.000    +0.098   0 edges   0       1,890,228
 signoff_second                  fb17742  sign-off   +0.167 est  0.000    +0.083   0 edges   0       1,890,228
+signoff_third (PASS)            25f2003  sign-off   +0.167 est  0.000    +0.083   0 edges   0       1,890,228
 =============================== ======== ========== =========== ======== ======== ========= ======= ============
 
 Synthesis slack is the synthesis tool's own estimate before any repair, so it
