@@ -104,3 +104,8 @@ max = 0
 [[goal]]
 figure = "macro_area_um2"
 min = 861000
+
+# Outline at the RTL freeze: 52% utilization on a core of 2,072.6 by 1,595.2 um
+[[goal]]
+figure = "die_area_um2"
+max = 3368500

@@ -91,6 +91,3 @@ reason = "the est answer is held until the request falls, and the APB side reads
 figure = "core_area_um2"
 max = 3306200
 
-[[goal]]
-figure = "die_area_um2"
-max = 3368500
