@@ -206,12 +206,22 @@ w-bit two's complement range. Angles are 16-bit, 65,536 units a turn, and wrap.
 
 Frequency pass
     For k = 0 to P-1: ``zI = sat((yI·pI + yQ·pQ) >>> 15, 18)``,
-    ``zQ = sat((yQ·pI - yI·pQ) >>> 15, 18)``. Then
-    ``A = sum over k = 1..P-1 of z_k·conj(z_(k-1))``, with
-    ``AI += zI_k·zI_(k-1) + zQ_k·zQ_(k-1)`` and
-    ``AQ += zQ_k·zI_(k-1) - zI_k·zQ_(k-1)`` in 44-bit accumulators.
-    The per-symbol frequency Δ is the angle of A by the vectoring CORDIC
-    (below).
+    ``zQ = sat((yQ·pI - yI·pQ) >>> 15, 18)``. A lag sum at lag m is
+    ``A(m) = sum over k = m..P-1 of z_k·conj(z_(k-m))``, with
+    ``AI += zI_k·zI_(k-m) + zQ_k·zQ_(k-m)`` and
+    ``AQ += zQ_k·zI_(k-m) - zI_k·zQ_(k-m)`` in 44-bit accumulators.
+    The pass forms the coarse sum A(1) and the fine sum A(D), with
+    ``D = floor(2P/3)`` (40 for P = 60), in the same read of the preamble.
+    The vectoring CORDIC (below) gives their angles c = angle(A(1)) and
+    f = angle(A(D)), both read as signed 16-bit values. The fine angle has an
+    ambiguity of a turn over D, which the coarse angle resolves:
+    ``n = (D·c - f + 32768) >>> 16``, a value from -20 to 20, and
+    ``N = f + 65536·n``. The product D·c and N are signed 22-bit values and
+    never wrap. The per-symbol frequency is N/D rounded to the nearest
+    integer, with halves rounded away from zero:
+    ``Δ = sign(N)·floor((|N| + floor(D/2)) / D)``, taken as a 16-bit angle.
+    For P = 2 there is no fine sum and Δ = c, and for P = 1 there is no lag
+    at all and Δ = 0.
 
 Phase pass
     For k = 0 to P-1: ``r_k = ROT(z_k, -Δ·k)``. ``B = sum of r_k``
@@ -721,6 +731,9 @@ The following rules settle cases that normal operation does not reach.
   energy sums then stay at zero and no trigger fires.
 * P must be 1 to 60 and the modulation code 0 to 2. Other values give
   unspecified results.
+* A preamble of one symbol has no lag, so its burst is processed with Δ = 0.
+  A preamble of two symbols has only the coarse sum, so Δ is its angle. From
+  P = 3 the fine sum is formed, with D = 2 for P = 3 and 4.
 * An est reset also ends a capture in progress. Its bank returns to ring
   writing and is not marked complete.
 * After a stall, writing resumes in the released bank, or in bank 0 if both
