@@ -389,6 +389,45 @@ class TriggerPath:
 
 # Est pipeline
 
+def lag_sum(derotated, length, lag):
+    sum_i = 0
+    sum_q = 0
+    for k in range(lag, length):
+        z_i, z_q = derotated[k]
+        prev_i, prev_q = derotated[k - lag]
+        sum_i += z_i * prev_i + z_q * prev_q
+        sum_q += z_q * prev_i - z_i * prev_q
+        assert fits(sum_i, 44) and fits(sum_q, 44), f"lag {lag} accumulator overflow"
+    return sum_i, sum_q
+
+
+def fine_lag(length):
+    return 2 * length // 3
+
+
+def frequency_estimate(derotated, length):
+    if length == 1:
+        return 0
+    coarse = vector(*lag_sum(derotated, length, 1))[0]
+    if length == 2:
+        return coarse
+
+    # Unwrap the fine angle with the coarse one
+    lag = fine_lag(length)
+    fine = vector(*lag_sum(derotated, length, lag))[0]
+    coarse = signed(coarse, 16)
+    fine = signed(fine, 16)
+    product = lag * coarse
+    assert fits(product, 22), "coarse product wider than 22 bits"
+    turns = (product - fine + 32768) >> 16
+    assert -20 <= turns <= 20, "turn index outside +-20"
+    numerator = fine + 65536 * turns
+    assert fits(numerator, 22), "unwrapped angle wider than 22 bits"
+
+    # Divide by the lag, rounding half away from zero
+    quotient = (abs(numerator) + lag // 2) // lag
+    return (-quotient if numerator < 0 else quotient) & 0xFFFF
+
 def estimate(memory, start, entry):
     length = entry.preamble_length
     assert 1 <= length <= MAX_PREAMBLE, f"entry {entry.number}: P={length}"
@@ -399,15 +438,7 @@ def estimate(memory, start, entry):
     derotated = []
     for (y_i, y_q), (p_i, p_q) in zip(symbols, preamble):
         derotated.append((sat((y_i * p_i + y_q * p_q) >> 15, 18), sat((y_q * p_i - y_i * p_q) >> 15, 18)))
-    lag_i = 0
-    lag_q = 0
-    for k in range(1, length):
-        z_i, z_q = derotated[k]
-        prev_i, prev_q = derotated[k - 1]
-        lag_i += z_i * prev_i + z_q * prev_q
-        lag_q += z_q * prev_i - z_i * prev_q
-        assert fits(lag_i, 44) and fits(lag_q, 44), "lag accumulator overflow"
-    frequency, _, _ = vector(lag_i, lag_q)
+    frequency = frequency_estimate(derotated, length)
 
     # Phase pass
     mean_i = 0
