@@ -405,16 +405,17 @@ def fine_lag(length):
     return 2 * length // 3
 
 
-def frequency_estimate(derotated, length):
+def frequency_estimate(derotated, length, trace=None):
+    trace = {} if trace is None else trace
     if length == 1:
         return 0
-    coarse = vector(*lag_sum(derotated, length, 1))[0]
+    coarse, _, trace["coarse_shift"] = vector(*lag_sum(derotated, length, 1))
     if length == 2:
         return coarse
 
     # Unwrap the fine angle with the coarse one
     lag = fine_lag(length)
-    fine = vector(*lag_sum(derotated, length, lag))[0]
+    fine, _, trace["fine_shift"] = vector(*lag_sum(derotated, length, lag))
     coarse = signed(coarse, 16)
     fine = signed(fine, 16)
     product = lag * coarse
@@ -426,9 +427,11 @@ def frequency_estimate(derotated, length):
 
     # Divide by the lag, rounding half away from zero
     quotient = (abs(numerator) + lag // 2) // lag
+    trace["turns"] = turns
     return (-quotient if numerator < 0 else quotient) & 0xFFFF
 
-def estimate(memory, start, entry):
+
+def estimate(memory, start, entry, estimator=frequency_estimate):
     length = entry.preamble_length
     assert 1 <= length <= MAX_PREAMBLE, f"entry {entry.number}: P={length}"
     symbols = [split_word(memory[(start + 2 * k) % BURST_SAMPLES]) for k in range(BURST_SYMBOLS)]
@@ -438,7 +441,8 @@ def estimate(memory, start, entry):
     derotated = []
     for (y_i, y_q), (p_i, p_q) in zip(symbols, preamble):
         derotated.append((sat((y_i * p_i + y_q * p_q) >> 15, 18), sat((y_q * p_i - y_i * p_q) >> 15, 18)))
-    frequency = frequency_estimate(derotated, length)
+    trace = {}
+    frequency = estimator(derotated, length, trace)
 
     # Phase pass
     mean_i = 0
@@ -512,6 +516,8 @@ def estimate(memory, start, entry):
         "taps": taps,
         "evm": evm,
         "verdict": verdict,
+        "shifts": (trace.get("coarse_shift"), trace.get("fine_shift"), shift),
+        "turns": trace.get("turns"),
     }
     return details, store
 
