@@ -20,6 +20,25 @@ LEAD_IN = 200
 TAIL = 64
 APPLY_CLEARANCE = 600
 THRESHOLD_RATIO = 0.75
+LONG_RUN_REPEATS = 10
+
+# Frequency offset case: tolerances in angle units, offsets in cycles a symbol
+OFFSET_THRESHOLD_RATIO = 0.35
+OFFSET_TOLERANCE = 8
+SHORT_TOLERANCE = 4
+WEAK_RMS = 320.0
+OFFSET_PLAN = [
+    (1 / 60, {}),
+    (-1 / 60, {}),
+    (1 / 49, {}),
+    (-1 / 49, {}),
+    (1 / 48, {}),
+    (-1 / 48, {}),
+    (-1 / 120, {"rms": WEAK_RMS}),
+]
+
+# Short entries and frequency offsets in rad a symbol
+SHORT_PLAN = [(0, 0.0), (1, 0.012), (1, -0.017), (2, 0.012), (2, -0.017)]
 
 # Channel ranges by payload: SNR in dB and the largest ISI side tap
 CHANNEL_RANGES = {0: (28.0, 35.0, 0.03), 1: (32.0, 35.0, 0.02), 2: (34.0, 35.0, 0.015)}
@@ -88,10 +107,15 @@ def make_preamble(number, length, sync_length):
     return [(int(s.real) * QPSK_LEVEL, int(s.imag) * QPSK_LEVEL) for s in symbols], score, lags
 
 
-def build_reference(n_taps):
+def short_entry_plan(n_taps):
+    """Entries 0 to 2 replaced by preambles of 1, 2 and 3 symbols, each all sync word."""
+    return [(1, 1, 0, 17.5), (2, 2, 0, 17.5), (3, 3, 0, 17.5)] + entry_plan(n_taps)[3:]
+
+
+def build_reference(n_taps, plan=None):
     words = []
     entries = []
-    for number, (length, sync_length, modulation, limit) in enumerate(entry_plan(n_taps)):
+    for number, (length, sync_length, modulation, limit) in enumerate(plan or entry_plan(n_taps)):
         preamble, score, lags = make_preamble(number, length, sync_length)
         evm_limit = round(limit * REFERENCE_SCALE / 100)
         words += model.entry_words(preamble, sync_length, modulation, evm_limit)
@@ -117,9 +141,13 @@ def payload_symbol(rng, modulation):
     return complex(rng.choice(levels) * unit, rng.choice(levels) * unit)
 
 
-def burst_waveform(rng, entry, payload, channel):
+def burst_waveform(rng, entry, payload, channel, turn=False):
     symbols = [complex(i, q) for i, q in entry["preamble"]]
     symbols += [payload_symbol(rng, payload) for _ in range(model.BURST_SYMBOLS - len(symbols))]
+
+    # Send the sync word's last symbol negated next, so that the sample between them is near zero
+    if turn:
+        symbols[len(entry["preamble"])] = -symbols[len(entry["preamble"]) - 1]
 
     # Apply symbol-spaced ISI
     early, late = channel["isi"]
@@ -145,6 +173,7 @@ class Stream:
         self.configs = []
         self.bursts = []
         self.clipped = 0
+        self.reference = None
 
     def quantize(self, value, sigma):
         words = []
@@ -163,10 +192,10 @@ class Stream:
     def config(self, entry, threshold, back=0):
         self.configs.append((len(self.lines) - back, entry, threshold))
 
-    def burst(self, entry_number, entry, payload, channel):
+    def burst(self, entry_number, entry, payload, channel, turn=False):
         sigma = noise_sigma(channel)
         first = len(self.lines)
-        for value in burst_waveform(self.rng, entry, payload, channel):
+        for value in burst_waveform(self.rng, entry, payload, channel, turn):
             self.lines.append((1, self.quantize(value, sigma)))
         self.bursts.append({
             "first": first,
@@ -199,16 +228,16 @@ def random_channel(rng, payload, **fixed):
 
 # Cases
 
-def case_workload(stream, entries):
+def case_workload(stream, entries, n_taps, repeats=1):
     entry_number = 5
     entry = entries[entry_number]
     stream.config(entry_number, entry["threshold"])
-    payloads = [2, 2, 2, 1, 2, 2, 2, 0, 2, 2]
+    payloads = [2, 2, 2, 1, 2, 2, 2, 0, 2, 2] * repeats
     overrides = {2: {"rms": 12000.0}, 8: {"rms": 3000.0}}
     sigma = None
     for index, payload in enumerate(payloads):
         # Draw every channel from the 64QAM ranges, so that only the payload differs
-        channel = random_channel(stream.rng, 2, **overrides.get(index, {}))
+        channel = random_channel(stream.rng, 2, **overrides.get(index % 10, {}))
         if sigma is None:
             sigma = noise_sigma(channel)
             stream.noise(LEAD_IN, sigma)
@@ -218,7 +247,7 @@ def case_workload(stream, entries):
     stream.noise(TAIL, sigma)
 
 
-def case_reconfig(stream, entries):
+def case_reconfig(stream, entries, n_taps):
     # Entry, channel settings and the next configuration
     plan = [
         (0, {"rms": 12000.0, "snr": 32.0}, ("inside", 4)),
@@ -275,7 +304,7 @@ def case_full_length(stream, entries, n_taps):
     stream.noise(TAIL, sigma)
 
 
-def case_short(stream, entries):
+def case_short(stream, entries, n_taps):
     entry_number = 0
     entry = entries[entry_number]
     stream.config(entry_number, entry["threshold"])
@@ -296,11 +325,71 @@ def case_short(stream, entries):
     stream.noise(TAIL, sigma)
 
 
+def case_long_run(stream, entries, n_taps):
+    case_workload(stream, entries, n_taps, repeats=LONG_RUN_REPEATS)
+
+
+def case_frequency_offset(stream, entries, n_taps):
+    entry_number = 5
+    entry = entries[entry_number]
+
+    # Lower the threshold, because the clean peak falls to 0.40 at the edge of the capture range
+    stream.config(entry_number, round(OFFSET_THRESHOLD_RATIO * 2 * entry["sync_length"] * 256))
+
+    sigma = None
+    for cycles, fixed in OFFSET_PLAN:
+        channel = random_channel(stream.rng, 2, omega=2 * math.pi * cycles, **fixed)
+        if sigma is None:
+            sigma = noise_sigma(channel)
+            stream.noise(LEAD_IN, sigma)
+        else:
+            stream.noise(GUARD, sigma)
+        sigma = stream.burst(entry_number, entry, 2, channel)
+    stream.noise(TAIL, sigma)
+
+
+def case_short_preamble(stream, entries, n_taps):
+    stream.reference = build_reference(n_taps, short_entry_plan(n_taps))
+    _, short_entries = stream.reference
+
+    # Keep the stream silent outside the bursts, because a sync word of 1 to 3 symbols
+    # can't tell noise from a burst.
+    previous = None
+    for entry_number, omega in SHORT_PLAN:
+        entry = short_entries[entry_number]
+        if previous is None:
+            stream.config(entry_number, entry["threshold"])
+            stream.noise(LEAD_IN, 0.0)
+        elif entry_number != previous:
+            stream.noise(GUARD, 0.0)
+            stream.config(entry_number, entry["threshold"])
+            stream.noise(APPLY_CLEARANCE + 40, 0.0)
+        else:
+            stream.noise(GUARD, 0.0)
+        channel = random_channel(stream.rng, 0, omega=omega, snr=35.0)
+        stream.burst(entry_number, entry, 0, channel, turn=True)
+        previous = entry_number
+    stream.noise(TAIL, 0.0)
+
+
 CASES = {
     "workload": (101, case_workload),
     "reconfig": (102, case_reconfig),
     "full_length": (103, case_full_length),
     "short": (104, case_short),
+    "frequency_offset": (105, case_frequency_offset),
+    "short_preamble": (106, case_short_preamble),
+    "long_run": (107, case_long_run),
+}
+
+PURPOSES = {
+    "frequency_offset": "triggers of entry 5 (P = 60, L = 24) at f = +-1/60, +-1/49 and +-1/48 cycle a symbol, "
+                        f"delta within {OFFSET_TOLERANCE} units of the true offset, then a weak burst "
+                        f"(RMS {WEAK_RMS:.0f}) whose lag sums and residual sum need no normalizing shift",
+    "short_preamble": "preambles of P = 1, 2 and 3 symbols (L = P) in a silent stream: delta 0 for P = 1, "
+                      "the lag-1 angle for P = 2, the fine lag D = 2 for P = 3",
+    "long_run": f"{10 * LONG_RUN_REPEATS} back-to-back bursts of entry 5 with {GUARD}-sample guards, "
+                "every burst captured, banks alternating, for the latency growth check",
 }
 
 
@@ -331,6 +420,69 @@ def ratio_margins(stream, result):
         else:
             other = max(other, ratio)
     return min(peak_ratios) if peak_ratios else 0.0, other
+
+
+def check_offsets(stream, result):
+    problems = []
+    for burst, details in zip(stream.bursts, result["details"]):
+        channel = burst["channel"]
+        cycles = channel["omega"] / (2 * math.pi)
+        delta = model.signed(details["frequency"], 16)
+        error = delta - cycles * 65536
+        coarse, fine, phase = details["shifts"]
+        print(f"  offset {cycles:+.5f} cycle a symbol ({cycles * 65536:+8.1f} units): delta {delta:+5d}, "
+              f"error {error:+5.1f}, turns {details['turns']:+d}, shifts coarse {coarse} fine {fine} "
+              f"residual {phase}, gain {details['gain']}")
+        if abs(error) > OFFSET_TOLERANCE:
+            problems.append(f"frequency_offset: delta {delta} is {error:+.1f} units from the offset {cycles:+.5f}, "
+                            f"tolerance {OFFSET_TOLERANCE}")
+        if channel["rms"] == WEAK_RMS:
+            if max(details["shifts"]) > 0 or details["gain"] >= 131071:
+                problems.append(f"frequency_offset: weak burst has shifts {details['shifts']} and gain "
+                                f"{details['gain']}, expected no shift and an unsaturated gain")
+    return problems
+
+
+def check_short_preambles(stream, result, entries):
+    """Compare delta with a floating-point estimate that follows the rule of each P."""
+    problems = []
+    for burst, details in zip(stream.bursts, result["details"]):
+        entry = entries[burst["entry"]]
+        length = entry["length"]
+        derotated = []
+        for k, (p_i, p_q) in enumerate(entry["preamble"]):
+            y_i, y_q = model.split_word(stream.lines[burst["first"] + 2 * k][1])
+            derotated.append(complex(y_i, y_q) * complex(p_i, -p_q))
+        if length == 1:
+            expected = 0.0
+        elif length == 2:
+            expected = cmath.phase(lag_sum(derotated, 1))
+        else:
+            lag = model.fine_lag(length)
+            coarse = cmath.phase(lag_sum(derotated, 1))
+            fine = cmath.phase(lag_sum(derotated, lag))
+            expected = (fine + 2 * math.pi * round((lag * coarse - fine) / (2 * math.pi))) / lag
+        expected *= 65536 / (2 * math.pi)
+        delta = model.signed(details["frequency"], 16)
+        true_frequency = burst["channel"]["omega"] * 65536 / (2 * math.pi)
+        print(f"  P={length}: delta {delta:+5d}, rule of P gives {expected:+8.1f}, true offset {true_frequency:+7.1f}, "
+              f"shifts {details['shifts']}")
+        if abs(delta - expected) > SHORT_TOLERANCE or (length == 1 and delta != 0):
+            problems.append(f"short_preamble: P={length} delta {delta}, the rule of P gives {expected:.1f}")
+    return problems
+
+
+def check_long_run(stream, result):
+    problems = []
+    banks = [strobe.bank for strobe in result["strobes"]]
+    gaps = {b["first"] - (a["first"] + model.BURST_SAMPLES) for a, b in zip(stream.bursts, stream.bursts[1:])}
+    print(f"  long_run: {len(stream.bursts)} bursts, guards {sorted(gaps)} samples, banks alternate "
+          f"{banks == [n % 2 for n in range(len(banks))]}")
+    if len(stream.bursts) < 100 or gaps != {GUARD}:
+        problems.append(f"long_run: {len(stream.bursts)} bursts with guards {sorted(gaps)}")
+    if banks != [n % 2 for n in range(len(banks))]:
+        problems.append("long_run: banks do not alternate")
+    return problems
 
 
 def write_case(folder, stream, reference, result):
@@ -383,19 +535,23 @@ def main():
     for name in names:
         seed, builder = CASES[name]
         stream = Stream(seed)
-        if builder is case_full_length:
-            builder(stream, entries, n_taps)
-        else:
-            builder(stream, entries)
+        builder(stream, entries, n_taps)
         print(f"case {name}: {len(stream.lines)} samples, {len(stream.bursts)} bursts, {len(stream.configs)} configurations")
+        if name in PURPOSES:
+            print(f"  checks: {PURPOSES[name]}")
+        case_reference = stream.reference[0] if stream.reference else reference
+        case_entries = stream.reference[1] if stream.reference else entries
+        if stream.reference:
+            for number, entry in enumerate(case_entries[:3]):
+                print(f"  own entry {number}: P={entry['length']} L={entry['sync_length']} thr={entry['threshold']}")
         if stream.clipped:
             problems.append(f"{name}: {stream.clipped} clipped components")
 
         # Run the model and check every trigger
-        result = model.run_case(stream.lines, stream.configs, reference, n_taps)
+        result = model.run_case(stream.lines, stream.configs, case_reference, n_taps)
         problems += check_triggers(name, stream, result)
         for delay in (40, 300):
-            shifted = model.run_case(stream.lines, stream.configs, reference, n_taps, apply_delay=delay)
+            shifted = model.run_case(stream.lines, stream.configs, case_reference, n_taps, apply_delay=delay)
             if model.expected_files(shifted) != model.expected_files(result):
                 problems.append(f"{name}: results depend on the apply cycle (delay {delay})")
 
@@ -433,7 +589,14 @@ def main():
                 if same:
                     problems.append(f"reconfig: the energy rule '{rule}' gives the same triggers")
 
-        write_case(os.path.join(arguments.out, name), stream, reference, result)
+        if name == "frequency_offset":
+            problems += check_offsets(stream, result)
+        if name == "short_preamble":
+            problems += check_short_preambles(stream, result, case_entries)
+        if name == "long_run":
+            problems += check_long_run(stream, result)
+
+        write_case(os.path.join(arguments.out, name), stream, case_reference, result)
         if name == "short":
             write_bad_case(os.path.join(arguments.out, "selfcheck_bad"), os.path.join(arguments.out, name))
 
