@@ -24,6 +24,7 @@ command                                                 result
 ``python3 model/selfcheck.py``                          known-answer tests, then every case against the model
 ``python3 model/selfcheck.py --case DIR``               one case folder against the model only
 ``python3 model/bmt_model.py DIR [DIR ...]``             prints each record of a case and compares its files
+``python3 model/estimate_figure.py``                    frequency error and EVM of three estimates (5 seconds)
 ======================================================= ==========================================================
 
 Every script reads ``N_TAPS`` from ``rtl/bmt_pkg.sv`` (``--package`` selects
@@ -32,7 +33,13 @@ and commit the new cases. The generator is deterministic, and two runs with the
 same Python give identical files. It exits non-zero when a burst does not
 trigger exactly once at its sync word's last sample, when any other sample
 triggers, when a case depends on the cycle at which a configuration is taken,
-or when the workload has no failing burst or too few passing ones.
+or when the workload has no failing burst or too few passing ones. For the
+newer cases it also fails when Δ of a frequency_offset burst is more than 8
+angle units from the true offset, when the weak burst of that case needs a
+normalizing shift or saturates the gain, when Δ of a short_preamble burst
+differs by more than 4 units from a floating-point estimate that follows the
+rule of its P, or when the long_run bursts do not alternate between the banks
+with 16-sample guards. Each of these cases prints what it checks as it runs.
 
 ``tests/cases/selfcheck_bad`` is a copy of the short case with two expected
 values changed. ``python3 model/selfcheck.py --case tests/cases/selfcheck_bad``
@@ -84,6 +91,49 @@ trigger sample                 The strobe follows the detected peak. The generat
                                there.
 ============================== ================================================================
 
+Frequency estimate
+------------------
+
+``frequency_estimate`` follows the specification's frequency pass step by
+step. It forms the lag sums at lags 1 and D = floor(2P/3) in 44-bit integers,
+takes both angles from the vectoring CORDIC and reads them as signed 16-bit
+values, and computes the turn index and the unwrapped angle without any
+wrapping. It asserts that D·c and the unwrapped angle fit 22 bits and that
+the turn index lies within ±20, so a case that breaks these widths stops the
+generator. The division by D rounds halves away from zero. P = 1 gives Δ = 0
+and P = 2 the lag-1 angle, without a fine sum. Each burst's details carry the
+normalizing shifts of the coarse sum, the fine sum and the residual sum, and
+the turn index, which the generator prints. ``estimate`` accepts another
+estimator in place of this one, which the figure script uses to run the same
+pass chain with other estimates.
+
+You can measure the estimate with ``model/estimate_figure.py``. It draws 200
+bursts of entry 5 (P = 60) at 30 dB SNR with offsets uniform in ±1/48 cycle a
+symbol, and runs the pass chain with the lag-1 estimate, the two-lag estimate
+and the least-squares slope of the unwrapped phase of z_k. It prints the RMS
+error of each against the true offset and the EVM that each gives, and it
+fails when the two-lag error exceeds 1.3 times the slope's. The option
+``--new-as-lag1`` puts the lag-1 estimate in place of the new one and must
+make it fail. The figures and the command are in the run record Frequency
+estimate figure. ``--entry`` and ``--snr`` select another preamble or noise
+level.
+
+Cases for the estimate
+----------------------
+
+Three cases cover the estimate and its deadline. frequency_offset sends
+bursts of entry 5 at ±1/60, ±1/49 and ±1/48 cycle a symbol, where the turn
+index is ±1, and a weak burst at an on-time RMS of 320. That level is just
+above about 313, below which the gain c0 stays at 131,071, and it leaves
+every normalizing shift of the frequency and phase passes at 0. The case
+uses a threshold of 0.35·2L, because a clean L = 24 peak falls to a
+normalized 0.57 at 1/60 and 0.40 at 1/48. short_preamble has its own
+reference with entries of P = 1, 2 and 3, each all sync word, in a stream that
+is silent outside the bursts, since a sync word that short can't tell noise
+from a burst. long_run holds 100 back-to-back bursts with 16-sample guards
+for the check that neither latency grows from burst to burst. The document
+Test cases gives the contents of each folder.
+
 Test signals
 ------------
 
@@ -110,13 +160,18 @@ QPSK          28 to 35      0.03
 64QAM         34 to 35      0.015
 ============= ============= =================
 
-The ranges are narrower than a real channel because the frequency pass limits
-the EVM. Its lag-1 sum depends, to first order, only on the errors of the
-first and last preamble symbols, so the error of Δ is about √2·σ/(P-1) rad a
-symbol for a relative noise or ISI amplitude σ. A phase error then grows
-across the 450 payload symbols. Over 40 bursts per entry at 34 to 35 dB with
-side taps up to 0.015, the median error of Δ was 3 units (2.9e-4 rad a symbol)
-and the median 64QAM EVM 7% to 8% at P = 60. With side taps up to 0.1 and
-25 to 35 dB, the median error of Δ was 12 units at P = 60 and 21 units at
-P = 32, and the median QPSK EVM was above 30%. The EVM limits are 17.5%
-(QPSK), 12.5% (16QAM) and 10% (64QAM).
+The ranges were set while the frequency pass used the lag-1 sum alone, whose
+error set the EVM, and they were kept so that the existing cases stay as they
+are. Any error of Δ grows into a phase error across the 450 payload symbols,
+so a preamble-only estimate still limits the EVM. At P = 60 and 30 dB the
+two-lag estimate's RMS error is about 2 units (1.9e-4 rad a symbol), the
+same as the least-squares slope, and the RMS EVM of 64QAM bursts is about 6%.
+The EVM limits are 17.5% (QPSK), 12.5% (16QAM) and 10% (64QAM).
+
+The estimate is weaker in two places. A short preamble leaves a larger error
+however it is formed. In short_preamble a P = 2 burst has Δ 287 units from its
+offset, and three of the four bursts with P = 2 or 3 fail. At the weakest
+level the derotated z_k are about 80 units, and the floor of the ``>>> 15``
+leaves a constant -0.5 a component in them, which the fine sum picks up. The
+weak burst of frequency_offset has Δ 4.9 units from its offset and fails at
+11.4% EVM.
