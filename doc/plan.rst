@@ -506,9 +506,13 @@ core at 52%                                                 3,009,000
 ========================================= ====== ========== ==========
 
 With W = 1.3·H and W·H = 3,009,000 µm², the core is about 1,980 µm wide and
-1,520 µm high. The floorplan script computes the same from the synthesized
-cell area, and every macro position below is computed by query from the
-macro sizes and the core outline.
+1,520 µm high. The first synthesis replaced this estimate, and the outline
+has been fixed since the RTL freeze (see RTL freeze and outline). The
+floorplan script places that outline as it stands in the flow settings and
+never sizes the core from the netlist. It prints the starting utilization,
+which is the cell and macro area of the synthesized netlist over the core
+area. Every macro position below is computed by query from the macro sizes
+and the core outline.
 
 Every macro keeps a halo of 10 µm and uses R0 or MX only. Macros block Metal1
 to Metal4, so no signal crosses a macro north to south, and Metal5 crosses
@@ -760,5 +764,26 @@ RTL freeze and outline
 The RTL is frozen at commit cd1a5ec, where N_TAPS became 24. Its netlist
 gives, by the 52% utilization rule on a 1.3:1 rectangle, a core of 2072.64 by
 1595.16 µm (3,306,192 µm²) and a die of 2091.84 by 1610.28 µm
-(3,368,428 µm²). Later changes to the RTL need a reason from a report, a
+(3,368,447 µm²). Later changes to the RTL need a reason from a report, a
 review or a failing test.
+
+The outline stays as frozen through later changes to the RTL, because the
+chip plans around it once it has been handed over. Only the starting
+utilization moves. The floorplan and scan check fails when that figure leaves
+52% by more than half a point, or when the die area exceeds the
+specification's limit of 3,368,500 µm². A netlist that leaves the band needs
+a new outline, which is a change to this specification and not to the
+floorplan script.
+
+The table gives the starting utilization of each netlist, as printed by the
+floorplan stage (``make floorplan``), and gains a row whenever the RTL
+changes.
+
+====================== ============ ============= ============ ====================================
+RTL                    cells (µm²)  macros (µm²)  utilization  run
+====================== ============ ============= ============ ====================================
+frozen, cd1a5ec        857,669      861,017       51.98%       floorplan of the frozen outline
+====================== ============ ============= ============ ====================================
+
+The revised estimator and the second capture read channel add about
+20,000 µm², which is expected to raise the figure to about 52.3%.

@@ -33,7 +33,7 @@ foreach inst [$block getInsts] {
 }
 puts [format "cell area %.0f um2, macro area %.0f um2" $cell_area $macro_area]
 
-# Size the core for the target utilization, wide east to west, on whole sites and rows
+# Place the frozen outline, with the core on whole sites and rows
 foreach lib [[ord::get_db] getLibs] {
     if {[$lib findSite $site] ne "NULL"} {
         set site_master [$lib findSite $site]
@@ -41,17 +41,24 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [microns [$site_master getWidth]]
 set row_height [microns [$site_master getHeight]]
-set core_area [expr {($cell_area + $macro_area) * 100.0 / $core_utilization}]
-set core_width [expr {round(sqrt($core_area * $core_aspect) / $site_width) * $site_width}]
-set core_height [expr {round($core_width / $core_aspect / $row_height) * $row_height}]
+lassign $core_size core_width core_height
 lassign $core_margin margin_x margin_y
+foreach {length step} [list $core_width $site_width $core_height $row_height] {
+    if {abs($length / $step - round($length / $step)) > 1e-6} {
+        error "the core size $core_size is not on whole sites and rows"
+    }
+}
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
-puts [format "core %.2f x %.2f um, utilization %.2f%%, aspect %.3f" $core_width $core_height \
-    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] [expr {$core_width / $core_height}]]
+
+# Report the starting utilization, which the floorplan check holds at its target
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "die %.2f x %.2f um (%.0f um2), core %.2f x %.2f um, aspect %.3f" $die_width $die_height \
+    [expr {$die_width * $die_height}] $core_width $core_height [expr {$core_width / $core_height}]]
+puts [format "starting utilization %.2f%%, target %.1f%%" $utilization $core_utilization]
 
 # Lay the routing tracks on the cells' grid
 lassign $track_pitch pitch_x pitch_y

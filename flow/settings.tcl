@@ -31,9 +31,13 @@ set synth_dont_use {
 set clock_cells {*u_icg *u_clock_or *u_mux}
 
 # Floorplan
-set core_utilization 52.0
-set core_aspect 1.3
+# The outline was frozen with the RTL and the chip plans around it, so the core keeps
+# this size through later netlist changes and only the utilization moves.
+set core_size {2072.64 1595.16}
 set core_margin {9.60 7.56}
+set core_utilization 52.0
+set core_utilization_margin 0.5
+set core_aspect 1.3
 set track_pitch {0.48 0.42}
 set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 

@@ -61,14 +61,45 @@ while {[gets $file line] >= 0} {
 }
 close $file
 set utilization [expr {100.0 * $used / [area_of [$block getCoreArea]]}]
-if {abs($utilization - $core_utilization) > 0.5} {
+if {abs($utilization - $core_utilization) > $core_utilization_margin} {
     fail [format "utilization at the floorplan is %.2f%%, not %.1f%%" $utilization $core_utilization]
 } else {
     pass [format "utilization at the floorplan %.2f%%" $utilization]
 }
 
-# Aspect of the core
+# Outline against the frozen core and the locked die area
+set handle [open signoff/bmt.limits.toml]
+set limits [read $handle]
+close $handle
+if {![regexp {figure = "die_area_um2"\s+max = ([0-9.]+)} $limits -> die_limit]} {
+    fail "no die_area_um2 goal in signoff/bmt.limits.toml"
+    set die_limit 0
+}
+set die [$block getDieArea]
+set die_area [area_of $die]
+if {$die_area > $die_limit} {
+    fail [format "die area %.0f um2 is above the locked goal of %.0f um2" $die_area $die_limit]
+} else {
+    pass [format "die area %.0f um2 within the locked goal of %.0f um2" $die_area $die_limit]
+}
 set core [$block getCoreArea]
+lassign $core_size core_width core_height
+lassign $core_margin margin_x margin_y
+set outline [list [microns [$core dx]] [microns [$core dy]] [microns [$die dx]] [microns [$die dy]]]
+set frozen [list $core_width $core_height [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]]
+set moved 0
+foreach built $outline wanted $frozen {
+    if {abs($built - $wanted) > 0.005} {
+        set moved 1
+    }
+}
+if {$moved} {
+    fail [format "core %.2f x %.2f um in a die of %.2f x %.2f um is not the frozen outline (core %.2f x %.2f, die %.2f x %.2f)" {*}$outline {*}$frozen]
+} else {
+    pass [format "frozen outline, core %.2f x %.2f um in a die of %.2f x %.2f um" {*}$outline]
+}
+
+# Aspect of the core
 set aspect [expr {double([$core dx]) / [$core dy]}]
 if {abs($aspect - $core_aspect) > 0.02} {
     fail [format "core aspect is %.3f, not %.2f wide over high" $aspect $core_aspect]

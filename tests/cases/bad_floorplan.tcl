@@ -34,5 +34,10 @@ set port [$block findBTerm {scan_in[7]}]
 $port disconnect
 puts "scan_in\[7\] disconnected"
 
+# Widen the die by 20 um past the frozen outline
+set die [$block getDieArea]
+$block setDieArea [odb::Rect [$die xMin] [$die yMin] [expr {[$die xMax] + 20 * [$block getDbUnitsPerMicron]}] [$die yMax]]
+puts "die widened by 20 um"
+
 write_db $::env(BAD_DB)
 puts "wrote $::env(BAD_DB)"
