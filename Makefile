@@ -97,7 +97,7 @@ $(STAMP_DIR)/final.sha: $(FLOW_DIR)/4_5_eco.odb
 ROUTE_STAGES := 4_1_cts 4_2_repair 4_3_groute 4_4_route 4_5_eco 5_final
 $(foreach stage,$(ROUTE_STAGES),$(FLOW_DIR)/$(stage).odb): private THREADS = $(ROUTE_THREADS)
 
-.PHONY: cts groute route eco final gds views runs-picture check-clocks check-clocks-bad signoff
+.PHONY: cts groute route eco final gds views runs-picture check-clocks check-clocks-bad lockup-timing signoff
 
 # Clock tree and the timing repair behind it
 cts: $(FLOW_DIR)/4_2_repair.odb
@@ -182,6 +182,13 @@ check-clocks-bad: $(CLOCK_DB) scripts/check_clocks.tcl
 	grep "^FAIL" $(CLOCKS_BAD_LOG)
 	grep -q "^FAIL func .*insertion .* (limit 1.00)" $(CLOCKS_BAD_LOG)
 	@echo "the clock check failed on limits below the measured figures"
+
+# Shift setup and hold into and out of the scan lock-up latch, on the routed layout at both corners
+lockup-timing: private THREADS = $(ROUTE_THREADS)
+lockup-timing: $(CLOCK_DB) flow/lockup_timing.tcl
+	CHECK_DB=$(CLOCK_DB) LOCKUP_REPORT=$(FLOW_DIR)/reports/5_lockup_timing.txt \
+	    $(PNR_RUN) flow/lockup_timing.tcl > $(FLOW_DIR)/logs/lockup_timing.log 2>&1; status=$$?; \
+	    grep "^shift_\|^FAIL\|^Error" $(FLOW_DIR)/logs/lockup_timing.log; exit $$status
 
 # Full sign-off: the layout to GDS, the sign-off command and the project's own checks
 # Each step has a line of its own and notes its failure, so that every step runs and

@@ -22,22 +22,35 @@ foreach clock {est_clk smp_clk apb_clk} {
     puts "$clock reaches [llength $flops] scan flops"
 }
 
-# Give every domain one chain, then each further chain to the domain with the longest chains
-set chain_counts [dict map {clock flops} $domains { expr {1} }]
-for {set chain [dict size $domains]} {$chain < $scan_chain_count} {incr chain} {
+# Count the lead domain's flops on the chains of its host
+set groups [dict filter $domains script {clock flops} { expr {$clock ne $scan_lead_domain} }]
+set lead_flops {}
+if {[dict exists $domains $scan_lead_domain]} {
+    set lead_flops [dict get $domains $scan_lead_domain]
+    if {![dict exists $groups $scan_lead_host]} {
+        error "no $scan_lead_host scan flops to carry the $scan_lead_domain flops"
+    }
+}
+set group_lengths [dict map {clock flops} $groups {
+    expr {[llength $flops] + ($clock eq $scan_lead_host ? [llength $lead_flops] : 0)}
+}]
+
+# Give every group one chain, then each further chain to the group with the longest chains
+set chain_counts [dict map {clock flops} $groups { expr {1} }]
+for {set chain [dict size $groups]} {$chain < $scan_chain_count} {incr chain} {
     set longest ""
     set longest_length 0
-    dict for {clock flops} $domains {
-        set length [expr {double([llength $flops]) / [dict get $chain_counts $clock]}]
-        if {$length > $longest_length} {
+    dict for {clock length} $group_lengths {
+        set mean_length [expr {double($length) / [dict get $chain_counts $clock]}]
+        if {$mean_length > $longest_length} {
             set longest $clock
-            set longest_length $length
+            set longest_length $mean_length
         }
     }
     dict incr chain_counts $longest
 }
 
-# Order each domain's flops along rows of bands, alternating direction, and cut the order into chains
+# Order flops along rows of bands, alternating direction
 proc band_order {flops band} {
     set keyed {}
     foreach inst $flops {
@@ -49,15 +62,26 @@ proc band_order {flops band} {
     lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
 }
 
+# Cut each group's order into chains of equal length
+# The lead flops come first in the host's order, so they form one segment right after
+# the scan input of its first chain and no chain returns to them.
 set chains {}
-dict for {clock flops} $domains {
-    set ordered [band_order $flops $scan_row_band]
+dict for {clock flops} $groups {
+    set lead {}
+    if {$clock eq $scan_lead_host} {
+        set lead [band_order $lead_flops $scan_row_band]
+    }
+    set ordered [concat $lead [band_order $flops $scan_row_band]]
     set count [dict get $chain_counts $clock]
     set total [llength $ordered]
     for {set part 0} {$part < $count} {incr part} {
         set first [expr {$part * $total / $count}]
         set last [expr {($part + 1) * $total / $count - 1}]
-        lappend chains [list $clock [lrange $ordered $first $last]]
+        set lead_count [expr {max(0, min([llength $lead], $last + 1) - $first)}]
+        if {$lead_count && $lead_count > $last - $first} {
+            error "the $scan_lead_domain flops fill a whole $clock chain"
+        }
+        lappend chains [list $clock [lrange $ordered $first $last] $lead_count]
     }
 }
 
@@ -71,12 +95,31 @@ proc pin_net {iterm name} {
     return $net
 }
 
+# Lock-up latch behind a flop, open while the flop's clock is low
+# Its gate joins the flop's clock net, so the tree builder takes it as a sink of that tree.
+proc lockup_latch {flop data_net name} {
+    set block [ord::get_db_block]
+    set latch [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_lockup] $name]
+    set tie [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_tie_high] ${name}_tie]
+    [$latch findITerm D] connect $data_net
+    [$latch findITerm GATE_N] connect [[$flop findITerm CLK] getNet]
+    [$tie findITerm L_HI] connect [odb::dbNet_create $block ${name}_reset_b]
+    [$latch findITerm RESET_B] connect [[$tie findITerm L_HI] getNet]
+    lassign [$flop getLocation] x y
+    foreach inst [list $latch $tie] {
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
+    puts "lock-up latch $name after [$flop getName], gate on [[[$flop findITerm CLK] getNet] getName]"
+    return [pin_net [$latch findITerm Q] ${name}_q]
+}
+
 # Stitch each chain from scan_in to scan_out
 set buffer_master [[ord::get_db] findMaster $scan_buffer]
 set report [open $::env(FLOW_DIR)/reports/scan_chains.txt w]
 set index 0
 foreach entry $chains {
-    lassign $entry clock flops
+    lassign $entry clock flops lead_count
 
     # Connect the chain input
     set in_port [$block findBTerm "scan_in\[$index\]"]
@@ -85,9 +128,14 @@ foreach entry $chains {
         set previous [odb::dbNet_create $block "scan_in\[$index\]"]
         $in_port connect $previous
     }
+    set position 0
     foreach inst $flops {
         [$inst findITerm SCD] connect $previous
         set previous [pin_net [$inst findITerm Q] "[$inst getName]_scan_q"]
+        incr position
+        if {$position == $lead_count} {
+            set previous [lockup_latch $inst $previous "scan_lockup_$index"]
+        }
     }
 
     # Free the chain output from its tie and drive it by a buffer from the last flop
@@ -117,9 +165,13 @@ foreach entry $chains {
     $buffer setLocation [$pin xMin] [$pin yMin]
     $buffer setPlacementStatus PLACED
 
-    puts $report [format "%d %s %d %s %s" $index $clock [llength $flops] \
+    set domain_text $clock
+    if {$lead_count} {
+        set domain_text "$scan_lead_domain ($lead_count flops), lock-up latch, $clock"
+    }
+    puts $report [format "%d %s %d %d %s %s" $index $clock [llength $flops] $lead_count \
         [[lindex $flops 0] getName] [[lindex $flops end] getName]]
-    puts "chain $index on $clock holds [llength $flops] flops"
+    puts "chain $index on $domain_text holds [llength $flops] flops"
     incr index
 }
 close $report

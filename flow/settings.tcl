@@ -81,6 +81,12 @@ set scan_twins {
 set scan_skip {u_occ_est.* u_occ_smp.* *stage1_q*}
 set scan_chain_count 8
 set scan_chain_excess 0.15
+# The APB flops are too few for a chain of their own, so they lead one smp chain. A
+# lock-up latch on the APB clock, open while it is low, holds their last bit for the smp flops.
+set scan_lead_domain apb_clk
+set scan_lead_host smp_clk
+set scan_lockup sg13g2_dllrq_1
+set scan_tie_high sg13g2_tiehi
 set scan_buffer sg13g2_buf_2
 set scan_row_band 40.0
 

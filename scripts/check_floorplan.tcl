@@ -13,27 +13,6 @@ proc pass {text} {
     puts "ok   $text"
 }
 
-# Report a miss that signoff/pending lists as open, or fail on it
-proc miss {key text} {
-    set listed 0
-    if {[file exists signoff/pending]} {
-        set handle [open signoff/pending]
-        foreach line [split [read $handle] "\n"] {
-            if {[lindex $line 0] eq $key} {
-                set listed 1
-            }
-        }
-        close $handle
-    }
-    if {$listed} {
-        puts "OPEN $text (listed as $key in signoff/pending)"
-        incr ::open_items
-    } else {
-        fail $text
-    }
-}
-set open_items 0
-
 # Read the design to check
 read_libraries
 read_db $::env(CHECK_DB)
@@ -207,7 +186,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Scan pins reached from a net through buffers and inverters
+# Chain links reached from a net through buffers and inverters: scan flops, latches and ports
 proc scan_loads {net} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -216,7 +195,9 @@ proc scan_loads {net} {
         set pin [[$iterm getMTerm] getName]
         set master [[$inst getMaster] getName]
         if {$pin eq "SCD"} {
-            lappend found [$inst getName]
+            lappend found [list flop [$inst getName]]
+        } elseif {$master eq $::scan_lockup && $pin eq "D"} {
+            lappend found [list latch [$inst getName]]
         } elseif {[regexp {^sg13g2_(buf|inv|dlygate4sd[0-9])_} $master]} {
             set output [[$inst getFirstOutput] getNet]
             if {$output ne "NULL"} {
@@ -226,51 +207,103 @@ proc scan_loads {net} {
     }
     foreach bterm [$net getBTerms] {
         if {[string match {scan_out*} [$bterm getName]]} {
-            lappend found "port:[$bterm getName]"
+            lappend found [list port [$bterm getName]]
         }
     }
     return $found
 }
 
+# Check a lock-up latch: its gate on the lead domain's clock, its reset tied high
+proc check_latch {index name} {
+    set inst [[ord::get_db_block] findInst $name]
+    set clocks [lsort -unique [lmap clock [get_property [get_pins $name/GATE_N] clocks] { get_name $clock }]]
+    if {$clocks ne $::scan_lead_domain} {
+        fail "chain $index: the lock-up latch $name is gated by '$clocks', not $::scan_lead_domain"
+    }
+    set reset_net [[$inst findITerm RESET_B] getNet]
+    set tied 0
+    if {$reset_net ne "NULL"} {
+        foreach iterm [$reset_net getITerms] {
+            if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq $::scan_tie_high} {
+                set tied 1
+            }
+        }
+    }
+    if {!$tied} {
+        fail "chain $index: the reset of the lock-up latch $name is not tied high"
+    }
+    return $clocks
+}
+
 # Trace every chain from its input
 set chained {}
 set lengths {}
+set crossings {}
 for {set index 0} {$index < $scan_chain_count} {incr index} {
     set port [$block findBTerm "scan_in\[$index\]"]
     set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
-    set flops {}
+    set links {}
     set end ""
     while {$net ne "NULL"} {
-        set loads [lsearch -all -inline -not [scan_loads $net] "port:scan_out*"]
-        set ports [lsearch -all -inline [scan_loads $net] "port:scan_out*"]
+        set found [scan_loads $net]
+        set loads [lsearch -all -inline -not -index 0 $found port]
         if {[llength $loads] > 1} {
-            fail "chain $index forks after [llength $flops] flops into [llength $loads] scan inputs"
+            fail "chain $index forks after [llength $links] links into [llength $loads] scan inputs"
             break
         }
         if {[llength $loads] == 0} {
-            set end [lindex $ports 0]
+            set end [lindex [lsearch -inline -index 0 $found port] 1]
             break
         }
-        set name [lindex $loads 0]
-        if {$name in $flops} {
-            fail "chain $index loops at $name"
+        if {[lindex $loads 0] in $links} {
+            fail "chain $index loops at [lindex $loads 0 1]"
             break
         }
-        lappend flops $name
-        set net [[[$block findInst $name] findITerm Q] getNet]
+        lappend links [lindex $loads 0]
+        set net [[[$block findInst [lindex $loads 0 1]] findITerm Q] getNet]
     }
-    if {$end ne "port:scan_out\[$index\]"} {
+    if {$end ne "scan_out\[$index\]"} {
         fail "chain $index does not end at scan_out\[$index\] (it ends at '$end')"
     }
+    set flops [lmap link [lsearch -all -inline -index 0 $links flop] { lindex $link 1 }]
     if {![llength $flops]} {
         fail "chain $index holds no flop"
         continue
     }
-    set domains [lsort -unique [lmap name $flops {
-        expr {[dict exists $domain_of $name] ? [dict get $domain_of $name] : "none"}
-    }]]
-    if {[llength $domains] != 1 || $domains eq "none"} {
-        fail "chain $index mixes the domains $domains"
+
+    # Walk the chain's domains and note every change of clock tree, with the latch ahead of it
+    set segments {}
+    set domain ""
+    set latch ""
+    set count 0
+    foreach link $links {
+        lassign $link kind name
+        if {$kind eq "latch"} {
+            if {$latch ne ""} {
+                fail "chain $index holds two lock-up latches in a row, $latch and $name"
+            }
+            set latch $name
+            continue
+        }
+        set next [expr {[dict exists $domain_of $name] ? [dict get $domain_of $name] : "none"}]
+        if {$next eq "none"} {
+            fail "chain $index holds $name, which no functional clock reaches"
+        }
+        if {$domain ne "" && $next ne $domain} {
+            lappend crossings [list $index $domain $next $count $latch]
+        } elseif {$latch ne ""} {
+            fail "chain $index holds the lock-up latch $latch inside one domain, after $count flops"
+        }
+        if {$next ne $domain} {
+            lappend segments [list $next 0]
+            set domain $next
+        }
+        lset segments end 1 [expr {[lindex $segments end 1] + 1}]
+        set latch ""
+        incr count
+    }
+    if {$latch ne ""} {
+        fail "chain $index ends on the lock-up latch $latch"
     }
     foreach name $flops {
         foreach pattern $scan_skip {
@@ -284,7 +317,30 @@ for {set index 0} {$index < $scan_chain_count} {incr index} {
     }
     lappend chained {*}$flops
     lappend lengths [llength $flops]
-    puts "     chain $index: [llength $flops] flops on $domains"
+    puts "     chain $index: [llength $flops] flops, [join [lmap segment $segments { join $segment " " }] {, then }]"
+}
+
+# One crossing between trees, lead domain to its host, through a lock-up latch
+set good_crossings 0
+foreach crossing $crossings {
+    lassign $crossing index from to count latch
+    if {$from ne $scan_lead_domain || $to ne $scan_lead_host} {
+        fail "chain $index crosses from $from to $to after $count flops"
+    } elseif {$latch eq ""} {
+        fail "chain $index crosses from $from to $to after $count flops without a lock-up latch"
+    } else {
+        check_latch $index $latch
+        incr good_crossings
+        puts "     crossing: chain $index, $from to $to after $count flops, through $latch ([[[$block findInst $latch] getMaster] getName]) gated by $from"
+    }
+}
+set lead_count [llength [all_registers -clock [get_clocks $scan_lead_domain] -cells -edge_triggered]]
+if {[llength $crossings] == 1 && $good_crossings == 1} {
+    pass "one crossing between trees, $scan_lead_domain to $scan_lead_host through its lock-up latch"
+} elseif {[llength $crossings] == 0 && $lead_count} {
+    fail "no chain carries the $scan_lead_domain flops into a $scan_lead_host chain"
+} elseif {[llength $crossings] > 1} {
+    fail "[llength $crossings] crossings between trees, not one"
 }
 
 # Chain count, lengths and coverage
@@ -307,10 +363,12 @@ if {[llength $lengths] != $scan_chain_count} {
     set mean [expr {double([tcl::mathop::+ {*}$lengths]) / [llength $lengths]}]
     set longest [tcl::mathfunc::max {*}$lengths]
     set excess [expr {$longest / $mean - 1}]
+    set text [format "%d chains of %s flops, longest %.1f%% above the mean of %.1f" $scan_chain_count \
+        [join $lengths /] [expr {100 * $excess}] $mean]
     if {$excess > $scan_chain_excess} {
-        miss scan_chain_balance [format "the longest chain is %.1f%% above the mean of %.1f flops, more than %.0f%%" [expr {100 * $excess}] $mean [expr {100 * $scan_chain_excess}]]
+        fail "$text, more than [expr {round(100 * $scan_chain_excess)}]%"
     } else {
-        pass [format "%d chains, longest %.1f%% above the mean of %.1f flops" $scan_chain_count [expr {100 * $excess}] $mean]
+        pass $text
     }
 }
 
@@ -318,8 +376,4 @@ if {$failures} {
     puts "floorplan check: $failures failures"
     exit 1
 }
-if {$open_items} {
-    puts "floorplan check: passed, with $open_items listed open items"
-} else {
-    puts "floorplan check: all passed"
-}
+puts "floorplan check: all passed"

@@ -36,6 +36,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after placement"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lock-up latch of the scan chain that carries the APB flops into smp flops, added at stitching, transparent while the APB clock is low"
+
 [[extra_bench]]
 top = "bmt_tb"
 files = ["tb/bmt_tb.sv"]

@@ -39,5 +39,17 @@ set die [$block getDieArea]
 $block setDieArea [odb::Rect [$die xMin] [$die yMin] [expr {[$die xMax] + 20 * [$block getDbUnitsPerMicron]}] [$die yMax]]
 puts "die widened by 20 um"
 
+# Bypass the lock-up latch, so the chain enters the smp flops straight from an APB flop
+foreach latch [$block getInsts] {
+    if {[[$latch getMaster] getName] ne "sg13g2_dllrq_1"} continue
+    set data [[$latch findITerm D] getNet]
+    set loads [lsearch -all -inline -not [[[$latch findITerm Q] getNet] getITerms] [$latch findITerm Q]]
+    [$latch findITerm D] disconnect
+    foreach iterm $loads {
+        $iterm connect $data
+    }
+    puts "[$latch getName] bypassed"
+}
+
 write_db $::env(BAD_DB)
 puts "wrote $::env(BAD_DB)"

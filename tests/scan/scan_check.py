@@ -13,6 +13,7 @@ from netlist import CheckError, aliases, finish, instances, model_files, prepare
 HERE = Path(__file__).resolve().parent
 SCAN_INPUT = "SCD"
 PASS_CELL = re.compile(r"sg13g2_(buf|inv|dlygate)")
+LOCKUP_CELL = "sg13g2_dllrq_1"
 
 
 class Netlist:
@@ -52,6 +53,8 @@ class Netlist:
                 cell, pins = self.cells[name]
                 if pin == SCAN_INPUT:
                     found.append(("flop", name, inverted))
+                elif cell == LOCKUP_CELL and pin == "D":
+                    found.append(("latch", name, inverted))
                 elif PASS_CELL.match(cell) and pin == "A":
                     for output, _ in self.output_nets(name):
                         stack.append((self.root(output), inverted ^ cell.startswith("sg13g2_inv")))
@@ -62,25 +65,30 @@ class Netlist:
 
 
 def trace(netlist, index):
+    # A lock-up latch passes the bit on within the same shift cycle, so it adds no length
     port_out = netlist.root(f"scan_out[{index}]")
     flops = []
+    latches = []
     starts = [(f"scan_in[{index}]", False)]
     while True:
         links = netlist.next_links(starts)
-        targets = [(name, flip) for kind, name, flip in links if kind == "flop"]
+        targets = [(kind, name, flip) for kind, name, flip in links if kind in ("flop", "latch")]
         ends = [flip for kind, name, flip in links if kind == "net" and name == port_out]
         if len(targets) > 1:
             raise CheckError(f"chain {index} forks after {len(flops)} flops into " +
-                             ", ".join(name for name, _ in targets[:4]))
+                             ", ".join(name for _, name, _ in targets[:4]))
         if targets:
-            name, flip = targets[0]
-            if name in flops:
+            kind, name, flip = targets[0]
+            if name in flops or name in (latch for latch, _ in latches):
                 raise CheckError(f"chain {index} loops back to {name}")
-            flops.append(name)
+            if kind == "latch":
+                latches.append((name, len(flops)))
+            else:
+                flops.append(name)
             starts = [(output, flip ^ inverting) for output, inverting in netlist.output_nets(name)]
             continue
         if ends:
-            return flops, ends[0]
+            return flops, ends[0], latches
         last = flops[-1] if flops else f"scan_in[{index}]"
         error = CheckError(f"chain {index} stops after {len(flops)} flops, at {last}, short of {port_out}")
         error.flops = flops
@@ -120,9 +128,10 @@ def main():
     failed = False
     chains = []
     on_chain = set()
+    latch_count = 0
     for index in range(count):
         try:
-            flops, inverted = trace(netlist, index)
+            flops, inverted, latches = trace(netlist, index)
         except CheckError as error:
             say(f"FAIL {error}")
             failed = True
@@ -140,6 +149,14 @@ def main():
         chains.append((flops, inverted))
         say(f"scan: chain {index} traced, {len(flops)} flops from {flops[0] if flops else '-'}"
             f"{', inverted' if inverted else ''}")
+        for latch, position in latches:
+            say(f"scan: chain {index} passes the lock-up latch {latch} after {position} flops")
+        latch_count += len(latches)
+    latches = {name for name, (cell, _) in netlist.cells.items() if cell == LOCKUP_CELL}
+    say(f"scan: {latch_count} of {len(latches)} lock-up latches on the traced chains")
+    if latch_count < len(latches):
+        say(f"FAIL {len(latches) - latch_count} lock-up latches are on no traced chain")
+        failed = True
     left_out = netlist.scan_flops() - on_chain
     if left_out:
         say(f"FAIL {len(left_out)} scan flops are on no chain, for example {sorted(left_out)[0]}")
