@@ -144,12 +144,15 @@ first placement.
        meets all three rules. The best (four est chains of 855, three smp
        chains of 957) is 19.4% above the mean.
      - medium
-     - Open. One domain per chain is kept, because a chain that crosses from
-       one clock tree to another needs a lock-up latch at the crossing, and
-       its shift hold then rests on the skew between two trees. The cost is shift time: 957 cycles a load against
-       855 for a split within 15%. Meeting the rule needs the APB flops on an
-       smp chain behind a lock-up latch, or a ninth scan port.
-     - scan check of the floorplan script (longest chain against the mean)
+     - The APB flops lead one smp chain as a single segment next to its scan
+       input, followed by a lock-up latch on the APB clock that is open while
+       that clock is low. Four est chains of 854 or 855 and four smp chains of
+       748 or 749 leave the longest 6.7% above the mean. The crossing from APB
+       to smp is the only one, and the latch holds its data for half a
+       scan_clk period, so its shift hold doesn't rest on the skew between the
+       trees (20.4 ns of hold slack at the fast corner on the routed layout).
+     - floorplan and scan check (chain lengths, one crossing with its latch),
+       scan shift simulation, shift-mode hold at both corners
 
 The review also recomputed these figures without finding a fault: the trigger
 path takes 9 cycles against 10, a record follows its burst's last sample by

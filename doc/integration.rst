@@ -112,8 +112,21 @@ capture  1         0       two pulses of each fast clock, APB domain on scan_clk
 ======== ========= ======= =============================================================
 
 ``scan_mode`` is static. The block has eight chains, from ``scan_in[n]`` to
-``scan_out[n]``, and each chain holds the flops of one clock domain. Chain 0
-holds the APB domain, and chains 1 to 7 the smp and est domains. In shift
+``scan_out[n]``. The counts are those of the routed layout of the frozen RTL.
+
+===== ========== ===============================================================
+chain flops      contents, from ``scan_in``
+===== ========== ===============================================================
+0-3   854 or 855 est flops
+4     748        126 APB flops, a lock-up latch, then 622 smp flops
+5-7   749        smp flops
+===== ========== ===============================================================
+
+A load takes as many shift cycles as the longest chain (855). The lock-up
+latch is open while scan_clk is low and adds no shift cycle, so the bit that
+the last APB flop takes at one rising edge enters the first smp flop at the
+next. The order of the flops in each chain follows the placement, so you must
+read it from the routed netlist. In shift
 est_clk and smp_clk must keep running, because the OCCs watch ``scan_en`` on
 them. For a capture, you hold ``scan_en`` low for at least three scan_clk
 periods. Each OCC then gives exactly one launch and one capture pulse of its

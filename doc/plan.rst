@@ -396,9 +396,9 @@ begin only after a scan_clk rise that the scan gate did not pass. The tester
 must hold scan_en low for at least three scan_clk periods. The OCC's control
 flops run on the ungated clocks and are on no chain.
 
-Eight chains of mux-D scan flops, one domain each, are stitched by location
-after placement. The synchronizers' first stages and the OCC's flops stay off
-the chains, and no chain ends on a synchronizer's first stage.
+Eight chains of mux-D scan flops are stitched by location after placement
+(see Scan chains). The synchronizers' first stages and the OCC's flops stay
+off the chains, and no chain ends on a synchronizer's first stage.
 
 Functional clock gates stop the estimator, rotator, equalizer and EVM units
 between bursts.
@@ -417,29 +417,47 @@ Scan chains
 
 Every functional flop becomes a mux-D scan flop (sg13g2_sdfrbpq_1) after the
 floorplan, and the chains are stitched by location after the first global
-placement. A chain never mixes domains, so every shift path stays inside one
-clock tree and its hold margin depends only on that tree's skew, with no
-lock-up latches. The chains are shared out over the domains in proportion to their flop
-counts, the chains of one domain differ by one flop at most, and the longest
-chain must be at most 15% above the mean of all eight. scan_en is driven
-through a buffer tree of its own, because it reaches every flop.
+placement. Four chains hold est flops and four hold smp flops. The 126 APB
+flops are too few for a chain of their own, so they form one segment right
+after the scan input of the first smp chain, followed by a lock-up latch and
+that chain's smp flops. Each domain's chains are cut from one order along
+bands of rows, with the APB segment at the head of the smp order, so a chain
+never returns to the APB flops. The longest chain must be at most 15% above
+the mean of all eight. scan_en is driven through a buffer tree of its own,
+because it reaches every flop.
 
-========== =========== ================================================
-chain      domain      contents
-========== =========== ================================================
-0 to 3     est         est flops, split by location
-4 to 6     smp         smp flops, split by location
-7          apb         register file, APB side of the bridge
-========== =========== ================================================
+========== ================= ==================================================
+chain      flops             contents
+========== ================= ==================================================
+0 to 3     854 or 855        est flops, split by location
+4          126 + 622         APB flops, lock-up latch, smp flops
+5 to 7     749               smp flops, split by location
+========== ================= ==================================================
 
-The split is fixed after the first synthesis from the real counts, and the
-scan check measures the longest chain against the mean of all eight. Because
-the APB domain is small and keeps a chain of its own, the rule holds only when
-the est and smp counts share out evenly over the seven other chains. With the
-counts of the frozen RTL (3,418 est, 2,869 smp and 126 APB flops on chains)
-they do not: four est chains of 855 and three smp chains of 957 are the best
-split, 19.4% above the mean of 801.6, and no split of seven chains reaches
-15% (row 15 of the review table).
+The counts are those of the frozen RTL, with a mean of 801.6 flops. The
+longest chain (855) is 6.7% above it.
+
+Every shift path but one stays inside one clock tree, so its hold margin
+depends only on that tree's skew. The exception is the step from the last
+APB flop to the first smp flop of chain 4, where the chain crosses from the
+APB tree to the smp tree. A latch that is open while its gate is low
+(sg13g2_dllrq_1, RESET_B tied high) sits at that step, with its gate on the
+APB clock net, so the tree builder takes it as a sink of the APB tree. It
+takes the APB bit while scan_clk is low and holds it through the rising edge
+at which the smp flop samples, so the smp flop's hold margin is half a
+scan_clk period less the skew between the trees. The latch adds no shift
+cycle, and it is added at stitching, so the RTL doesn't change. The
+equivalence check holds scan_en low, where the latch reaches nothing, and the
+shift-mode timing and the scan shift simulation pass through it.
+
+The floorplan and scan check traces every chain and fails on these:
+
+* a chain longer than 15% above the mean of all eight
+* a change of clock tree other than exactly one, from APB to smp, through a
+  lock-up latch gated by the APB clock with its reset tied high
+* a lock-up latch inside one domain
+* a scan flop on no chain, or a chain that ends on a synchronizer's first
+  stage
 
 Clock structure
 ---------------
