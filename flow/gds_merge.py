@@ -1,4 +1,4 @@
-"""GDS of bmt, merged from the final DEF and the cell layouts."""
+"""GDS merge of bmt"""
 
 import os
 import sys

@@ -1,11 +1,4 @@
-# Hand-off views of bmt, one step a session
-#
-# VIEW_STEP = abstract writes the LEF abstract and the constraints of every mode as flat SDC.
-# VIEW_STEP = slow, typ or fast writes the Liberty model of that corner in func mode. Each
-# corner has a session of its own, so that no delay of another corner enters its model, and
-# the model is timed without the driving cell of the inputs, so that no arc holds the delay
-# of a driver outside the block. The parasitics are the nominal extraction of the final
-# layout, since the kit's extraction rules have one corner only.
+# Hand-off views of bmt
 
 source flow/route_settings.tcl
 source flow/load.tcl
@@ -19,6 +12,7 @@ set corner_suffix {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 set sram_suffix {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
 
 if {$step eq "abstract"} {
+    # Write the LEF abstract and the flat SDC of every mode
     read_libraries
     read_db $flow_dir/5_final.odb
     write_abstract_lef -bloat_occupied_layers $view_dir/bmt.lef
@@ -33,13 +27,15 @@ if {$step eq "abstract"} {
         puts "wrote $view_dir/bmt_$mode.sdc"
     }
 } elseif {[dict exists $corner_suffix $step]} {
+    # Read one corner's libraries, in a session of its own so that no other corner's delay enters its model
     read_liberty $platform_dir/lib/sg13g2_stdcell_[dict get $corner_suffix $step].lib
     foreach cell $sram_cells {
         read_liberty $kit_dir/sg13g2_sram/lib/${cell}_[dict get $sram_suffix $step].lib
     }
     read_db $flow_dir/5_final.odb
 
-    # The functional constraints, with the inputs' driving cell left out
+    # Read the functional constraints without the inputs' driving cell
+    # No arc of the model may hold the delay of a driver outside the block.
     rename set_driving_cell view_set_driving_cell
     proc set_driving_cell {args} {
         puts "left out: set_driving_cell $args"
@@ -49,6 +45,7 @@ if {$step eq "abstract"} {
     rename view_set_driving_cell set_driving_cell
     set_propagated_clock [all_clocks]
 
+    # Extract the nominal parasitics, since the kit's extraction rules have one corner only
     extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
     report_checks -path_delay max -group_path_count 1 -format end
     write_timing_model -library_name bmt_$step -cell_name bmt $view_dir/bmt_$step.lib

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Feed points of the static drop analysis."""
+"""Feed points of the static drop"""
 
 import re
 import sys
@@ -37,8 +37,10 @@ def stripes(def_path):
 
 def main():
     found = stripes(sys.argv[1])
-    print("# Feed points where the TopMetal1 stripes cross the chip's assumed")
-    print("# TopMetal2 straps, written by scripts/power_sources.py from the final DEF")
+    print("# Feed points of the static drop")
+    print()
+    print("# Written by scripts/power_sources.py from the final DEF, where the TopMetal1 stripes")
+    print("# cross the chip's assumed TopMetal2 straps")
     print("[power]")
     for net in ("VDD", "VSS"):
         if not found[net]:

@@ -1,3 +1,5 @@
+# Sign-off of bmt
+
 include = ["signoff/bmt.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 # The extra IHP rule decks run flat on one thread and took over 77 minutes

@@ -1,5 +1,7 @@
-# Feed points where the TopMetal1 stripes cross the chip's assumed
-# TopMetal2 straps, written by scripts/power_sources.py from the final DEF
+# Feed points of the static drop
+
+# Written by scripts/power_sources.py from the final DEF, where the TopMetal1 stripes
+# cross the chip's assumed TopMetal2 straps
 [power]
 sources.VDD = [
     ["TopMetal1", 61.0, 50.0], ["TopMetal1", 61.0, 250.0], ["TopMetal1", 61.0, 450.0], ["TopMetal1", 61.0, 650.0],
