@@ -16,17 +16,18 @@ ROUTE_HOOKS := tools/route_hooks.tcl
 
 # Equivalence of the stitched netlist against the RTL; the checker refuses
 # paths through links, so it runs in the real folder with inputs one level down
+EQUIVALENCE_NETLIST_SCRIPT := tools/eqcheck_netlist.tcl
 EQ_DIR = $(realpath $(FLOW_DIR))/eqcheck
 EQ_BUDGET_S := 1500
 
-define eqcheck_run
+define EQUIVALENCE_RUN
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	$(SYNTH) ref --top bmt $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
 	    $(foreach port,$(SCAN_OUTPUTS),--remove-port '$(port)') \
 	    --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(RTL) \
 	    > $(EQ_DIR)/ref.log 2>&1 || (tail -5 $(EQ_DIR)/ref.log; exit 1)
 	FLOW_DIR=$(FLOW_DIR) EQ_NETLIST=$(EQ_DIR)/in/net.v \
-	    $(PNR_RUN) tools/eqcheck_netlist.tcl > $(EQ_DIR)/netlist.log 2>&1 || (tail -5 $(EQ_DIR)/netlist.log; exit 1)
+	    $(PNR_RUN) $(EQUIVALENCE_NETLIST_SCRIPT) > $(EQ_DIR)/netlist.log 2>&1 || (tail -5 $(EQ_DIR)/netlist.log; exit 1)
 	cp -r $(FLOW_DIR)/synth_stages $(EQ_DIR)/in/stages
 	if grep -q '^x ' $(EQ_DIR)/in/ref.findings; then golden_x=dont_care; else golden_x=free; fi; \
 	echo "the reference holds x: golden_x $$golden_x"; \
