@@ -22,7 +22,7 @@ include tools/tools.mk
 include tests/checks.mk
 
 .PHONY: all synth floorplan place stitch detail picture timing ci-flow early-def \
-        eqcheck check-constraints check-floorplan check-floorplan-bad clean-flow
+        equivalence check-constraints check-floorplan check-floorplan-bad clean-flow
 
 all: detail picture timing
 
@@ -255,8 +255,8 @@ $(FLOW_DIR)/3_2_scan.def: $(FLOW_DIR)/3_2_scan.odb ;
 ci-flow: stitch check-constraints check-floorplan early-def
 
 # Equivalence of the stitched netlist with the RTL
-eqcheck: $(FLOW_DIR)/3_2_scan.odb tools/eqcheck_netlist.tcl
-	$(eqcheck_run)
+equivalence: $(FLOW_DIR)/3_2_scan.odb $(EQUIVALENCE_NETLIST_SCRIPT)
+	$(EQUIVALENCE_RUN)
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
@@ -284,7 +284,7 @@ signoff-early: early-def
 # Continuous integration
 # CI stops at the stitched placement, so its workload runs on that netlist
 ci: LATENCY_NETLIST = $(FLOW_DIR)/3_2_scan.v
-ci: model-check model-check-bad signoff-function ci-flow check-floorplan-bad eqcheck signoff-early netlist-checks
+ci: model-check model-check-bad signoff-function ci-flow check-floorplan-bad equivalence signoff-early netlist-checks
 
 # Feed points of the static drop at the chip's assumed straps
 power-sources: $(FLOW_DIR)/5_final.def scripts/power_sources.py
