@@ -800,7 +800,7 @@ changes.
 ====================== ============ ============= ============ ====================================
 RTL                    cells (µm²)  macros (µm²)  utilization  run
 ====================== ============ ============= ============ ====================================
-frozen, cd1a5ec        857,669      861,017       51.98%       floorplan of the frozen outline
+frozen, cd1a5ec        857,669      861,017       51.98%       Frozen outline and lock-up latch
 ====================== ============ ============= ============ ====================================
 
 The revised estimator and the second capture read channel add about

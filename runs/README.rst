@@ -20,6 +20,7 @@ gr_metal2_025 (dropped)         05f1e59  g. route   +0.212 est  0.000    +0.100 
 route_no_overflow               7fb09f9  routed     +0.280 est  0.000    +0.098   0 edges   0       1,890,228
 signoff_second                  fb17742  sign-off   +0.167 est  0.000    +0.083   0 edges   0       1,890,228
 signoff_third (PASS)            25f2003  sign-off   +0.167 est  0.000    +0.083   0 edges   0       1,890,228
+outline_lockup                  6e0762d  routed     +0.236 est  0.000    +0.087   0 edges   0       1,883,290
 =============================== ======== ========== =========== ======== ======== ========= ======= ============
 
 Synthesis slack is the synthesis tool's own estimate before any repair, so it
