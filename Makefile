@@ -22,7 +22,7 @@ include tools/tools.mk
 include tests/checks.mk
 
 .PHONY: all synth floorplan place stitch detail picture timing ci-flow early-def \
-        eqcheck check-constraints check-floorplan check-floorplan-bad clean-flow
+        equivalence check-constraints check-floorplan check-floorplan-bad clean-flow
 
 all: detail picture timing
 
@@ -97,7 +97,7 @@ $(STAMP_DIR)/final.sha: $(FLOW_DIR)/4_5_eco.odb
 ROUTE_STAGES := 4_1_cts 4_2_repair 4_3_groute 4_4_route 4_5_eco 5_final
 $(foreach stage,$(ROUTE_STAGES),$(FLOW_DIR)/$(stage).odb): private THREADS = $(ROUTE_THREADS)
 
-.PHONY: cts groute route eco final gds views runs-picture check-clocks check-clocks-bad signoff
+.PHONY: cts groute route eco final gds views runs-picture check-clocks check-clocks-bad lockup-timing signoff
 
 # Clock tree and the timing repair behind it
 cts: $(FLOW_DIR)/4_2_repair.odb
@@ -183,6 +183,13 @@ check-clocks-bad: $(CLOCK_DB) scripts/check_clocks.tcl
 	grep -q "^FAIL func .*insertion .* (limit 1.00)" $(CLOCKS_BAD_LOG)
 	@echo "the clock check failed on limits below the measured figures"
 
+# Shift setup and hold into and out of the scan lock-up latch, on the routed layout at both corners
+lockup-timing: private THREADS = $(ROUTE_THREADS)
+lockup-timing: $(CLOCK_DB) flow/lockup_timing.tcl
+	CHECK_DB=$(CLOCK_DB) LOCKUP_REPORT=$(FLOW_DIR)/reports/5_lockup_timing.txt \
+	    $(PNR_RUN) flow/lockup_timing.tcl > $(FLOW_DIR)/logs/lockup_timing.log 2>&1; status=$$?; \
+	    grep "^shift_\|^FAIL\|^Error" $(FLOW_DIR)/logs/lockup_timing.log; exit $$status
+
 # Full sign-off: the layout to GDS, the sign-off command and the project's own checks
 # Each step has a line of its own and notes its failure, so that every step runs and
 # make -n runs none of them.
@@ -248,8 +255,8 @@ $(FLOW_DIR)/3_2_scan.def: $(FLOW_DIR)/3_2_scan.odb ;
 ci-flow: stitch check-constraints check-floorplan early-def
 
 # Equivalence of the stitched netlist with the RTL
-eqcheck: $(FLOW_DIR)/3_2_scan.odb tools/eqcheck_netlist.tcl
-	$(eqcheck_run)
+equivalence: $(FLOW_DIR)/3_2_scan.odb $(EQUIVALENCE_NETLIST_SCRIPT)
+	$(EQUIVALENCE_RUN)
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
@@ -277,7 +284,7 @@ signoff-early: early-def
 # Continuous integration
 # CI stops at the stitched placement, so its workload runs on that netlist
 ci: LATENCY_NETLIST = $(FLOW_DIR)/3_2_scan.v
-ci: model-check model-check-bad signoff-function ci-flow check-floorplan-bad eqcheck signoff-early netlist-checks
+ci: model-check model-check-bad signoff-function ci-flow check-floorplan-bad equivalence signoff-early netlist-checks
 
 # Feed points of the static drop at the chip's assumed straps
 power-sources: $(FLOW_DIR)/5_final.def scripts/power_sources.py

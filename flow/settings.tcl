@@ -31,9 +31,13 @@ set synth_dont_use {
 set clock_cells {*u_icg *u_clock_or *u_mux}
 
 # Floorplan
-set core_utilization 52.0
-set core_aspect 1.3
+# The outline was frozen with the RTL and the chip plans around it, so the core keeps
+# this size through later netlist changes and only the utilization moves.
+set core_size {2072.64 1595.16}
 set core_margin {9.60 7.56}
+set core_utilization 52.0
+set core_utilization_margin 0.5
+set core_aspect 1.3
 set track_pitch {0.48 0.42}
 set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 
@@ -77,6 +81,12 @@ set scan_twins {
 set scan_skip {u_occ_est.* u_occ_smp.* *stage1_q*}
 set scan_chain_count 8
 set scan_chain_excess 0.15
+# The APB flops are too few for a chain of their own, so they lead one smp chain. A
+# lock-up latch on the APB clock, open while it is low, holds their last bit for the smp flops.
+set scan_lead_domain apb_clk
+set scan_lead_host smp_clk
+set scan_lockup sg13g2_dllrq_1
+set scan_tie_high sg13g2_tiehi
 set scan_buffer sg13g2_buf_2
 set scan_row_band 40.0
 

@@ -1,3 +1,5 @@
+# Sign-off of bmt
+
 include = ["signoff/bmt.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 # The extra IHP rule decks run flat on one thread and took over 77 minutes
@@ -35,6 +37,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lock-up latch of the scan chain that carries the APB flops into smp flops, added at stitching, transparent while the APB clock is low"
 
 [[extra_bench]]
 top = "bmt_tb"
