@@ -97,7 +97,7 @@ $(STAMP_DIR)/final.sha: $(FLOW_DIR)/4_5_eco.odb
 ROUTE_STAGES := 4_1_cts 4_2_repair 4_3_groute 4_4_route 4_5_eco 5_final
 $(foreach stage,$(ROUTE_STAGES),$(FLOW_DIR)/$(stage).odb): private THREADS = $(ROUTE_THREADS)
 
-.PHONY: cts groute route eco final gds views runs-picture check-clocks check-clocks-bad signoff
+.PHONY: cts groute route eco final gds views sdf runs-picture check-clocks check-clocks-bad signoff
 
 # Clock tree and the timing repair behind it
 cts: $(FLOW_DIR)/4_2_repair.odb
@@ -159,6 +159,13 @@ $(VIEW_DIR)/%.done: $(FLOW_DIR)/5_final.odb flow/views.tcl $(SDC)
 	VIEW_STEP=$* $(PNR_RUN) flow/views.tcl > $(FLOW_DIR)/logs/views_$*.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/views_$*.log; exit 1)
 	touch $@
 
+# Delays of the routed block at the slow and fast corners, one session each
+SDF_CORNERS := slow fast
+sdf: $(foreach corner,$(SDF_CORNERS),$(FLOW_DIR)/sdf/bmt_$(corner).sdf)
+$(FLOW_DIR)/sdf/bmt_%.sdf: private THREADS = $(ROUTE_THREADS)
+$(FLOW_DIR)/sdf/bmt_%.sdf: $(FLOW_DIR)/5_final.odb flow/sdf.tcl constraints/func.sdc
+	SDF_CORNER=$* $(PNR_RUN) flow/sdf.tcl > $(FLOW_DIR)/logs/sdf_$*.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/sdf_$*.log; exit 1)
+
 # Small picture of the final layout for the README, committed as runs/bmt_routed.png
 runs-picture: $(FLOW_DIR)/5_final.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/5_final.def PICTURE=runs/bmt_routed.png PICTURE_RESOLUTION=3.5 \
@@ -195,6 +202,7 @@ signoff: final
 	$(MAKE) check-floorplan CHECK_DB=$(FLOW_DIR)/5_final.odb || echo "check-floorplan" >> $(SIGNOFF_FAILED)
 	$(MAKE) occ-check scan-check xcheck latency-check OCC_NETLIST=$(FINAL_NETLIST) SCAN_NETLIST=$(FINAL_NETLIST) \
 	    XCHECK_NETLIST=$(FINAL_NETLIST) LATENCY_NETLIST=$(FINAL_NETLIST) || echo "netlist checks" >> $(SIGNOFF_FAILED)
+	$(MAKE) occ-timed || echo "occ-timed" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "sign-off failed in:"; cat $(SIGNOFF_FAILED); exit 1; fi
 	@echo "sign-off and the project's checks passed"
 

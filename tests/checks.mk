@@ -2,15 +2,16 @@
 
 CHECK_DIR ?= build/checks
 NETLIST_SIM ?= tools/netlist_sim.sh
+NETLIST_SIM_TIMED ?= tools/netlist_sim_timed.sh
 PYTHON ?= python3
-export NETLIST_SIM
+export NETLIST_SIM NETLIST_SIM_TIMED
 
 OCC_NETLIST ?= $(FLOW_DIR)/1_synth.v
 SCAN_NETLIST ?= $(FLOW_DIR)/3_2_scan.v
 XCHECK_NETLIST ?= $(FLOW_DIR)/1_synth.v
 LATENCY_NETLIST ?= $(FLOW_DIR)/5_final.v
 
-.PHONY: netlist-checks occ-check occ-check-bad scan-check scan-check-bad xcheck xcheck-bad \
+.PHONY: netlist-checks occ-check occ-check-bad occ-timed occ-timed-bad scan-check scan-check-bad xcheck xcheck-bad \
     latency-check latency-check-bad
 
 netlist-checks: occ-check scan-check xcheck latency-check
@@ -34,6 +35,20 @@ occ-check: $(OCC_NETLIST)
 
 occ-check-bad: $(OCC_NETLIST)
 	$(call expect_failure,tests/occ/occ_check.py,$(OCC_NETLIST),tests/cases/occ_wrong_count.edit,$(CHECK_DIR)/occ_bad,tests/cases/occ_wrong_count.expected)
+
+# Both OCCs in the final netlist with the routed delays of each corner
+OCC_TIMED_NETLIST ?= $(FLOW_DIR)/5_final.v
+OCC_CORNERS := slow fast
+
+occ-timed: $(foreach corner,$(OCC_CORNERS),occ-timed-$(corner))
+
+occ-timed-%: $(OCC_TIMED_NETLIST) $(FLOW_DIR)/sdf/bmt_%.sdf
+	$(PYTHON) tests/occ/occ_check.py --netlist $(OCC_TIMED_NETLIST) --sdf $(FLOW_DIR)/sdf/bmt_$*.sdf \
+	    --work $(CHECK_DIR)/occ_timed_$*
+
+# The timed check must fail on the netlist with the wrong pulse count, at the slow corner
+occ-timed-bad: $(OCC_TIMED_NETLIST) $(FLOW_DIR)/sdf/bmt_slow.sdf
+	$(call expect_failure,tests/occ/occ_check.py --sdf $(FLOW_DIR)/sdf/bmt_slow.sdf,$(OCC_TIMED_NETLIST),tests/cases/occ_wrong_count.edit,$(CHECK_DIR)/occ_timed_bad,tests/cases/occ_wrong_count.expected)
 
 # Every scan chain of the stitched netlist
 $(FLOW_DIR)/3_2_scan.v: $(FLOW_DIR)/3_2_scan.odb ;

@@ -115,14 +115,17 @@ def prepare_netlist(netlist, work_dir, edit_path=None):
     return netlist, text
 
 
-def simulate(sources, top, work_dir, log_name="sim.log", include_dirs=()):
+def simulate(sources, top, work_dir, log_name="sim.log", include_dirs=(), defines=(), plusargs=(),
+             command_variable="NETLIST_SIM"):
     # The simulator's own command line is kept with the other tool commands
-    command = os.environ.get("NETLIST_SIM")
+    command = os.environ.get(command_variable)
     if not command:
-        raise CheckError("NETLIST_SIM does not name the netlist simulation command")
+        raise CheckError(f"{command_variable} does not name the netlist simulation command")
     work_dir = Path(work_dir).resolve()
     file_list = work_dir / "files.f"
     file_list.write_text("".join(f"+incdir+{Path(path).resolve()}\n" for path in include_dirs) +
+                         "".join(f"+define+{define}\n" for define in defines) +
+                         "".join(f"+{plusarg}\n" for plusarg in plusargs) +
                          "".join(f"{Path(source).resolve()}\n" for source in sources))
     log = work_dir / log_name
     say(f"simulating {top}, log in {log}")

@@ -17,6 +17,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--edits", help="netlist edits to apply first")
+    parser.add_argument("--sdf", help="delays to annotate, run with NETLIST_SIM_TIMED")
     args = parser.parse_args()
 
     work = Path(args.work)
@@ -35,7 +36,15 @@ def main():
 
     # Simulate the whole netlist with only the clock and scan ports driven
     sources = [HERE / "occ_monitor.sv", HERE / "occ_tb.sv", netlist] + model_files(text)
-    status, lines = simulate(sources, "occ_tb", work)
+    if args.sdf:
+        sdf = Path(args.sdf).resolve()
+        if not sdf.is_file():
+            raise CheckError(f"no delays at {sdf}")
+        say(f"occ: delays from {sdf}")
+        status, lines = simulate(sources, "occ_tb", work, defines=["OCC_SDF"], plusargs=[f"occ_sdf={sdf}"],
+                                 command_variable="NETLIST_SIM_TIMED")
+    else:
+        status, lines = simulate(sources, "occ_tb", work)
     passed = any(line.startswith("PASS occ") for line in lines)
     if status != 0 or not passed:
         say(f"occ: simulator exit status {status}")

@@ -5,14 +5,13 @@
 module occ_monitor #(
   parameter string   NAME = "occ",
   parameter realtime FAST_HIGH = 4.255,
-  parameter realtime SCAN_HIGH = 20.0
+  parameter realtime SCAN_HIGH = 20.0,
+  parameter realtime TOLERANCE = 0.02
 ) (
   input logic clk_out,
   input logic fast_clk,
   input logic active
 );
-
-  localparam realtime TOLERANCE = 0.02;
 
   int shift_pulses;
   int fast_pulses;
@@ -22,6 +21,8 @@ module occ_monitor #(
   realtime rise_time;
   realtime fall_time;
   realtime fast_rise_times[$];
+  realtime narrowest_high;
+  realtime narrowest_low;
 
   function automatic bit near(input realtime value, input realtime target);
     return value > target - TOLERANCE && value < target + TOLERANCE;
@@ -46,6 +47,8 @@ module occ_monitor #(
     faults = 0;
     rise_time = -1.0;
     fall_time = -1.0;
+    narrowest_high = 1.0e9;
+    narrowest_low = 1.0e9;
     clear();
   end
 
@@ -68,9 +71,15 @@ module occ_monitor #(
         if (fall_time >= 0.0 && $realtime - fall_time < FAST_HIGH - TOLERANCE) begin
           fault($sformatf("low time of %.3f ns", $realtime - fall_time));
         end
+        if (fall_time >= 0.0 && $realtime - fall_time < narrowest_low) begin
+          narrowest_low = $realtime - fall_time;
+        end
         rise_time = $realtime;
         output_rises++;
       end else if (clk_out === 1'b0 && rise_time >= 0.0) begin
+        if ($realtime - rise_time < narrowest_high) begin
+          narrowest_high = $realtime - rise_time;
+        end
         if (near($realtime - rise_time, SCAN_HIGH)) begin
           shift_pulses++;
         end else if (near($realtime - rise_time, FAST_HIGH)) begin

@@ -9,6 +9,13 @@ module occ_tb;
   localparam realtime SCAN_HALF = 20.0;
   localparam realtime RESET_LENGTH = 100.0;
 
+  // Pulse widths are judged more loosely with delays, since the output's rise and fall differ
+`ifdef OCC_SDF
+  localparam realtime TOLERANCE = 0.4;
+`else
+  localparam realtime TOLERANCE = 0.02;
+`endif
+
   logic est_clk = 1'b0;
   logic smp_clk = 1'b0;
   logic scan_clk = 1'b0;
@@ -62,13 +69,13 @@ module occ_tb;
   );
 
   // Watch the OR gate at the output of each OCC
-  occ_monitor #(.NAME("u_occ_est"), .FAST_HIGH(EST_PERIOD / 2), .SCAN_HIGH(SCAN_HALF)) u_est_monitor (
+  occ_monitor #(.NAME("u_occ_est"), .FAST_HIGH(EST_PERIOD / 2), .SCAN_HIGH(SCAN_HALF), .TOLERANCE(TOLERANCE)) u_est_monitor (
     .clk_out  (dut.\u_occ_est.u_clock_or .X),
     .fast_clk (est_clk),
     .active   (active)
   );
 
-  occ_monitor #(.NAME("u_occ_smp"), .FAST_HIGH(SMP_PERIOD / 2), .SCAN_HIGH(SCAN_HALF)) u_smp_monitor (
+  occ_monitor #(.NAME("u_occ_smp"), .FAST_HIGH(SMP_PERIOD / 2), .SCAN_HIGH(SCAN_HALF), .TOLERANCE(TOLERANCE)) u_smp_monitor (
     .clk_out  (dut.\u_occ_smp.u_clock_or .X),
     .fast_clk (smp_clk),
     .active   (active)
@@ -144,6 +151,19 @@ module occ_tb;
   realtime offsets[12] = '{0.5, 2.5, 5.0, 7.5, 10.0, 12.5, 15.0, 17.5, 19.5, 24.5, 31.0, 39.5};
   int cases = 0;
 
+  // Annotate the routed layout's delays
+`ifdef OCC_SDF
+  string sdf_file;
+
+  initial begin
+    if (!$value$plusargs("occ_sdf=%s", sdf_file)) begin
+      $fatal(1, "FAIL occ: no +occ_sdf= file");
+    end
+    $sdf_annotate(sdf_file, dut);
+    $display("step: delays from %s", sdf_file);
+  end
+`endif
+
   initial begin
     $timeformat(-9, 3, " ns", 0);
 
@@ -204,6 +224,11 @@ module occ_tb;
     clear_counts();
     #2000;
     expect_functional("functional mode after scan");
+
+    $display("narrowest u_occ_est high %.3f ns low %.3f ns period %.3f ns", u_est_monitor.narrowest_high,
+             u_est_monitor.narrowest_low, EST_PERIOD);
+    $display("narrowest u_occ_smp high %.3f ns low %.3f ns period %.3f ns", u_smp_monitor.narrowest_high,
+             u_smp_monitor.narrowest_low, SMP_PERIOD);
 
     failures += u_est_monitor.faults + u_smp_monitor.faults;
     if (failures == 0) begin
