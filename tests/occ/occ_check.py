@@ -10,6 +10,28 @@ from netlist import CheckError, finish, instances, model_files, prepare_netlist,
 
 HERE = Path(__file__).resolve().parent
 OCCS = ("u_occ_est", "u_occ_smp")
+FIRST_STAGES = tuple(f"(INSTANCE {occ}\\.u_capture_sync\\.stage1_q" for occ in OCCS)
+
+
+def without_first_stage_checks(sdf, work):
+    # Drop the data setup and hold checks of each OCC's first synchronizer stage. Its input
+    # comes from scan_clk at any phase by design, and the cell model would turn every near
+    # miss into X, which no flop shows and which the second stage never sees.
+    copy = work / "occ.sdf"
+    dropped = 0
+    in_first_stage = False
+    with open(sdf) as source, open(copy, "w") as target:
+        for line in source:
+            if line.lstrip().startswith("(INSTANCE "):
+                in_first_stage = line.strip().startswith(FIRST_STAGES)
+            elif in_first_stage and line.lstrip().startswith(("(SETUP", "(HOLD")) and " D) " in line:
+                dropped += 1
+                continue
+            target.write(line)
+    if dropped != 4 * len(OCCS):
+        raise CheckError(f"found {dropped} data checks of the OCCs' first stages in {sdf}, expected {4 * len(OCCS)}")
+    say(f"occ: {dropped} data checks of the OCCs' first synchronizer stages left out of the delays")
+    return copy
 
 
 def main():
@@ -41,6 +63,7 @@ def main():
         if not sdf.is_file():
             raise CheckError(f"no delays at {sdf}")
         say(f"occ: delays from {sdf}")
+        sdf = without_first_stage_checks(sdf, work.resolve())
         status, lines = simulate(sources, "occ_tb", work, defines=["OCC_SDF"], plusargs=[f"occ_sdf={sdf}"],
                                  command_variable="NETLIST_SIM_TIMED")
     else:
