@@ -97,7 +97,7 @@ $(STAMP_DIR)/final.sha: $(FLOW_DIR)/4_5_eco.odb
 ROUTE_STAGES := 4_1_cts 4_2_repair 4_3_groute 4_4_route 4_5_eco 5_final
 $(foreach stage,$(ROUTE_STAGES),$(FLOW_DIR)/$(stage).odb): private THREADS = $(ROUTE_THREADS)
 
-.PHONY: cts groute route eco final gds views sdf runs-picture check-clocks check-clocks-bad signoff
+.PHONY: cts groute route eco final gds views views-check sdf runs-picture check-clocks check-clocks-bad signoff
 
 # Clock tree and the timing repair behind it
 cts: $(FLOW_DIR)/4_2_repair.odb
@@ -158,6 +158,11 @@ $(VIEW_DIR)/%.done: $(FLOW_DIR)/5_final.odb flow/views.tcl $(SDC)
 	mkdir -p $(VIEW_DIR)
 	VIEW_STEP=$* $(PNR_RUN) flow/views.tcl > $(FLOW_DIR)/logs/views_$*.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/views_$*.log; exit 1)
 	touch $@
+
+# Read the views back: the LEF and each Liberty model in a small top, and the model's
+# port arcs against the flat timing of the routed block at the same corner
+views-check: views scripts/check_views.py scripts/check_views.tcl scripts/view_arcs.sdc
+	$(PYTHON) scripts/check_views.py --pnr "$(PNR_RUN)" --netlist $(FLOW_DIR)/5_final.v --work $(CHECK_DIR)/views
 
 # Delays of the routed block at the slow and fast corners, one session each
 SDF_CORNERS := slow fast
