@@ -124,26 +124,6 @@ resets.
 Hand-off views
 --------------
 
-The Makefile builds these views from the routed database:
-
-============ ====================================================================
-view         contents
-============ ====================================================================
-GDS          the block merged with the standard cells and the SRAM macros
-LEF          outline, signal pins, TopMetal1 supply pins, obstructions on
-             Metal1 to TopMetal1
-Liberty      timing of the block at the slow and the fast corner
-netlist      Verilog of the routed block, with its scan chains
-SPEF         parasitics of the routed block
-SDC          constraints for func, shift and capture
-============ ====================================================================
-
-The Liberty views are made from constraints without the driving cells of the
-block's own sign-off, so the chip supplies its own drivers and loads.
-
-Hand-off views
---------------
-
 ``make views`` writes the views of the final layout into build/flow/views,
 next to the final netlist (build/flow/5_final.v, with supplies in
 5_final_pg.v), the parasitics (5_final.spef) and the GDS (5_final.gds):
@@ -171,3 +151,97 @@ exceptions stand in the SDC. The views were written on the layout of commit
 7fb09f9 and read back by the layout tool: the LEF as a block of 2,091.84 by
 1,610.28 µm with 238 pins, and each Liberty file as one cell. No chip-level
 timing has been run with them.
+
+What the views leave out
+------------------------
+
+Each view describes one part of the block, and you must take the rest from
+the others:
+
+============ ===============================================================
+view         left out
+============ ===============================================================
+Liberty      shift and capture modes (the models are of func mode alone);
+             path exceptions with ``-through`` or ``-to``, which stand only
+             in the SDC; the crossings between est_clk, smp_clk and apb_clk,
+             which are asynchronous; the driving cells of the block's own
+             sign-off; wire corners other than the nominal extraction
+SDC          nothing of the block's constraints, but every figure in it is
+             referred to this layout's trees, so it holds only for this
+             layout
+SPEF         one extraction corner (nominal), because the kit's rules have
+             no other; the slow and fast timing use it with their own cells
+LEF          the placement inside the block, since Metal1 to Metal5 are
+             blocked over the whole die
+netlist      the fill cells, which are in the GDS only
+============ ===============================================================
+
+``make views-check`` reads every view back. It links each Liberty model with
+the LEF in a small top that instantiates the block, and compares the model's
+port arcs with the flat timing of the routed block at the same corner, with
+a tolerance of 50 ps (the spread of the model's tables against the flat
+paths that one arc stands for). On the layout of commit f587dbd every port
+had its arcs in every model, but the check failed: the model's
+clock-to-output arcs are shorter than the flat timing, by 0.47 to 0.78 ns at
+the slow corner, 0.32 to 0.50 ns at the typical one and 0.22 to 0.33 ns at
+the fast one, and about a third of the input arcs differ by more than the
+tolerance too. The differences are nearly equal and opposite for the late
+and the early arcs, which points at a different clock reference in the two
+timings rather than at the arcs themselves. Until that is settled, you
+should time the acq and rec outputs at the top against the SDC view, not the
+Liberty models alone.
+
+========= ================== =================== =================== ===================
+corner    clock to output    clock to output     input setup         input hold
+          (late)             (early)
+========= ================== =================== =================== ===================
+slow      +0.21 to +0.78 ns  -0.74 to -0.22 ns   -0.45 to +0.40 ns   -0.25 to +0.29 ns
+typical   +0.13 to +0.50 ns  -0.47 to -0.14 ns   -0.29 to +0.24 ns   -0.15 to +0.19 ns
+fast      +0.09 to +0.33 ns  -0.31 to -0.09 ns   -0.20 to +0.15 ns   -0.09 to +0.13 ns
+========= ================== =================== =================== ===================
+
+The table gives the model's slack minus the flat slack, with zero external
+delay on every port.
+
+Clock insertion delay
+---------------------
+
+``make check-clocks`` measured the trees of the layout of commit f587dbd at
+the slow corner, from the clock port through the OCC to every sink:
+
+======== ========== ============ ============================= ==========
+mode     domain     clock        registers (ns)                skew (ns)
+======== ========== ============ ============================= ==========
+func     est        est_clk      1.469 to 1.653                0.203
+func     smp        smp_clk      1.379 to 1.559                0.231
+capture  est        est_clk      1.469 to 1.653                0.203
+capture  smp        smp_clk      1.379 to 1.559                0.231
+shift    est        scan_clk     1.480 to 1.605                0.145
+shift    smp        scan_clk     1.574 to 1.635                0.112
+======== ========== ============ ============================= ==========
+
+The SRAM clock pins arrive at 1.449 to 1.503 ns on est_clk and 1.328 to
+1.431 ns on smp_clk in func mode. Every figure is within the limits of
+2.7 ns and 0.6 ns.
+
+OCC results
+-----------
+
+Both OCCs were simulated on the final netlist of commit f587dbd with the
+routed delays of the slow and the fast corner. At each corner and for each
+OCC, all 96 capture requests gave exactly two fast pulses, one period apart,
+shift gave no fast pulse, and no pulse was cut at either handover. The
+narrowest phases at the OCC output were:
+
+======== ========= ========= ========= ==========
+OCC      corner    high      low       period
+======== ========= ========= ========= ==========
+est      slow      4.301 ns  4.209 ns  8.510 ns
+smp      slow      4.488 ns  4.400 ns  8.888 ns
+est      fast      4.272 ns  4.238 ns  8.510 ns
+smp      fast      4.460 ns  4.428 ns  8.888 ns
+======== ========= ========= ========= ==========
+
+The timing checks of each OCC's first synchronizer stage are left out of
+that run, because its input is asynchronous by design. The run record on the
+routed OCCs gives the details.
