@@ -93,12 +93,11 @@ module bmt
   logic desc_acknowledge;
 
   // Capture read port
-  logic read_bank;
-  logic [9:0] read_start;
-  logic [9:0] read_offset;
-  logic read_ready;
-  logic read_enable;
-  logic [31:0] read_data;
+  logic [1:0][9:0] read_start;
+  logic [1:0][9:0] read_offset;
+  logic [1:0] read_ready;
+  logic [1:0] read_enable;
+  logic [1:0][31:0] read_data;
   logic [1:0] bank_complete;
   logic [1:0] release_toggle;
 
@@ -126,7 +125,11 @@ module bmt
   logic estimator_frequency_start;
   logic estimator_phase_start;
   logic [5:0] estimator_symbol_count;
+  logic [5:0] estimator_lag;
   logic estimator_sample_valid;
+  logic estimator_sample_delayed;
+  logic estimator_sample_bank;
+  logic [31:0] estimator_sample;
   logic estimator_frequency_done;
   logic estimator_phase_done;
   logic [15:0] estimator_frequency;
@@ -143,6 +146,8 @@ module bmt
   logic rotator_symbol_start;
   logic [15:0] rotator_frequency;
   logic rotator_sample_valid;
+  logic rotator_sample_bank;
+  logic [31:0] rotator_sample;
   logic rotator_busy;
   logic symbol_valid;
   logic signed [15:0] symbol_i;
@@ -395,7 +400,6 @@ module bmt
     .est_clk        (est_core_clk),
     .est_rst_n      (est_reset_n),
     .est_link_rst_n (est_link_reset_n),
-    .read_bank      (read_bank),
     .read_start     (read_start),
     .read_offset    (read_offset),
     .read_ready     (read_ready),
@@ -413,7 +417,6 @@ module bmt
     .desc_request                (desc_request),
     .desc_data                   (desc_data),
     .desc_acknowledge            (desc_acknowledge),
-    .read_bank                   (read_bank),
     .read_start                  (read_start),
     .read_offset                 (read_offset),
     .read_ready                  (read_ready),
@@ -432,7 +435,10 @@ module bmt
     .estimator_frequency_start   (estimator_frequency_start),
     .estimator_phase_start       (estimator_phase_start),
     .estimator_symbol_count      (estimator_symbol_count),
+    .estimator_lag               (estimator_lag),
     .estimator_sample_valid      (estimator_sample_valid),
+    .estimator_sample_delayed    (estimator_sample_delayed),
+    .estimator_sample_bank       (estimator_sample_bank),
     .estimator_frequency_done    (estimator_frequency_done),
     .estimator_phase_done        (estimator_phase_done),
     .estimator_frequency         (estimator_frequency),
@@ -441,6 +447,7 @@ module bmt
     .rotator_symbol_start        (rotator_symbol_start),
     .rotator_frequency           (rotator_frequency),
     .rotator_sample_valid        (rotator_sample_valid),
+    .rotator_sample_bank         (rotator_sample_bank),
     .rotator_busy                (rotator_busy),
     .equalizer_training_start    (equalizer_training_start),
     .equalizer_apply_start       (equalizer_apply_start),
@@ -466,6 +473,10 @@ module bmt
     .bank_owned                  (bank_owned)
   );
 
+  // Route each bank's read data to the pass that asked for it
+  assign estimator_sample = read_data[estimator_sample_bank];
+  assign rotator_sample = read_data[rotator_sample_bank];
+
   bmt_estimator u_estimator (
     .clk             (estimator_clk),
     .rst_n           (est_reset_n),
@@ -473,8 +484,10 @@ module bmt
     .frequency_start (estimator_frequency_start),
     .phase_start     (estimator_phase_start),
     .symbol_count    (estimator_symbol_count),
+    .lag             (estimator_lag),
     .sample_valid    (estimator_sample_valid),
-    .sample          (read_data),
+    .sample_delayed  (estimator_sample_delayed),
+    .sample          (estimator_sample),
     .preamble_word   (ref_read_data),
     .derotated_valid (derotated_valid),
     .derotated_i     (derotated_i),
@@ -503,7 +516,7 @@ module bmt
     .derotated_i     (derotated_i),
     .derotated_q     (derotated_q),
     .sample_valid    (rotator_sample_valid),
-    .sample          (read_data),
+    .sample          (rotator_sample),
     .rotated_valid   (rotated_valid),
     .rotated_i       (rotated_i),
     .rotated_q       (rotated_q),

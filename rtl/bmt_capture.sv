@@ -17,12 +17,11 @@ module bmt_capture
   input  logic                 est_clk,
   input  logic                 est_rst_n,
   input  logic                 est_link_rst_n,
-  input  logic                 read_bank,
-  input  logic [9:0]           read_start,
-  input  logic [9:0]           read_offset,
-  output logic                 read_ready,
-  input  logic                 read_enable,
-  output logic [31:0]          read_data,
+  input  logic [1:0][9:0]      read_start,
+  input  logic [1:0][9:0]      read_offset,
+  output logic [1:0]           read_ready,
+  input  logic [1:0]           read_enable,
+  output logic [1:0][31:0]     read_data,
   output logic [1:0]           bank_complete
 );
 
@@ -46,12 +45,11 @@ module bmt_capture
   logic [1:0][9:0] gray_q;
   logic [1:0] complete_out_q;
 
-  // Read side, est_clk
+  // Read side, est_clk, one channel per bank
   logic [1:0][9:0] gray_synced;
   logic [1:0][9:0] synced_address;
-  logic [9:0] written;
-  logic [9:0] read_address;
-  logic [1:0] read_macro;
+  logic [1:0][9:0] written;
+  logic [1:0][9:0] read_address;
   logic [3:0] macro_read;
   logic [1:0] select1_q;
   logic [1:0] select2_q;
@@ -181,15 +179,16 @@ module bmt_capture
     end
   end
 
-  // Apply the read rule
+  // Apply the read rule and issue the read of each channel
   // A sample of an incomplete bank is read only two addresses behind the write, because the macro has no collision handling.
-  assign written = synced_address[read_bank] - read_start;
-  assign read_ready = bank_complete[read_bank] || {1'b0, written} >= {1'b0, read_offset} + 11'd2;
-
-  // Issue the read
-  assign read_address = read_start + read_offset;
-  assign read_macro = {read_bank, read_address[0]};
-  assign macro_read = read_enable ? 4'(1) << read_macro : 4'd0;
+  for (genvar b = 0; b < 2; b++) begin : g_channel
+    assign written[b] = synced_address[b] - read_start[b];
+    assign read_ready[b] = bank_complete[b] || {1'b0, written[b]} >= {1'b0, read_offset[b]} + 11'd2;
+    assign read_address[b] = read_start[b] + read_offset[b];
+    assign macro_read[2*b] = read_enable[b] && !read_address[b][0];
+    assign macro_read[2*b+1] = read_enable[b] && read_address[b][0];
+    assign read_data[b] = select2_q[b] ? dout_q[2*b+1] : dout_q[2*b];
+  end
 
   // Register DOUT at the macros
   always_ff @(posedge est_clk or negedge est_rst_n) begin
@@ -198,13 +197,11 @@ module bmt_capture
       select2_q <= '0;
       dout_q <= '0;
     end else begin
-      select1_q <= read_macro;
+      select1_q <= {read_address[1][0], read_address[0][0]};
       select2_q <= select1_q;
       dout_q <= dout;
     end
   end
-
-  assign read_data = dout_q[select2_q];
 
   RM_IHPSG13_2P_512x32_c2_bm_bist u_cb0 (
     .A_CLK       (smp_clk),
@@ -228,7 +225,7 @@ module bmt_capture
     .B_MEN       (macro_read[0]),
     .B_WEN       (1'b0),
     .B_REN       (macro_read[0]),
-    .B_ADDR      (read_address[9:1]),
+    .B_ADDR      (read_address[0][9:1]),
     .B_DIN       (32'd0),
     .B_DLY       (1'b1),
     .B_DOUT      (dout[0]),
@@ -265,7 +262,7 @@ module bmt_capture
     .B_MEN       (macro_read[1]),
     .B_WEN       (1'b0),
     .B_REN       (macro_read[1]),
-    .B_ADDR      (read_address[9:1]),
+    .B_ADDR      (read_address[0][9:1]),
     .B_DIN       (32'd0),
     .B_DLY       (1'b1),
     .B_DOUT      (dout[1]),
@@ -302,7 +299,7 @@ module bmt_capture
     .B_MEN       (macro_read[2]),
     .B_WEN       (1'b0),
     .B_REN       (macro_read[2]),
-    .B_ADDR      (read_address[9:1]),
+    .B_ADDR      (read_address[1][9:1]),
     .B_DIN       (32'd0),
     .B_DLY       (1'b1),
     .B_DOUT      (dout[2]),
@@ -339,7 +336,7 @@ module bmt_capture
     .B_MEN       (macro_read[3]),
     .B_WEN       (1'b0),
     .B_REN       (macro_read[3]),
-    .B_ADDR      (read_address[9:1]),
+    .B_ADDR      (read_address[1][9:1]),
     .B_DIN       (32'd0),
     .B_DLY       (1'b1),
     .B_DOUT      (dout[3]),
@@ -380,11 +377,15 @@ module bmt_capture
   end
 
   always_ff @(posedge est_clk) begin
-    if (est_link_rst_n && read_enable) begin
-      assert (read_ready)
-        else $error("capture: read issued against the read rule");
-      assert (complete_out_q[read_bank] || {1'b0, 10'(gray_to_binary(gray_q[read_bank]) - read_start)} >= {1'b0, read_offset} + 11'd2)
-        else $error("capture: read of bank %0d offset %0d at or past the write address minus two", read_bank, read_offset);
+    if (est_link_rst_n) begin
+      for (int b = 0; b < 2; b++) begin
+        if (read_enable[b]) begin
+          assert (read_ready[b])
+            else $error("capture: read of bank %0d issued against the read rule", b);
+          assert (complete_out_q[b] || {1'b0, 10'(gray_to_binary(gray_q[b]) - read_start[b])} >= {1'b0, read_offset[b]} + 11'd2)
+            else $error("capture: read of bank %0d offset %0d at or past the write address minus two", b, read_offset[b]);
+        end
+      end
     end
   end
 

@@ -10,8 +10,10 @@ module bmt_estimator
   input  logic frequency_start,
   input  logic phase_start,
   input  logic [5:0] symbol_count,
+  input  logic [5:0] lag,
 
   input  logic sample_valid,
+  input  logic sample_delayed,
   input  logic [31:0] sample,
   input  logic [31:0] preamble_word,
 
@@ -37,27 +39,39 @@ module bmt_estimator
     COLLECT,
     NORMALIZE,
     ROTATE,
-    DIVIDE
+    DIVIDE,
+    UNWRAP,
+    QUOTIENT
   } state_t;
 
   state_t state_q;
   logic phase_pass_q;
+  logic fine_round_q;
   logic [5:0] count_q;
-  logic [5:0] received_q;
+  logic [5:0] lag_q;
+  logic [6:0] entries;
+  logic [6:0] received_q;
   logic [5:0] rotated_count_q;
 
   logic entry_valid_q;
+  logic entry_delayed_q;
   logic [31:0] sample_q;
   logic [31:0] reference_q;
   logic product_valid_q;
+  logic product_delayed_q;
   logic derotated_valid_q;
   logic signed [17:0] derotated_i_q;
   logic signed [17:0] derotated_q_q;
   logic signed [17:0] previous_i_q;
   logic signed [17:0] previous_q_q;
+  logic delayed_valid_q;
+  logic signed [17:0] delayed_i_q;
+  logic signed [17:0] delayed_q_q;
   logic have_previous_q;
   logic lag_issue_q;
   logic lag_valid_q;
+  logic fine_issue_q;
+  logic fine_valid_q;
 
   logic signed [17:0] operand_x_i;
   logic signed [17:0] operand_x_q;
@@ -80,6 +94,12 @@ module bmt_estimator
   logic signed [43:0] sum_q_q;
   logic fits_i;
   logic fits_q;
+  logic signed [43:0] fine_i_q;
+  logic signed [43:0] fine_q_q;
+  logic fine_fits;
+  logic signed [19:0] source_i;
+  logic signed [19:0] source_q;
+  logic source_fits;
 
   logic signed [23:0] vector_x_q;
   logic signed [23:0] vector_y_q;
@@ -88,6 +108,22 @@ module bmt_estimator
   logic signed [23:0] shifted_x;
   logic signed [23:0] shifted_y;
   logic [15:0] atan;
+  logic [15:0] rotated_angle;
+
+  logic signed [21:0] unwrap_q;
+  logic signed [21:0] turns_sum;
+  logic signed [5:0] turns;
+  logic signed [21:0] numerator;
+  logic [21:0] dividend;
+  logic negative_q;
+  logic [5:0] residue_q;
+  logic [6:0] high_trial;
+  logic high_fits;
+  logic [5:0] high_residue;
+  logic [6:0] low_trial;
+  logic low_fits;
+  logic [5:0] low_residue;
+  logic [21:0] quotient_next;
 
   logic [23:0] remainder_q;
   logic [16:0] quotient_q;
@@ -107,11 +143,13 @@ module bmt_estimator
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_valid_q <= 1'b0;
+      entry_delayed_q <= 1'b0;
       sample_q <= '0;
       reference_q <= '0;
     end else begin
       entry_valid_q <= sample_valid && !flush;
       if (sample_valid) begin
+        entry_delayed_q <= sample_delayed;
         sample_q <= sample;
         reference_q <= preamble_word;
       end
@@ -119,15 +157,21 @@ module bmt_estimator
   end
 
   // Choose the multiplier operands
-  // The frequency pass feeds the lag product in the cycle after each
-  // derotated symbol is registered. The scheduler reads on even cycles only,
-  // so the lag product never meets a symbol product.
+  // The frequency pass feeds the lag-1 product in the cycle after symbol k is
+  // registered, and the lag-D product in the cycle after symbol k-D, which is
+  // read right after symbol k. The scheduler reads on even cycles only, so a
+  // lag product never meets a symbol product.
   always_comb begin
     if (lag_issue_q) begin
       operand_x_i = derotated_i_q;
       operand_x_q = derotated_q_q;
       operand_w_i = previous_i_q;
       operand_w_q = previous_q_q;
+    end else if (fine_issue_q) begin
+      operand_x_i = derotated_i_q;
+      operand_x_q = derotated_q_q;
+      operand_w_i = delayed_i_q;
+      operand_w_q = delayed_q_q;
     end else begin
       operand_x_i = 18'(signed'(sample_q[15:0]));
       operand_x_q = 18'(signed'(sample_q[31:16]));
@@ -152,7 +196,8 @@ module bmt_estimator
 
   // Square the preamble word, I then Q
   // The frequency pass reads on even cycles only, so the word stays in its
-  // register for the second square.
+  // register for the second square. The second read of a symbol for the
+  // fine sum is not counted again.
   assign square_operand = square_second_q ? reference_q[31:16] : reference_q[15:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -161,8 +206,8 @@ module bmt_estimator
       square_valid_q <= 1'b0;
       square_q <= '0;
     end else begin
-      square_second_q <= entry_valid_q && !phase_pass_q && !flush;
-      square_valid_q <= (entry_valid_q || square_second_q) && !phase_pass_q && !flush;
+      square_second_q <= entry_valid_q && !entry_delayed_q && !phase_pass_q && !flush;
+      square_valid_q <= ((entry_valid_q && !entry_delayed_q) || square_second_q) && !phase_pass_q && !flush;
       square_q <= 32'(square_operand * square_operand);
     end
   end
@@ -173,24 +218,38 @@ module bmt_estimator
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product_valid_q <= 1'b0;
+      product_delayed_q <= 1'b0;
       derotated_valid_q <= 1'b0;
       derotated_i_q <= '0;
       derotated_q_q <= '0;
       previous_i_q <= '0;
       previous_q_q <= '0;
+      delayed_valid_q <= 1'b0;
+      delayed_i_q <= '0;
+      delayed_q_q <= '0;
       have_previous_q <= 1'b0;
       lag_issue_q <= 1'b0;
       lag_valid_q <= 1'b0;
+      fine_issue_q <= 1'b0;
+      fine_valid_q <= 1'b0;
     end else begin
       product_valid_q <= entry_valid_q && !flush;
-      derotated_valid_q <= product_valid_q && !flush;
+      product_delayed_q <= entry_delayed_q;
+      derotated_valid_q <= product_valid_q && !product_delayed_q && !flush;
+      delayed_valid_q <= product_valid_q && product_delayed_q && !flush;
       lag_issue_q <= derotated_valid_q && !phase_pass_q && have_previous_q && !flush;
       lag_valid_q <= lag_issue_q && !flush;
-      if (product_valid_q) begin
+      fine_issue_q <= delayed_valid_q && !flush;
+      fine_valid_q <= fine_issue_q && !flush;
+      if (product_valid_q && !product_delayed_q) begin
         derotated_i_q <= real_sum[32:15];
         derotated_q_q <= imaginary_sum[32:15];
         previous_i_q <= derotated_i_q;
         previous_q_q <= derotated_q_q;
+      end
+      if (product_valid_q && product_delayed_q) begin
+        delayed_i_q <= real_sum[32:15];
+        delayed_q_q <= imaginary_sum[32:15];
       end
       if (frequency_start || phase_start || flush) begin
         have_previous_q <= 1'b0;
@@ -214,7 +273,7 @@ module bmt_estimator
       rotated_count_q <= '0;
     end else begin
       if (entry_valid_q) begin
-        received_q <= received_q + 6'd1;
+        received_q <= received_q + 7'd1;
       end
       if (rotated_valid) begin
         rotated_count_q <= rotated_count_q + 6'd1;
@@ -222,10 +281,14 @@ module bmt_estimator
     end
   end
 
-  assign pipeline_busy = entry_valid_q || product_valid_q || derotated_valid_q || lag_issue_q || lag_valid_q
+  // Expect P symbols, and P-D more for the fine sum
+  assign entries = (lag_q == 6'd0) ? 7'(count_q) : 7'(count_q) + 7'(count_q) - 7'(lag_q);
+
+  assign pipeline_busy = entry_valid_q || product_valid_q || derotated_valid_q || delayed_valid_q
+                         || lag_issue_q || lag_valid_q || fine_issue_q || fine_valid_q
                          || square_second_q || square_valid_q;
   assign collect_finished = phase_pass_q ? (rotated_count_q == count_q) :
-                                           (received_q == count_q && !pipeline_busy);
+                                           (received_q == entries && !pipeline_busy);
 
   // Scale the preamble energy by 26981
   always_ff @(posedge clk or negedge rst_n) begin
@@ -262,7 +325,7 @@ module bmt_estimator
     end
   end
 
-  // Accumulate the lag product or the rotated residuals
+  // Accumulate the lag-1 product or the rotated residuals
   assign fits_i = (sum_i_q[43:19] == {25{sum_i_q[19]}});
   assign fits_q = (sum_q_q[43:19] == {25{sum_q_q[19]}});
 
@@ -285,17 +348,63 @@ module bmt_estimator
     end
   end
 
-  // Run the vectoring CORDIC and the gain division
+  // Accumulate the lag-D product and normalize it while the lag-1 angle is formed
+  assign fine_fits = (fine_i_q[43:19] == {25{fine_i_q[19]}}) && (fine_q_q[43:19] == {25{fine_q_q[19]}});
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fine_i_q <= '0;
+      fine_q_q <= '0;
+    end else if (frequency_start) begin
+      fine_i_q <= '0;
+      fine_q_q <= '0;
+    end else if (fine_valid_q) begin
+      fine_i_q <= fine_i_q + 44'(real_sum);
+      fine_q_q <= fine_q_q + 44'(imaginary_sum);
+    end else if ((state_q == NORMALIZE || state_q == ROTATE) && !phase_pass_q && !fine_fits) begin
+      fine_i_q <= fine_i_q >>> 1;
+      fine_q_q <= fine_q_q >>> 1;
+    end
+  end
+
+  // Choose the sum for the vectoring CORDIC
+  assign source_i = fine_round_q ? fine_i_q[19:0] : sum_i_q[19:0];
+  assign source_q = fine_round_q ? fine_q_q[19:0] : sum_q_q[19:0];
+  assign source_fits = fine_round_q ? fine_fits : (fits_i && fits_q);
+
+  // Unwrap the fine angle with the coarse one
+  // unwrap_q holds D times the coarse angle when the fine angle is done.
+  assign turns_sum = unwrap_q - 22'(signed'(angle_q)) + 22'sd32768;
+  assign turns = turns_sum[21:16];
+  assign numerator = {turns - 6'(angle_q[15]), angle_q};
+  assign dividend = unwrap_q[21] ? 22'(lag_q[5:1]) - unwrap_q : 22'(lag_q[5:1]) + unwrap_q;
+
+  // Divide by D, two quotient bits a cycle
+  assign high_trial = {residue_q, unwrap_q[21]};
+  assign high_fits = high_trial >= 7'(lag_q);
+  assign high_residue = high_fits ? 6'(high_trial - 7'(lag_q)) : high_trial[5:0];
+  assign low_trial = {high_residue, unwrap_q[20]};
+  assign low_fits = low_trial >= 7'(lag_q);
+  assign low_residue = low_fits ? 6'(low_trial - 7'(lag_q)) : low_trial[5:0];
+  assign quotient_next = {unwrap_q[19:0], high_fits, low_fits};
+
+  // Run the vectoring CORDIC and the divisions
   assign shifted_x = vector_x_q >>> step_q[3:0];
   assign shifted_y = vector_y_q >>> step_q[3:0];
   assign atan = ATAN_TABLE[16*step_q[3:0] +: 16];
   assign trial = {remainder_q, quotient_q[16]};
+  assign rotated_angle = (!vector_y_q[23]) ? angle_q + atan : angle_q - atan;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state_q <= IDLE;
       phase_pass_q <= 1'b0;
+      fine_round_q <= 1'b0;
       count_q <= '0;
+      lag_q <= '0;
+      unwrap_q <= '0;
+      negative_q <= 1'b0;
+      residue_q <= '0;
       vector_x_q <= '0;
       vector_y_q <= '0;
       angle_q <= '0;
@@ -320,7 +429,9 @@ module bmt_estimator
           if (frequency_start || phase_start) begin
             state_q <= COLLECT;
             phase_pass_q <= phase_start;
+            fine_round_q <= 1'b0;
             count_q <= symbol_count;
+            lag_q <= lag;
           end
         end
 
@@ -331,16 +442,20 @@ module bmt_estimator
         end
 
         NORMALIZE: begin
-          if (fits_i && fits_q) begin
+          // Form D times the coarse angle before angle_q is loaded again
+          if (fine_round_q) begin
+            unwrap_q <= 22'(signed'(angle_q)) * 22'(signed'({1'b0, lag_q}));
+          end
+          if (source_fits) begin
             state_q <= ROTATE;
             step_q <= '0;
-            if (sum_i_q[19]) begin
-              vector_x_q <= -24'(signed'(sum_i_q[19:0]));
-              vector_y_q <= -24'(signed'(sum_q_q[19:0]));
+            if (source_i[19]) begin
+              vector_x_q <= -24'(source_i);
+              vector_y_q <= -24'(source_q);
               angle_q <= 16'd32768;
             end else begin
-              vector_x_q <= 24'(signed'(sum_i_q[19:0]));
-              vector_y_q <= 24'(signed'(sum_q_q[19:0]));
+              vector_x_q <= 24'(source_i);
+              vector_y_q <= 24'(source_q);
               angle_q <= 16'd0;
             end
           end
@@ -361,10 +476,39 @@ module bmt_estimator
             if (phase_pass_q) begin
               state_q <= DIVIDE;
               dividing_q <= 1'b0;
-            end else begin
+            end else if (lag_q == 6'd0) begin
               state_q <= IDLE;
               frequency_done_q <= 1'b1;
+            end else if (!fine_round_q) begin
+              state_q <= NORMALIZE;
+              fine_round_q <= 1'b1;
+            end else begin
+              state_q <= UNWRAP;
+              step_q <= '0;
             end
+          end
+        end
+
+        UNWRAP: begin
+          step_q <= step_q + 5'd1;
+          if (step_q == 5'd0) begin
+            unwrap_q <= numerator;
+          end else begin
+            unwrap_q <= signed'(dividend);
+            negative_q <= unwrap_q[21];
+            residue_q <= '0;
+            state_q <= QUOTIENT;
+            step_q <= '0;
+          end
+        end
+
+        QUOTIENT: begin
+          unwrap_q <= signed'(quotient_next);
+          residue_q <= low_residue;
+          step_q <= step_q + 5'd1;
+          if (step_q == 5'd10) begin
+            state_q <= IDLE;
+            frequency_done_q <= 1'b1;
           end
         end
 
@@ -402,8 +546,11 @@ module bmt_estimator
           state_q <= IDLE;
         end
       endcase
-      if (state_q == ROTATE && step_q == 5'd15 && !phase_pass_q) begin
-        frequency_q <= (!vector_y_q[23]) ? angle_q + atan : angle_q - atan;
+      if (state_q == ROTATE && step_q == 5'd15 && !phase_pass_q && lag_q == 6'd0) begin
+        frequency_q <= (count_q == 6'd1) ? 16'd0 : rotated_angle;
+      end
+      if (state_q == QUOTIENT && step_q == 5'd10) begin
+        frequency_q <= negative_q ? 16'(-quotient_next[15:0]) : quotient_next[15:0];
       end
       if (state_q == DIVIDE && dividing_q && step_q == 5'd16) begin
         gain_q <= (trial >= 25'(vector_x_q)) ? {quotient_q[15:0], 1'b1} : {quotient_q[15:0], 1'b0};
@@ -419,8 +566,9 @@ module bmt_estimator
   assign busy = (state_q != IDLE) || pipeline_busy || scaling_q || frequency_done_q || phase_done_q;
 
   // Check the slot discipline
-  products_apart: assert property (@(posedge clk) disable iff (!rst_n) !(lag_issue_q && entry_valid_q))
-    else $error("lag product met a symbol product");
+  products_apart: assert property (@(posedge clk) disable iff (!rst_n)
+                                   $onehot0({lag_issue_q, fine_issue_q, entry_valid_q}))
+    else $error("lag product met another product");
   start_when_idle: assert property (@(posedge clk) disable iff (!rst_n) (frequency_start || phase_start) |-> !busy)
     else $error("estimator started while busy");
   square_apart: assert property (@(posedge clk) disable iff (!rst_n) !(square_second_q && entry_valid_q))

@@ -12,11 +12,10 @@ module bmt_scheduler
   input  descriptor_t desc_data,
   output logic desc_acknowledge,
 
-  output logic read_bank,
-  output logic [9:0] read_start,
-  output logic [9:0] read_offset,
-  input  logic read_ready,
-  output logic read_enable,
+  output logic [1:0][9:0] read_start,
+  output logic [1:0][9:0] read_offset,
+  input  logic [1:0] read_ready,
+  output logic [1:0] read_enable,
   output logic [1:0] release_toggle,
 
   output logic ref_read_enable,
@@ -35,7 +34,10 @@ module bmt_scheduler
   output logic estimator_frequency_start,
   output logic estimator_phase_start,
   output logic [5:0] estimator_symbol_count,
+  output logic [5:0] estimator_lag,
   output logic estimator_sample_valid,
+  output logic estimator_sample_delayed,
+  output logic estimator_sample_bank,
   input  logic estimator_frequency_done,
   input  logic estimator_phase_done,
   input  logic [15:0] estimator_frequency,
@@ -45,6 +47,7 @@ module bmt_scheduler
   output logic rotator_symbol_start,
   output logic [15:0] rotator_frequency,
   output logic rotator_sample_valid,
+  output logic rotator_sample_bank,
   input  logic rotator_busy,
 
   output logic equalizer_training_start,
@@ -120,7 +123,9 @@ module bmt_scheduler
   logic [5:0] e_count_q;
   logic [1:0] e_modulation_q;
   logic [15:0] e_limit_q;
+  logic [5:0] e_lag_q;
   logic [5:0] e_read_q;
+  logic e_delayed_q;
 
   logic r_valid_q;
   logic [1:0] r_slot_q;
@@ -140,18 +145,30 @@ module bmt_scheduler
 
   // Reads
   logic parity_q;
+  logic [5:0] parameter_lag;
+  logic [11:0] lag_product;
   logic frequency_request;
   logic rotation_request;
+  logic frequency_bank;
+  logic rotation_bank;
+  logic [5:0] frequency_symbol;
+  logic frequency_delayed_next;
   logic frequency_read;
   logic rotation_read;
   logic parameter_read;
   logic phase_reference_read;
-  logic tag1_valid_q;
   logic tag1_estimator_q;
+  logic tag1_delayed_q;
+  logic tag1_estimator_bank_q;
+  logic tag1_rotator_q;
+  logic tag1_rotator_bank_q;
   logic tag1_last_q;
   logic tag1_parameters_q;
-  logic tag2_valid_q;
   logic tag2_estimator_q;
+  logic tag2_delayed_q;
+  logic tag2_estimator_bank_q;
+  logic tag2_rotator_q;
+  logic tag2_rotator_bank_q;
   logic tag2_last_q;
   logic tag2_parameters_q;
   logic parameters_arrive;
@@ -321,7 +338,9 @@ module bmt_scheduler
       e_count_q <= '0;
       e_modulation_q <= '0;
       e_limit_q <= '0;
+      e_lag_q <= '0;
       e_read_q <= '0;
+      e_delayed_q <= 1'b0;
     end else if (abort) begin
       e_valid_q <= 1'b0;
     end else if (take_estimation) begin
@@ -341,12 +360,17 @@ module bmt_scheduler
             e_count_q <= ref_read_data[5:0];
             e_modulation_q <= ref_read_data[15:14];
             e_limit_q <= ref_read_data[31:16];
+            e_lag_q <= parameter_lag;
             e_read_q <= '0;
+            e_delayed_q <= 1'b0;
           end
         end
         E_READ: begin
           if (frequency_read) begin
-            e_read_q <= e_read_q + 6'd1;
+            e_delayed_q <= frequency_delayed_next;
+            if (!frequency_delayed_next) begin
+              e_read_q <= e_read_q + 6'd1;
+            end
           end
           if (e_read_q == e_count_q) begin
             e_stage_q <= E_WAIT;
@@ -475,10 +499,18 @@ module bmt_scheduler
     end
   end
 
-  // Choose the read of this cycle
-  // The frequency pass of the next burst reads on even cycles only and takes
-  // precedence there, and the apply pass of the current burst takes the rest.
+  // Find the fine lag of the preamble
+  // Multiply by 43 and shift by 6 to get floor(2P/3), exact for P up to 63.
+  assign lag_product = 12'(ref_read_data[5:0]) * 12'd43;
+  assign parameter_lag = (ref_read_data[5:0] >= 6'd3) ? lag_product[11:6] : 6'd0;
+
+  // Request the reads of both passes
+  // The frequency pass reads on even cycles only, so that the estimator can
+  // put a lag product between two symbol products. From symbol D on, each
+  // symbol k is followed by a read of symbol k-D for the fine sum.
   assign frequency_request = e_valid_q && e_stage_q == E_READ && e_read_q != e_count_q && !parity_q;
+  assign frequency_symbol = e_delayed_q ? e_read_q - e_lag_q : e_read_q;
+  assign frequency_delayed_next = !e_delayed_q && e_lag_q != 6'd0 && e_read_q >= e_lag_q;
 
   always_comb begin
     rotation_request = 1'b0;
@@ -493,21 +525,27 @@ module bmt_scheduler
     end
   end
 
+  // Drive each bank's channel from the pass that owns the bank
+  // The two contexts always hold different banks, so the frequency pass of
+  // one burst and the apply pass of the one before never wait for each other.
+  assign frequency_bank = entry_q[e_slot_q].bank;
+  assign rotation_bank = entry_q[r_slot_q].bank;
+
+  assign frequency_read = frequency_request && read_ready[frequency_bank] && !abort && !abort_q;
+  assign rotation_read = rotation_request && read_ready[rotation_bank] && !abort && !abort_q;
+
   always_comb begin
-    if (frequency_request) begin
-      read_bank = entry_q[e_slot_q].bank;
-      read_start = entry_q[e_slot_q].start;
-      read_offset = {3'd0, e_read_q, 1'b0};
-    end else begin
-      read_bank = entry_q[r_slot_q].bank;
-      read_start = entry_q[r_slot_q].start;
-      read_offset = {r_read_q[8:0], 1'b0};
+    for (int b = 0; b < 2; b++) begin
+      if (frequency_request && frequency_bank == 1'(b)) begin
+        read_start[b] = entry_q[e_slot_q].start;
+        read_offset[b] = {3'd0, frequency_symbol, 1'b0};
+      end else begin
+        read_start[b] = entry_q[r_slot_q].start;
+        read_offset[b] = {r_read_q[8:0], 1'b0};
+      end
+      read_enable[b] = (frequency_read && frequency_bank == 1'(b)) || (rotation_read && rotation_bank == 1'(b));
     end
   end
-
-  assign read_enable = (frequency_request || rotation_request) && read_ready && !abort && !abort_q;
-  assign frequency_read = read_enable && frequency_request;
-  assign rotation_read = read_enable && !frequency_request;
 
   // Read the reference alongside
   assign parameter_read = e_valid_q && e_stage_q == E_PARAMETERS && !abort;
@@ -518,7 +556,7 @@ module bmt_scheduler
     if (parameter_read) begin
       ref_read_address = {entry_q[e_slot_q].entry, 6'd63};
     end else if (frequency_read) begin
-      ref_read_address = {entry_q[e_slot_q].entry, e_read_q};
+      ref_read_address = {entry_q[e_slot_q].entry, frequency_symbol};
     end else if (phase_reference_read) begin
       ref_read_address = {entry_q[r_slot_q].entry, r_read_q[5:0]};
     end else begin
@@ -529,33 +567,49 @@ module bmt_scheduler
 
   // Tag the reads until their data comes back
   // A parameter read of the next burst can meet an apply read of the current
-  // one, so it has a tag of its own.
+  // one, so it has a tag of its own. Each consumer's tag carries the bank
+  // whose channel returns its data.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       parity_q <= 1'b0;
-      tag1_valid_q <= 1'b0;
       tag1_estimator_q <= 1'b0;
+      tag1_delayed_q <= 1'b0;
+      tag1_estimator_bank_q <= 1'b0;
+      tag1_rotator_q <= 1'b0;
+      tag1_rotator_bank_q <= 1'b0;
       tag1_last_q <= 1'b0;
       tag1_parameters_q <= 1'b0;
-      tag2_valid_q <= 1'b0;
       tag2_estimator_q <= 1'b0;
+      tag2_delayed_q <= 1'b0;
+      tag2_estimator_bank_q <= 1'b0;
+      tag2_rotator_q <= 1'b0;
+      tag2_rotator_bank_q <= 1'b0;
       tag2_last_q <= 1'b0;
       tag2_parameters_q <= 1'b0;
     end else begin
       parity_q <= !parity_q;
-      tag1_valid_q <= read_enable;
       tag1_estimator_q <= frequency_read || phase_reference_read;
+      tag1_delayed_q <= frequency_read && e_delayed_q;
+      tag1_estimator_bank_q <= frequency_read ? frequency_bank : rotation_bank;
+      tag1_rotator_q <= rotation_read && r_stage_q != R_PHASE_READ;
+      tag1_rotator_bank_q <= rotation_bank;
       tag1_last_q <= rotation_read && r_stage_q == R_APPLY_READ && r_read_q == 10'(BURST_SYMBOLS - 1);
       tag1_parameters_q <= parameter_read;
-      tag2_valid_q <= tag1_valid_q && !abort;
-      tag2_estimator_q <= tag1_estimator_q;
-      tag2_last_q <= tag1_last_q && tag1_valid_q && !abort;
+      tag2_estimator_q <= tag1_estimator_q && !abort;
+      tag2_delayed_q <= tag1_delayed_q;
+      tag2_estimator_bank_q <= tag1_estimator_bank_q;
+      tag2_rotator_q <= tag1_rotator_q && !abort;
+      tag2_rotator_bank_q <= tag1_rotator_bank_q;
+      tag2_last_q <= tag1_last_q && !abort;
       tag2_parameters_q <= tag1_parameters_q && !abort;
     end
   end
 
-  assign estimator_sample_valid = tag2_valid_q && tag2_estimator_q;
-  assign rotator_sample_valid = tag2_valid_q && !tag2_estimator_q;
+  assign estimator_sample_valid = tag2_estimator_q;
+  assign estimator_sample_delayed = tag2_delayed_q;
+  assign estimator_sample_bank = tag2_estimator_bank_q;
+  assign rotator_sample_valid = tag2_rotator_q;
+  assign rotator_sample_bank = tag2_rotator_bank_q;
   assign last_apply_data = tag2_last_q;
 
   // Register the pass starts
@@ -624,6 +678,7 @@ module bmt_scheduler
   assign estimator_frequency_start = estimator_frequency_start_q;
   assign estimator_phase_start = estimator_phase_start_q;
   assign estimator_symbol_count = estimator_count_q;
+  assign estimator_lag = e_lag_q;
   assign rotator_phase_start = rotator_phase_start_q;
   assign rotator_symbol_start = rotator_symbol_start_q;
   assign rotator_frequency = r_frequency_q;
@@ -643,8 +698,11 @@ module bmt_scheduler
     else $error("descriptor queue overflow");
   records_match_descriptors: assert property (@(posedge clk) disable iff (!rst_n) taken_q <= count_q)
     else $error("more descriptors taken than queued");
-  reads_only_when_ready: assert property (@(posedge clk) disable iff (!rst_n) read_enable |-> read_ready)
+  reads_only_when_ready: assert property (@(posedge clk) disable iff (!rst_n) (read_enable & ~read_ready) == 2'b00)
     else $error("read issued without read_ready");
+  channels_apart: assert property (@(posedge clk) disable iff (!rst_n)
+                                   (e_valid_q && r_valid_q) |-> frequency_bank != rotation_bank)
+    else $error("frequency and rotation contexts hold the same bank");
   reference_port_shared: assert property (@(posedge clk) disable iff (!rst_n)
                                           $onehot0({parameter_read, frequency_read, phase_reference_read,
                                                     equalizer_reference_request}))
