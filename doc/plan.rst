@@ -177,6 +177,11 @@ mod 1,024) only when the bank's synchronized complete flag is set, or when
 address. The margin of two samples covers the two-port macro, which has no
 collision handling.
 
+Each bank has its own read channel on port B of its two macros, driven by
+the pass that owns the bank's burst. Consecutive bursts lie in different
+banks, so the next burst's frequency pass and the current burst's apply pass
+read at the same time and never wait for each other.
+
 Est pipeline
 ------------
 
@@ -289,12 +294,14 @@ Record
 
 The verdict latency budget, for P = 60, is as follows. The preamble is in the
 bank about 125 est_clk cycles after the burst's first sample. The frequency pass
-takes about 80 cycles, the phase pass about 110, training 6 cycles a symbol
-(about 350), so the apply pass starts about 665 cycles into the burst. At one
-symbol a cycle it can't pass the write address, and it ends about 110 cycles
-after the burst's last sample. The finish pass takes about 60 cycles, so a
-record follows its burst's last sample by about 170 est_clk cycles plus the
-pipeline depth, against the limit of 1,080.
+takes about 130 cycles (a second read of symbol k-D for each k from D, two
+angles and the division by D), the phase pass about 110, training 6 cycles a
+symbol (about 350), so the apply pass starts about 715 cycles into the burst.
+At one symbol a cycle it can't pass the write address, and it ends about 160
+cycles after the burst's last sample. The finish pass takes about 60 cycles,
+so a record follows its burst's last sample by about 220 est_clk cycles plus
+the pipeline depth, against the limit of 1,080. The workload run measured 252
+cycles at most.
 
 Memories
 --------
@@ -655,23 +662,23 @@ Verdict latency and throughput
     pass         cycles ends at  units busy
     ============ ====== ======== ========================================
     preamble in  125    125      sample 120 written and synchronized
-    frequency    80     205      estimator
-    phase        110    315      estimator, rotator
-    training     348    663      rotator, equalizer (6 cycles × 58)
-    apply        512    1,175    rotator, equalizer, evm, symbol store
-    finish       60     1,235    evm, record
+    frequency    130    255      estimator
+    phase        110    365      estimator, rotator
+    training     348    713      rotator, equalizer (6 cycles × 58)
+    apply        512    1,225    rotator, equalizer, evm, symbol store
+    finish       60     1,285    evm, record
     ============ ====== ======== ========================================
 
-    The apply pass reads symbol k+1 (sample 2k+2) at about cycle 664+k, and
+    The apply pass reads symbol k+1 (sample 2k+2) at about cycle 714+k, and
     that sample is written and synchronized by about cycle 2.09k+7, so the
-    read rule never stalls it. The pass ends about 107 cycles after the last
+    read rule never stalls it. The pass ends about 157 cycles after the last
     sample, plus the depth of the rotator and equalizer pipelines, and the
-    record follows the last sample by about 170 cycles plus that depth,
-    against the limit of 1,080.
+    record follows the last sample by about 220 cycles plus that depth,
+    against the limit of 1,080 (252 at most in the workload run).
 
     The rotator is the busiest unit, with 110 + 348 + 512 = 970 cycles a
     burst, against the burst period of 1,086. The next burst's phase pass
-    needs it at cycle 1,086 + 205 = 1,291, which leaves 116 cycles for the
+    needs it at cycle 1,086 + 255 = 1,341, which leaves 116 cycles for the
     depth of the apply pipeline, so a sustained stream of bursts never
     queues.
 
@@ -763,8 +770,9 @@ The following rules settle cases that normal operation does not reach.
 * On an smp reset, every descriptor whose record has not yet entered the record
   FIFO is answered with an aborted record, overrun descriptors and bursts in
   their finish pass included.
-* The capture read port serves the next burst's frequency pass before the
-  current burst's apply pass. A bank is released two cycles after the last read
+* Each bank's read channel serves only the pass that owns the bank, so the
+  next burst's frequency pass never waits for the current burst's apply pass.
+  A bank is released two cycles after the last read
   of its sample 1,022.
 * The apply reads word 63 of the entry first, then words 60 to 62 only as far
   as L needs. Pipeline reads of the reference come first, then the apply's
@@ -801,7 +809,15 @@ changes.
 RTL                    cells (µm²)  macros (µm²)  utilization  run
 ====================== ============ ============= ============ ====================================
 frozen, cd1a5ec        857,669      861,017       51.98%       Frozen outline and lock-up latch
+two-lag estimate       889,330      861,017       52.94%       Revised RTL on the frozen outline
 ====================== ============ ============= ============ ====================================
 
-The revised estimator and the second capture read channel add about
-20,000 µm², which is expected to raise the figure to about 52.3%.
+The two-lag frequency estimate and the second capture read channel added
+31,661 µm² of cells (161 flops and about 2,400 gates), against an estimate of
+20,000 µm². The frozen outline leaves room for only about 17,000 µm² more
+than the frozen netlist within the band, and even 20,000 µm² would have
+given 52.58%. The revised netlist therefore starts at 52.94%, outside the
+band. This is an open item of the design review (row 21). It is listed in
+the sign-off's pending items, and the floorplan and scan check reports it as
+open. Closing it needs either less logic in the frequency pass or a decision
+to move the band or the outline.
