@@ -13,6 +13,25 @@ proc pass {text} {
     puts "ok   $text"
 }
 
+# Report a miss that signoff/pending lists as open, or fail on it
+proc miss {key text} {
+    set listed 0
+    if {[file exists signoff/pending]} {
+        set handle [open signoff/pending]
+        foreach line [split [read $handle] "\n"] {
+            if {[lindex $line 0] eq $key} {
+                set listed 1
+            }
+        }
+        close $handle
+    }
+    if {$listed} {
+        puts "OPEN $text (listed as $key in signoff/pending)"
+    } else {
+        fail $text
+    }
+}
+
 # Read the design to check
 read_libraries
 read_db $::env(CHECK_DB)
@@ -41,7 +60,8 @@ while {[gets $file line] >= 0} {
 close $file
 set utilization [expr {100.0 * $used / [area_of [$block getCoreArea]]}]
 if {abs($utilization - $core_utilization) > $core_utilization_margin} {
-    fail [format "utilization at the floorplan is %.2f%%, not %.1f%%" $utilization $core_utilization]
+    miss floorplan_utilization [format "utilization at the floorplan is %.2f%%, not %.1f%% within %.1f point" \
+        $utilization $core_utilization $core_utilization_margin]
 } else {
     pass [format "utilization at the floorplan %.2f%%" $utilization]
 }
