@@ -90,7 +90,9 @@ decoded. An access to an unmapped or unaligned address, a write to a read-only
 location, and an access to an est resource while est is in reset complete with
 ``apb_pslverr`` high and change nothing. Registers in the APB domain answer
 without wait states. Accesses to est resources cross the bridge and hold
-``apb_pready`` low until est has answered.
+``apb_pready`` low until est has answered. ``apb_pslverr`` is low in every
+apb_clk cycle in which ``apb_pready`` is low, wait states and idle cycles
+included.
 
 =============== ====== ====== ======================================================
 address         access domain contents

@@ -37,6 +37,9 @@ module bmt_tb;
   localparam int VERDICT_LIMIT = 1080;
   localparam int REFERENCE_WAIT_EST = 400;
   localparam int SYMBOL_WAIT_EST = 520;
+  localparam int RECORD_DEPTH = 4;
+  localparam int LOST_SATURATION = 255;
+  localparam int DESC_LOST_SATURATION = 127;
 
   // Bench margins
   localparam int MATCH_WINDOW = 30;
@@ -323,6 +326,7 @@ module bmt_tb;
   int records_lost_by_reset = 0;
   int aborted_records = 0;
   int overrun_strobes = 0;
+  int first_overrun_strobe = -1;
   int overrun_records = 0;
   int suppressed_peaks = 0;
   int excused_peaks = 0;
@@ -385,6 +389,8 @@ module bmt_tb;
   int drive_serial = -1;
   bit drive_forbidden = 1'b0;
   bit edge_valid [HISTORY];
+  logic [31:0] accepted_data [HISTORY];
+  logic [10:0] written_at [HISTORY];
   int burst_serial = -1;
   int plan_kind [MAX_PLAYED];
   int plan_offset [MAX_PLAYED];
@@ -396,11 +402,11 @@ module bmt_tb;
   bit playing = 1'b0;
 
   function automatic int lost7(input int count);
-    return count > 127 ? 127 : count;
+    return count > DESC_LOST_SATURATION ? DESC_LOST_SATURATION : count;
   endfunction
 
   function automatic int lost8(input int count);
-    return count > 255 ? 255 : count;
+    return count > LOST_SATURATION ? LOST_SATURATION : count;
   endfunction
 
   function automatic bit excused_now();
@@ -440,6 +446,8 @@ module bmt_tb;
     smp_edge++;
     smp_edge_time = $realtime;
     edge_valid[smp_edge % HISTORY] = 1'b0;
+    accepted_data[smp_edge % HISTORY] = ddc_tdata;
+    written_at[smp_edge % HISTORY] = '1;
     if (drive_valid && smp_rst_n === 1'b1 && smp_edge > smp_release_edge + SAMPLE_DROP_EDGES) begin
       edge_valid[smp_edge % HISTORY] = 1'b1;
       accepted_since_reset++;
@@ -547,6 +555,7 @@ module bmt_tb;
     if (acq_desc[14:12] !== 3'(applied_entry)) fail($sformatf("trigger entry %0d, expected %0d", acq_desc[14:12], applied_entry));
     if (acq_desc[15] === 1'b1) begin
       overrun_strobes++;
+      if (first_overrun_strobe < 0) first_overrun_strobe = strobe_total;
       if (!overrun_allowed) fail($sformatf("overrun trigger for burst %0d with free banks", burst));
     end
     if (fresh_ring && burst >= 0 && acq_desc[15] === 1'b0) begin
@@ -748,6 +757,18 @@ module bmt_tb;
                                            apb_pready, apb_pslverr, apb_prdata));
     end
   end
+
+  // Check PSLVERR in every cycle of the APB clock
+  int pslverr_wait_checks = 0;
+
+  always @(negedge apb_clk) if (!apb_on_scan) check_pslverr();
+  always @(negedge scan_clk) if (apb_on_scan) check_pslverr();
+
+  function automatic void check_pslverr();
+    if (!monitors_on || apb_pready !== 1'b0) return;
+    if (apb_in_access) pslverr_wait_checks++;
+    if (apb_pslverr !== 1'b0) fail($sformatf("apb_pslverr is %b while apb_pready is low", apb_pslverr));
+  endfunction
 
   task automatic apb_rise();
     if (apb_on_scan) @(posedge scan_clk);
@@ -1498,8 +1519,14 @@ module bmt_tb;
     if (data[2:1] !== 2'b11) fail($sformatf("STATUS %h during the stall, both banks should be owned", data));
     if (data[5:3] == 3'd0) fail($sformatf("STATUS %h during the stall shows no queued descriptor", data));
 
-    // Release the port, take the four waiting records and let the backlog drain
+    // Check that the FIFO held four records and not five
     wait (burst_serial >= 13);
+    $display("first overrun at trigger %0d", first_overrun_strobe);
+    if (first_overrun_strobe != RECORD_DEPTH + 4)
+      fail($sformatf("first overrun of the stall at trigger %0d, expected %0d for a record FIFO of %0d", first_overrun_strobe,
+                     RECORD_DEPTH + 4, RECORD_DEPTH));
+
+    // Release the port, take the four waiting records and let the backlog drain
     waiting_from = records_received;
     ready_mode = 0;
     repeat (20) @(negedge est_clk);
@@ -1526,6 +1553,39 @@ module bmt_tb;
     $display("overrun triggers %0d, overrun records %0d, records %0d, triggers %0d", overrun_strobes, overrun_records,
              records_received, strobe_total);
     if (overruns_stalled != overrun_strobes || lost_stalled != lost_sum) fail("overrun or loss in the last pass");
+
+    // Saturate the lost counts, first of the trigger and then of the record
+    lose_sync_words(DESC_LOST_SATURATION + 40);
+    lose_sync_words(LOST_SATURATION + 40);
+    check_counters();
+  endtask
+
+  // Stall the record port until the descriptor handshake is blocked, then replay one sync word count times
+  task automatic lose_sync_words(input int count);
+    int first = first_line(0) - 2 * N_TAPS - 8;
+    int last = trigger_line(0) + 4;
+    int strobes;
+    int lost_before;
+    lost_mode = 1'b1;
+    overrun_allowed = 1'b1;
+    ready_mode = 1;
+    play(0, sample_count - 1);
+    lost_before = lost_pending;
+    $display("%0d sync words lost so far, replaying burst 0's sync word %0d times", lost_before, count);
+    for (int i = 0; i < count; i++) play(first, last);
+    idle(40);
+    if (lost_pending != lost_before + count) fail($sformatf("%0d sync words lost, expected %0d", lost_pending, lost_before + count));
+
+    // Release the port and give one more burst, whose trigger and record carry the saturated counts
+    strobes = strobe_total;
+    ready_mode = 0;
+    play(0, last_line(0) + 40);
+    drain();
+    if (strobe_total == strobes) fail("no trigger after the lost sync words");
+    $display("trigger %0d carries lost %0d, record lost %0d", strobes + 1, strobe_desc[strobes % MAX_STROBES][6:0], lost8(strobe_lost[strobes % MAX_STROBES]));
+    if (strobe_lost[strobes % MAX_STROBES] < count) fail($sformatf("the trigger after the lost sync words counted %0d", strobe_lost[strobes % MAX_STROBES]));
+    lost_mode = 1'b0;
+    overrun_allowed = 1'b0;
   endtask
 
   // Reconfiguration between bursts
@@ -1955,6 +2015,7 @@ module bmt_tb;
     scan_en = 1'b0;
     repeat (4) @(negedge smp_clk);
     accepted_since_reset += 2 * CAPTURES;
+    skip_capture_writes(0, 2 * CAPTURES);
     trigger_watch = 1'b1;
 
     // The first burst must start 2 samples later for each capture
@@ -2013,6 +2074,279 @@ module bmt_tb;
     check_counters();
   endtask
 
+`ifdef MEMORY_CHECKS
+  // SRAM enables at the wrappers, on the RTL only
+  localparam int WRITE_EDGES = 2;
+
+  logic [9:0] capture_address [2];
+  int capture_writes = 0;
+  int capture_skips = 0;
+  int capture_reads = 0;
+  int reference_accesses = 0;
+  int symbol_accesses = 0;
+  int memory_strobe_checks = 0;
+
+  always @(posedge smp_clk) if (smp_rst_n !== 1'b1) capture_address = '{10'd0, 10'd0};
+
+  // Check port A of the capture banks against the accepted samples
+  always @(negedge smp_clk) if (monitors_on && smp_rst_n === 1'b1 && scan_mode === 1'b0) check_capture_writes();
+
+  function automatic void check_capture_writes();
+    logic [3:0] enable = {dut.u_capture.u_cb3.A_MEN, dut.u_capture.u_cb2.A_MEN, dut.u_capture.u_cb1.A_MEN, dut.u_capture.u_cb0.A_MEN};
+    logic [3:0] write = {dut.u_capture.u_cb3.A_WEN, dut.u_capture.u_cb2.A_WEN, dut.u_capture.u_cb1.A_WEN, dut.u_capture.u_cb0.A_WEN};
+    logic [3:0] read = {dut.u_capture.u_cb3.A_REN, dut.u_capture.u_cb2.A_REN, dut.u_capture.u_cb1.A_REN, dut.u_capture.u_cb0.A_REN};
+    int sample_edge = smp_edge - WRITE_EDGES + 1;
+    int bank;
+    bit accepted;
+    if (sample_edge <= smp_release_edge + SAMPLE_DROP_EDGES) return;
+    accepted = edge_valid[sample_edge % HISTORY];
+    if (read !== 4'b0000) fail($sformatf("capture port A reads (A_REN %b)", read));
+    if (write !== enable) fail($sformatf("capture port A enabled without a write or the reverse (A_MEN %b, A_WEN %b)", enable, write));
+    if (!$onehot0(enable)) fail($sformatf("capture port A enabled in more than one macro (%b)", enable));
+    if (enable === 4'b0000) begin
+      if (accepted) begin
+        capture_skips++;
+        if (!overrun_allowed) fail($sformatf("sample accepted at smp edge %0d was not written", sample_edge));
+      end
+      return;
+    end
+    if (!accepted) begin
+      fail($sformatf("capture port A written (%b) with no sample accepted at smp edge %0d", enable, sample_edge));
+      return;
+    end
+    capture_writes++;
+    bank = enable[3] || enable[2];
+    if (dut.u_capture.u_cb0.A_DIN !== accepted_data[sample_edge % HISTORY])
+      fail($sformatf("capture write of %h, sample accepted at smp edge %0d is %h", dut.u_capture.u_cb0.A_DIN, sample_edge,
+                     accepted_data[sample_edge % HISTORY]));
+    if ((enable[1] || enable[3]) !== capture_address[bank][0] || dut.u_capture.u_cb0.A_ADDR !== capture_address[bank][9:1])
+      fail($sformatf("bank %0d written at word %0d of macro %b, its next address is %0d", bank, dut.u_capture.u_cb0.A_ADDR,
+                     enable, capture_address[bank]));
+    written_at[sample_edge % HISTORY] = {1'(bank), capture_address[bank]};
+    capture_address[bank]++;
+  endfunction
+
+  // Check that the strobe's start address holds the burst's first sample
+  always @(strobe_event) check_strobe_location();
+
+  function automatic void check_strobe_location();
+    int length = sync_length(int'(acq_desc[14:12]));
+    int peak_edge = smp_edge - TRIGGER_LATENCY;
+    logic [10:0] location;
+    if (acq_desc[15] === 1'b1 || peak_edge <= smp_release_edge + SAMPLE_DROP_EDGES) return;
+    location = written_at[peak_edge % HISTORY];
+    if (location === '1 || !stream_continuous(peak_edge - 2, smp_edge)) return;
+    memory_strobe_checks++;
+    if (location !== {acq_index[10], 10'(acq_index[9:0] + 2 * (length - 1))})
+      fail($sformatf("trigger index %h, but the peak sample was written to bank %0d address %0d", acq_index, location[10], location[9:0]));
+  endfunction
+
+  // Check port B of the capture banks against the reads issued
+  always @(negedge est_clk) if (monitors_on && est_rst_n === 1'b1 && scan_mode === 1'b0) check_capture_reads();
+
+  function automatic void check_capture_reads();
+    logic [3:0] enable = {dut.u_capture.u_cb3.B_MEN, dut.u_capture.u_cb2.B_MEN, dut.u_capture.u_cb1.B_MEN, dut.u_capture.u_cb0.B_MEN};
+    logic [3:0] read = {dut.u_capture.u_cb3.B_REN, dut.u_capture.u_cb2.B_REN, dut.u_capture.u_cb1.B_REN, dut.u_capture.u_cb0.B_REN};
+    logic [3:0] write = {dut.u_capture.u_cb3.B_WEN, dut.u_capture.u_cb2.B_WEN, dut.u_capture.u_cb1.B_WEN, dut.u_capture.u_cb0.B_WEN};
+    logic [8:0] address [4] = '{dut.u_capture.u_cb0.B_ADDR, dut.u_capture.u_cb1.B_ADDR, dut.u_capture.u_cb2.B_ADDR, dut.u_capture.u_cb3.B_ADDR};
+    logic [3:0] issued = '0;
+    logic [9:0] sample [2];
+    for (int b = 0; b < 2; b++) begin
+      sample[b] = 10'(dut.u_capture.read_start + dut.u_capture.read_offset);
+      if (dut.u_capture.read_enable === 1'b1 && dut.u_capture.read_bank === 1'(b)) issued[2 * b + int'(sample[b][0])] = 1'b1;
+    end
+    if (write !== 4'b0000) fail($sformatf("capture port B writes (B_WEN %b)", write));
+    if (read !== enable) fail($sformatf("capture port B enabled without a read or the reverse (B_MEN %b, B_REN %b)", enable, read));
+    if (enable !== issued) fail($sformatf("capture port B enabled in %b, reads issued to %b", enable, issued));
+    for (int k = 0; k < 4; k++) begin
+      if (issued[k] && address[k] !== sample[k / 2][9:1])
+        fail($sformatf("cb%0d read at word %0d, sample %0d of bank %0d was issued", k, address[k], sample[k / 2], k / 2));
+    end
+    capture_reads += $countones(issued);
+  endfunction
+
+  // Check the reference SRAMs against the accesses issued
+  logic [1:0] reference_enable_q [3];
+  bit reference_pipeline_q [3];
+  bit reference_apply_q [3];
+  logic [8:0] reference_address_q [3];
+  bit reference_write_q [3];
+  logic [31:0] reference_data_q [3];
+  bit reference_host_write = 1'b0;
+  logic [8:0] reference_host_address = '0;
+  logic [31:0] reference_host_data = '0;
+  int apply_reads = 0;
+  bit apply_seen = 1'b0;
+  int apply_entry_seen = 0;
+
+  always @(negedge est_clk) if (monitors_on && scan_mode === 1'b0) check_reference_port();
+
+  function automatic void check_reference_port();
+    logic [1:0] enable = {dut.u_reference.u_ref1.A_MEN, dut.u_reference.u_ref0.A_MEN};
+    logic [1:0] write = {dut.u_reference.u_ref1.A_WEN, dut.u_reference.u_ref0.A_WEN};
+    logic [1:0] read = {dut.u_reference.u_ref1.A_REN, dut.u_reference.u_ref0.A_REN};
+    logic [8:0] address = {enable[1], enable[1] ? dut.u_reference.u_ref1.A_ADDR : dut.u_reference.u_ref0.A_ADDR};
+    bit pipeline = dut.u_reference.ref_read_enable === 1'b1;
+    bit busy = dut.u_reference.apply_busy === 1'b1;
+    int length;
+    if (est_rst_n !== 1'b1) begin
+      for (int i = 0; i < 3; i++) reference_enable_q[i] = '0;
+      apply_seen = 1'b0;
+      return;
+    end
+    if (!$onehot0(enable)) fail($sformatf("both reference SRAMs enabled (%b)", enable));
+    if (((write ^ read) & enable) !== enable) fail($sformatf("reference SRAM enabled (%b) with A_WEN %b and A_REN %b", enable, write, read));
+    if (pipeline && (enable !== (dut.u_reference.ref_read_address[8] ? 2'b10 : 2'b01) || write !== 2'b00
+        || address !== dut.u_reference.ref_read_address))
+      fail($sformatf("pipeline read of reference word %0d, SRAMs enabled %b write %b word %0d", dut.u_reference.ref_read_address, enable, write, address));
+
+    // Keep two cycles, so that a host access is known by its done pulse
+    for (int i = 2; i > 0; i--) begin
+      reference_enable_q[i] = reference_enable_q[i - 1];
+      reference_pipeline_q[i] = reference_pipeline_q[i - 1];
+      reference_apply_q[i] = reference_apply_q[i - 1];
+      reference_address_q[i] = reference_address_q[i - 1];
+      reference_write_q[i] = reference_write_q[i - 1];
+      reference_data_q[i] = reference_data_q[i - 1];
+    end
+    reference_enable_q[0] = enable;
+    reference_pipeline_q[0] = pipeline;
+    reference_apply_q[0] = busy;
+    reference_address_q[0] = address;
+    reference_write_q[0] = write != 2'b00;
+    reference_data_q[0] = dut.u_reference.u_ref0.A_DIN;
+    if (dut.u_reference.host_start === 1'b1) begin
+      reference_host_write = dut.u_reference.host_write;
+      reference_host_address = dut.u_reference.host_address;
+      reference_host_data = dut.u_reference.host_write_data;
+    end
+
+    // Sort the access of two cycles ago
+    if (reference_enable_q[2] != 2'b00) reference_accesses++;
+    if (dut.u_reference.host_done === 1'b1) begin
+      if (reference_enable_q[2] == 2'b00 || reference_pipeline_q[2] || reference_address_q[2] !== reference_host_address
+          || reference_write_q[2] != reference_host_write || (reference_host_write && reference_data_q[2] !== reference_host_data))
+        fail($sformatf("host %s of reference word %0d answered, but the SRAM access two cycles before was %b word %0d write %0d",
+                       reference_host_write ? "write" : "read", reference_host_address, reference_enable_q[2], reference_address_q[2],
+                       reference_write_q[2]));
+    end else if (reference_enable_q[2] != 2'b00 && !reference_pipeline_q[2]) begin
+      if (!reference_apply_q[2] || reference_write_q[2]) begin
+        fail($sformatf("reference SRAM enabled (%b, word %0d) with no access issued", reference_enable_q[2], reference_address_q[2]));
+      end else begin
+        if (!apply_seen || reference_address_q[2][8:6] != 3'(apply_entry_seen)) begin
+          apply_seen = 1'b1;
+          apply_reads = 0;
+          apply_entry_seen = reference_address_q[2][8:6];
+        end
+        if (reference_address_q[2][5:0] !== (apply_reads == 0 ? 6'd63 : 6'(59 + apply_reads)))
+          fail($sformatf("apply read %0d of entry %0d at word %0d", apply_reads, apply_entry_seen, reference_address_q[2][5:0]));
+        apply_reads++;
+      end
+    end
+
+    // Count the apply reads once the apply is over
+    if (!busy && !reference_apply_q[0] && !reference_apply_q[1] && !reference_apply_q[2] && apply_seen) begin
+      length = sync_length(apply_entry_seen) > N_TAPS ? 0 : sync_length(apply_entry_seen);
+      if (apply_reads != (length == 0 ? 1 : 2 + (length / 16 > 2 ? 2 : length / 16)))
+        fail($sformatf("apply of entry %0d (L = %0d) read %0d reference words", apply_entry_seen, length, apply_reads));
+      apply_seen = 1'b0;
+    end
+  endfunction
+
+  // Check the symbol SRAMs against the writes and host reads issued
+  logic [1:0] symbol_enable_q [3];
+  bit symbol_read_q [3];
+  logic [8:0] symbol_address_q [3];
+  bit symbol_host_store = 1'b0;
+  logic [8:0] symbol_host_address = '0;
+  int pass_store = -1;
+  int pass_writes = 0;
+  bit pass_open = 1'b0;
+
+  always @(negedge est_clk) if (monitors_on && scan_mode === 1'b0) check_symbol_port();
+
+  function automatic void check_symbol_port();
+    logic [1:0] enable = {dut.u_symbol_store.u_sym1.A_MEN, dut.u_symbol_store.u_sym0.A_MEN};
+    logic [1:0] write = {dut.u_symbol_store.u_sym1.A_WEN, dut.u_symbol_store.u_sym0.A_WEN};
+    logic [1:0] read = {dut.u_symbol_store.u_sym1.A_REN, dut.u_symbol_store.u_sym0.A_REN};
+    logic [8:0] address = write[1] ? dut.u_symbol_store.u_sym1.A_ADDR : dut.u_symbol_store.u_sym0.A_ADDR;
+    logic [31:0] data = write[1] ? dut.u_symbol_store.u_sym1.A_DIN : dut.u_symbol_store.u_sym0.A_DIN;
+    logic [8:0] read_address = read[1] ? dut.u_symbol_store.u_sym1.A_ADDR : dut.u_symbol_store.u_sym0.A_ADDR;
+    bit pipeline = dut.u_symbol_store.store_write_enable === 1'b1;
+    if (est_rst_n !== 1'b1) begin
+      for (int i = 0; i < 3; i++) symbol_enable_q[i] = '0;
+      pass_open = 1'b0;
+      return;
+    end
+    if ((write | read) !== enable || (write & read) !== 2'b00) fail($sformatf("symbol SRAM enables %b with A_WEN %b and A_REN %b", enable, write, read));
+
+    // Follow the apply pass's writes
+    if (dut.u_symbol_store.store_begin === 1'b1) begin
+      if (pass_open && pass_store >= 0 && pass_writes != BURST_SYMBOLS) fail($sformatf("apply pass wrote %0d symbols", pass_writes));
+      pass_open = 1'b1;
+      pass_store = -1;
+      pass_writes = 0;
+    end
+    if (pipeline) begin
+      if (write != 2'b00) begin
+        if (pass_store < 0 && pass_writes == 0) pass_store = write[1];
+        if (write !== (pass_store == 1 ? 2'b10 : 2'b01) || !pass_open) fail($sformatf("symbol write to %b inside a pass that writes store %0d", write, pass_store));
+        if (address !== dut.u_symbol_store.store_write_address || data !== dut.u_symbol_store.store_write_data)
+          fail($sformatf("symbol %0d written at word %0d with %h, issued %h", dut.u_symbol_store.store_write_address, address, data,
+                         dut.u_symbol_store.store_write_data));
+        pass_writes++;
+      end else if (pass_store >= 0) begin
+        fail($sformatf("symbol %0d of the pass that writes store %0d was not written", dut.u_symbol_store.store_write_address, pass_store));
+      end
+    end else if (write != 2'b00) begin
+      fail($sformatf("symbol SRAM written (%b, word %0d) with no write issued", write, address));
+    end
+    if (dut.u_symbol_store.store_end === 1'b1 && pass_open) begin
+      if (pass_store >= 0 && pass_writes != BURST_SYMBOLS) fail($sformatf("apply pass wrote %0d symbols", pass_writes));
+      pass_open = 1'b0;
+    end
+
+    // Match host reads with their done pulse two cycles later
+    for (int i = 2; i > 0; i--) begin
+      symbol_enable_q[i] = symbol_enable_q[i - 1];
+      symbol_read_q[i] = symbol_read_q[i - 1];
+      symbol_address_q[i] = symbol_address_q[i - 1];
+    end
+    symbol_enable_q[0] = read;
+    symbol_read_q[0] = read != 2'b00;
+    symbol_address_q[0] = read_address;
+    if (dut.u_symbol_store.host_start === 1'b1) begin
+      symbol_host_store = dut.u_symbol_store.host_store;
+      symbol_host_address = dut.u_symbol_store.host_address;
+    end
+    symbol_accesses += $countones(enable);
+    if (dut.u_symbol_store.host_done === 1'b1) begin
+      if (!symbol_read_q[2] || symbol_enable_q[2] !== (symbol_host_store ? 2'b10 : 2'b01) || symbol_address_q[2] !== symbol_host_address)
+        fail($sformatf("host read of store %0d word %0d answered, but the SRAM access two cycles before was %b word %0d read %0d",
+                       symbol_host_store, symbol_host_address, symbol_enable_q[2], symbol_address_q[2], symbol_read_q[2]));
+    end else if (symbol_read_q[2]) begin
+      fail($sformatf("symbol SRAM read (%b, word %0d) with no host read issued", symbol_enable_q[2], symbol_address_q[2]));
+    end
+  endfunction
+
+  // Follow writes that the checks could not see
+  function automatic void skip_capture_writes(input int bank, input int count);
+    capture_address[bank] += 10'(count);
+  endfunction
+
+  function automatic void report_memory_checks();
+    $display("memory checks: %0d capture writes, %0d samples not written, %0d trigger locations, %0d capture reads, %0d reference and %0d symbol accesses",
+             capture_writes, capture_skips, memory_strobe_checks, capture_reads, reference_accesses, symbol_accesses);
+    if (capture_writes == 0 || capture_reads == 0 || reference_accesses == 0) fail("the memory checks saw no access");
+  endfunction
+`else
+  function automatic void skip_capture_writes(input int bank, input int count);
+  endfunction
+
+  function automatic void report_memory_checks();
+  endfunction
+`endif
+
   // Watchdog
   initial begin
     #(WATCHDOG_NS);
@@ -2045,8 +2379,10 @@ module bmt_tb;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (apb_output_changes == 0) fail("no APB output change was checked against apb_clk");
-    $display("%0d triggers, %0d records, %0d first triggers after a reset checked for their start address, %0d APB output changes, %0d errors at %t",
-             strobe_total, records_received, fresh_ring_checks, apb_output_changes, errors, $realtime);
+    if (pslverr_wait_checks == 0) fail("no wait state was checked for a low apb_pslverr");
+    report_memory_checks();
+    $display("%0d triggers, %0d records, %0d first triggers after a reset checked for their start address, %0d APB output changes, %0d wait states with apb_pslverr low, %0d errors at %t",
+             strobe_total, records_received, fresh_ring_checks, apb_output_changes, pslverr_wait_checks, errors, $realtime);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);
     $finish;
