@@ -82,11 +82,11 @@
       "+test=reset_apb",
       "+test=reset_all",
       "+test=backpressure",
-      "+test=reconfig",
+      "+test=cases",
       "+test=freeze",
-      "+test=full_length",
       "+test=arm_holdoff",
-      "+test=capture"
+      "+test=capture",
+      "+test=long_run"
     ]
   },
   "spec": "doc/plan.rst",

@@ -48,7 +48,7 @@ reason = "lock-up latch of the scan chain that carries the APB flops into smp fl
 top = "bmt_tb"
 files = ["tb/bmt_tb.sv"]
 defines = ["MEMORY_CHECKS"]
-plusargs = ["+test=occ_pulses", "+test=workload", "+test=apb", "+test=freeze", "+test=backpressure", "+test=reset_all", "+test=full_length"]
+plusargs = ["+test=occ_pulses", "+test=workload", "+test=apb", "+test=freeze", "+test=backpressure", "+test=reset_all", "+test=cases"]
 
 # Crossings
 

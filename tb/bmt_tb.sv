@@ -7,8 +7,8 @@ module bmt_tb;
   import bmt_pkg::*;
 
   // Table sizes
-  localparam int MAX_LINES = 32768;
-  localparam int MAX_BURSTS = 64;
+  localparam int MAX_LINES = 131072;
+  localparam int MAX_BURSTS = 128;
   localparam int MAX_SYMBOLS = MAX_BURSTS * BURST_SYMBOLS;
   localparam int MAX_STROBES = 4096;
   localparam int MAX_PLAYED = 512;
@@ -43,6 +43,7 @@ module bmt_tb;
 
   // Bench margins
   localparam int MATCH_WINDOW = 30;
+  localparam int LATENCY_GROWTH = 4;
   localparam int APB_WAIT_LIMIT = 400;
   localparam realtime WATCHDOG_NS = 4_000_000.0;
 
@@ -603,6 +604,9 @@ module bmt_tb;
   int head_first_edge = 0;
   int ready_mode = 0;
   int ready_budget = 0;
+  int ready_lag = 0;
+  int ready_hold = 0;
+  int burst_latency [MAX_BURSTS];
 
   always @(negedge est_clk) if (monitors_on) watch_record();
 
@@ -626,7 +630,10 @@ module bmt_tb;
     end else if (rec_tvalid !== 1'b0 && rec_tvalid !== 1'b1) begin
       fail("rec_tvalid is unknown");
     end
-    if (rec_tvalid === 1'b1 && (!rec_seen_valid || transferred)) head_first_edge = est_edge + 1;
+    if (rec_tvalid === 1'b1 && (!rec_seen_valid || transferred)) begin
+      head_first_edge = est_edge + 1;
+      if (ready_mode == 4) ready_hold = ready_lag * (records_received + 1);
+    end
     rec_seen_valid = rec_tvalid === 1'b1;
     rec_seen_data = rec_tdata;
 
@@ -637,6 +644,10 @@ module bmt_tb;
       3: begin
         rec_tready = ready_budget > 0;
         if (ready_budget > 0) ready_budget--;
+      end
+      4: begin
+        rec_tready = ready_hold == 0;
+        if (ready_hold > 0) ready_hold--;
       end
       default: rec_tready = random_word() % 3 != 0;
     endcase
@@ -692,6 +703,7 @@ module bmt_tb;
         if (strobe_last_seen[slot]) begin
           latency = head_first_edge - strobe_last_est[slot];
           if (latency > verdict_latency_max) verdict_latency_max = latency;
+          burst_latency[burst] = latency;
           if (!strobe_ready_gap[slot] && latency > VERDICT_LIMIT)
             fail($sformatf("burst %0d record %0d est cycles after its last sample", burst, latency));
           if (word === model) records_equal++;
@@ -1253,10 +1265,6 @@ module bmt_tb;
 
   task automatic run_full_length();
     start_up("full_length", 1'b0);
-    for (int k = 0; k < config_count; k++) begin
-      if (sync_length(config_entry(k)) != N_TAPS)
-        fail($sformatf("configuration %0d uses L = %0d, not N_TAPS = %0d", k, sync_length(config_entry(k)), N_TAPS));
-    end
     exact = 1'b1;
     load_reference();
     apply_config(config_entry(0), config_threshold(0));
@@ -1265,6 +1273,14 @@ module bmt_tb;
     check_counters();
     if (strobe_total != trigger_count || records_equal != trigger_count)
       fail($sformatf("%0d triggers and %0d equal records, the model gives %0d", strobe_total, records_equal, trigger_count));
+    check_full_length();
+  endtask
+
+  task automatic check_full_length();
+    for (int k = 0; k < config_count; k++) begin
+      if (sync_length(config_entry(k)) != N_TAPS)
+        fail($sformatf("configuration %0d uses L = %0d, not N_TAPS = %0d", k, sync_length(config_entry(k)), N_TAPS));
+    end
     check_length_limits(config_entry(0), config_threshold(0));
   endtask
 
@@ -1313,6 +1329,61 @@ module bmt_tb;
     drain();
     if (strobe_total != strobes + 1) fail($sformatf("%0d triggers for burst 0 after the entry was restored, expected 1", strobe_total - strobes));
     check_counters();
+  endtask
+
+  // Several cases, each after an est and smp reset
+  task automatic run_cases();
+    string names [4] = '{"reconfig", "full_length", "frequency_offset", "short_preamble"};
+    int strobes;
+    int equal;
+    foreach (names[i]) begin
+      if (i == 0) begin
+        start_up(names[i], 1'b0);
+      end else begin
+        $display("case %s after an est and smp reset at %t", names[i], $realtime);
+        est_rst_n = 1'b0;
+        smp_rst_n = 1'b0;
+        #(RESET_NS);
+        est_rst_n = 1'b1;
+        smp_rst_n = 1'b1;
+        repeat (6) @(posedge apb_clk);
+        load_case(names[i]);
+      end
+      strobes = strobe_total;
+      equal = records_equal;
+      exact = 1'b1;
+      exact_next = 0;
+      load_reference();
+      apply_config(config_entry(0), config_threshold(0));
+      play(0, sample_count - 1);
+      drain();
+      check_counters();
+      if (strobe_total - strobes != trigger_count || records_equal - equal != trigger_count)
+        fail($sformatf("case %s: %0d triggers and %0d equal records, the model gives %0d", names[i], strobe_total - strobes,
+                       records_equal - equal, trigger_count));
+      if (names[i] == "full_length") check_full_length();
+    end
+  endtask
+
+  // Hundred bursts, whose verdict latency must not grow
+  task automatic run_long();
+    int first_max = -1;
+    int last_max = -1;
+    foreach (burst_latency[i]) burst_latency[i] = -1;
+    if ($value$plusargs("ready_lag=%d", ready_lag)) begin
+      $display("rec_tready held low for %0d est_clk cycles times the record's number after each record reaches the port", ready_lag);
+      ready_mode = 4;
+    end
+    run_case_exact("long_run");
+    if (trigger_count < 100) fail($sformatf("the long run has %0d bursts, not at least 100", trigger_count));
+    for (int i = 0; i < 10 && i < trigger_count; i++) begin
+      if (burst_latency[i] > first_max) first_max = burst_latency[i];
+      if (burst_latency[trigger_count - 1 - i] > last_max) last_max = burst_latency[trigger_count - 1 - i];
+    end
+    $display("verdict latency: first ten bursts at most %0d, last ten at most %0d est_clk cycles", first_max, last_max);
+    if (first_max < 0 || last_max < 0) fail("the verdict latency of the first or last ten bursts was not measured");
+    else if (last_max > first_max + LATENCY_GROWTH)
+      fail($sformatf("verdict latency grew from %0d in the first ten bursts to %0d in the last ten", first_max, last_max));
   endtask
 
   // Registers, reference loading, symbol readout and conflicts
@@ -2376,6 +2447,8 @@ module bmt_tb;
       "arm_holdoff": run_arm_holdoff();
       "capture": run_capture();
       "occ_pulses": run_occ_pulses();
+      "cases": run_cases();
+      "long_run": run_long();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (apb_output_changes == 0) fail("no APB output change was checked against apb_clk");
