@@ -65,13 +65,13 @@ module bmt_estimator
   logic signed [17:0] previous_i_q;
   logic signed [17:0] previous_q_q;
   logic delayed_valid_q;
-  logic signed [17:0] delayed_i_q;
-  logic signed [17:0] delayed_q_q;
   logic have_previous_q;
   logic lag_issue_q;
   logic lag_valid_q;
   logic fine_issue_q;
   logic fine_valid_q;
+  logic unwrap_issue_q;
+  logic unwrap_valid_q;
 
   logic signed [17:0] operand_x_i;
   logic signed [17:0] operand_x_q;
@@ -97,9 +97,7 @@ module bmt_estimator
   logic signed [43:0] fine_i_q;
   logic signed [43:0] fine_q_q;
   logic fine_fits;
-  logic signed [19:0] source_i;
-  logic signed [19:0] source_q;
-  logic source_fits;
+  logic fine_load;
 
   logic signed [23:0] vector_x_q;
   logic signed [23:0] vector_y_q;
@@ -158,20 +156,22 @@ module bmt_estimator
 
   // Choose the multiplier operands
   // The frequency pass feeds the lag-1 product in the cycle after symbol k is
-  // registered, and the lag-D product in the cycle after symbol k-D, which is
-  // read right after symbol k. The scheduler reads on even cycles only, so a
-  // lag product never meets a symbol product.
+  // registered. Symbol k-D is read right after symbol k and takes the place of
+  // symbol k-1, which that product no longer needs, for the lag-D product two
+  // cycles later. The scheduler reads on even cycles only, so a lag product
+  // never meets a symbol product. The idle multiplier also forms D times the
+  // coarse angle for the unwrap.
   always_comb begin
-    if (lag_issue_q) begin
+    if (lag_issue_q || fine_issue_q) begin
       operand_x_i = derotated_i_q;
       operand_x_q = derotated_q_q;
       operand_w_i = previous_i_q;
       operand_w_q = previous_q_q;
-    end else if (fine_issue_q) begin
-      operand_x_i = derotated_i_q;
-      operand_x_q = derotated_q_q;
-      operand_w_i = delayed_i_q;
-      operand_w_q = delayed_q_q;
+    end else if (unwrap_issue_q) begin
+      operand_x_i = 18'(signed'(angle_q));
+      operand_x_q = '0;
+      operand_w_i = 18'(lag_q);
+      operand_w_q = '0;
     end else begin
       operand_x_i = 18'(signed'(sample_q[15:0]));
       operand_x_q = 18'(signed'(sample_q[31:16]));
@@ -225,8 +225,6 @@ module bmt_estimator
       previous_i_q <= '0;
       previous_q_q <= '0;
       delayed_valid_q <= 1'b0;
-      delayed_i_q <= '0;
-      delayed_q_q <= '0;
       have_previous_q <= 1'b0;
       lag_issue_q <= 1'b0;
       lag_valid_q <= 1'b0;
@@ -248,8 +246,8 @@ module bmt_estimator
         previous_q_q <= derotated_q_q;
       end
       if (product_valid_q && product_delayed_q) begin
-        delayed_i_q <= real_sum[32:15];
-        delayed_q_q <= imaginary_sum[32:15];
+        previous_i_q <= real_sum[32:15];
+        previous_q_q <= imaginary_sum[32:15];
       end
       if (frequency_start || phase_start || flush) begin
         have_previous_q <= 1'b0;
@@ -342,13 +340,31 @@ module bmt_estimator
     end else if (rotated_valid) begin
       sum_i_q <= sum_i_q + 44'(rotated_i);
       sum_q_q <= sum_q_q + 44'(rotated_q);
+    end else if (fine_load) begin
+      sum_i_q <= fine_i_q;
+      sum_q_q <= fine_q_q;
     end else if (state_q == NORMALIZE && !(fits_i && fits_q)) begin
       sum_i_q <= sum_i_q >>> 1;
       sum_q_q <= sum_q_q >>> 1;
     end
   end
 
+  // Multiply the coarse angle by D while angle_q still holds it
+  assign fine_load = state_q == ROTATE && step_q == 5'd15 && !phase_pass_q && lag_q != 6'd0 && !fine_round_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      unwrap_issue_q <= 1'b0;
+      unwrap_valid_q <= 1'b0;
+    end else begin
+      unwrap_issue_q <= fine_load && !flush;
+      unwrap_valid_q <= unwrap_issue_q && !flush;
+    end
+  end
+
   // Accumulate the lag-D product and normalize it while the lag-1 angle is formed
+  // The sum moves to the lag-1 accumulator when the lag-1 angle is done, and
+  // its normalization ends there if it has not yet.
   assign fine_fits = (fine_i_q[43:19] == {25{fine_i_q[19]}}) && (fine_q_q[43:19] == {25{fine_q_q[19]}});
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -361,23 +377,20 @@ module bmt_estimator
     end else if (fine_valid_q) begin
       fine_i_q <= fine_i_q + 44'(real_sum);
       fine_q_q <= fine_q_q + 44'(imaginary_sum);
-    end else if ((state_q == NORMALIZE || state_q == ROTATE) && !phase_pass_q && !fine_fits) begin
+    end else if ((state_q == NORMALIZE || state_q == ROTATE) && !phase_pass_q && !fine_round_q && !fine_fits) begin
       fine_i_q <= fine_i_q >>> 1;
       fine_q_q <= fine_q_q >>> 1;
     end
   end
-
-  // Choose the sum for the vectoring CORDIC
-  assign source_i = fine_round_q ? fine_i_q[19:0] : sum_i_q[19:0];
-  assign source_q = fine_round_q ? fine_q_q[19:0] : sum_q_q[19:0];
-  assign source_fits = fine_round_q ? fine_fits : (fits_i && fits_q);
 
   // Unwrap the fine angle with the coarse one
   // unwrap_q holds D times the coarse angle when the fine angle is done.
   assign turns_sum = unwrap_q - 22'(signed'(angle_q)) + 22'sd32768;
   assign turns = turns_sum[21:16];
   assign numerator = {turns - 6'(angle_q[15]), angle_q};
-  assign dividend = unwrap_q[21] ? 22'(lag_q[5:1]) - unwrap_q : 22'(lag_q[5:1]) + unwrap_q;
+
+  // Add D/2 to the magnitude, inverting a negative N and carrying in its one
+  assign dividend = (unwrap_q ^ {22{unwrap_q[21]}}) + 22'(lag_q[5:1]) + 22'(unwrap_q[21]);
 
   // Divide by D, two quotient bits a cycle
   assign high_trial = {residue_q, unwrap_q[21]};
@@ -424,6 +437,9 @@ module bmt_estimator
     end else begin
       frequency_done_q <= 1'b0;
       phase_done_q <= 1'b0;
+      if (unwrap_valid_q) begin
+        unwrap_q <= real_sum[21:0];
+      end
       case (state_q)
         IDLE: begin
           if (frequency_start || phase_start) begin
@@ -442,20 +458,16 @@ module bmt_estimator
         end
 
         NORMALIZE: begin
-          // Form D times the coarse angle before angle_q is loaded again
-          if (fine_round_q) begin
-            unwrap_q <= 22'(signed'(angle_q)) * 22'(signed'({1'b0, lag_q}));
-          end
-          if (source_fits) begin
+          if (fits_i && fits_q) begin
             state_q <= ROTATE;
             step_q <= '0;
-            if (source_i[19]) begin
-              vector_x_q <= -24'(source_i);
-              vector_y_q <= -24'(source_q);
+            if (sum_i_q[19]) begin
+              vector_x_q <= -24'(signed'(sum_i_q[19:0]));
+              vector_y_q <= -24'(signed'(sum_q_q[19:0]));
               angle_q <= 16'd32768;
             end else begin
-              vector_x_q <= 24'(source_i);
-              vector_y_q <= 24'(source_q);
+              vector_x_q <= 24'(signed'(sum_i_q[19:0]));
+              vector_y_q <= 24'(signed'(sum_q_q[19:0]));
               angle_q <= 16'd0;
             end
           end
@@ -503,10 +515,11 @@ module bmt_estimator
         end
 
         QUOTIENT: begin
-          unwrap_q <= signed'(quotient_next);
-          residue_q <= low_residue;
           step_q <= step_q + 5'd1;
-          if (step_q == 5'd10) begin
+          if (step_q != 5'd11) begin
+            unwrap_q <= signed'(quotient_next);
+            residue_q <= low_residue;
+          end else begin
             state_q <= IDLE;
             frequency_done_q <= 1'b1;
           end
@@ -549,8 +562,8 @@ module bmt_estimator
       if (state_q == ROTATE && step_q == 5'd15 && !phase_pass_q && lag_q == 6'd0) begin
         frequency_q <= (count_q == 6'd1) ? 16'd0 : rotated_angle;
       end
-      if (state_q == QUOTIENT && step_q == 5'd10) begin
-        frequency_q <= negative_q ? 16'(-quotient_next[15:0]) : quotient_next[15:0];
+      if (state_q == QUOTIENT && step_q == 5'd11) begin
+        frequency_q <= negative_q ? -unwrap_q[15:0] : unwrap_q[15:0];
       end
       if (state_q == DIVIDE && dividing_q && step_q == 5'd16) begin
         gain_q <= (trial >= 25'(vector_x_q)) ? {quotient_q[15:0], 1'b1} : {quotient_q[15:0], 1'b0};
@@ -567,7 +580,7 @@ module bmt_estimator
 
   // Check the slot discipline
   products_apart: assert property (@(posedge clk) disable iff (!rst_n)
-                                   $onehot0({lag_issue_q, fine_issue_q, entry_valid_q}))
+                                   $onehot0({lag_issue_q, fine_issue_q, unwrap_issue_q, entry_valid_q}))
     else $error("lag product met another product");
   start_when_idle: assert property (@(posedge clk) disable iff (!rst_n) (frequency_start || phase_start) |-> !busy)
     else $error("estimator started while busy");
