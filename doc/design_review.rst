@@ -8,7 +8,9 @@ table gives every fault found, with the fix now in the specification and the
 testbench run or flow run that covers it. Rows 10 to 13 were found later by
 reading the specification against the requirements, row 14 by the
 reference model's case generator, and row 15 by the scan stitching of the
-first placement.
+first placement. Rows 16 to 20 come from a review of the revision that
+followed the first full pass: the two-lag frequency estimate, the frozen
+outline and the lock-up latch.
 
 .. list-table::
    :header-rows: 1
@@ -131,10 +133,13 @@ first placement.
        payload. In the generated cases it sets the EVM (3% to 45% at 28 to 35
        dB SNR), not the noise.
      - medium
-     - Open. A longer lag (about P/2) would cut the error by that factor, with
-       a second read of the preamble per symbol. The verdict is bit-exact with
-       the specification either way.
-     - workload, reconfig, short (EVM figures from the case generator)
+     - The pass also forms a fine lag sum at D = floor(2P/3) in the same read
+       of the preamble, and the lag-1 angle only resolves the fine angle's
+       ambiguity of a turn over D. Over 200 generated bursts at P = 60 and
+       30 dB SNR the RMS error fell from 6.11 to 2.02 angle units, 1.004 times
+       the least-squares phase slope, and the RMS EVM from 9.79% to 6.13%.
+     - frequency estimate figure (run record Frequency estimate figure), the
+       exact bench runs against the regenerated cases
    * - 15
      - The plan asks for eight chains of one domain each, shared out by flop
        count, with the longest at most 15% above the mean. With 3,418 est,
@@ -153,6 +158,72 @@ first placement.
        trees (20.4 ns of hold slack at the fast corner on the routed layout).
      - floorplan and scan check (chain lengths, one crossing with its latch),
        scan shift simulation, shift-mode hold at both corners
+
+   * - 16
+     - The longer frequency pass meets the previous burst's apply pass on the
+       single capture read channel. With back-to-back bursts the apply pass of
+       burst N ends after burst N+1's frequency pass has started, its last
+       symbols wait, and if the frequency pass holds the channel each burst
+       starts later than the one before, until a long stream misses 1,080.
+     - medium
+     - Each bank has its own read channel, driven by the pass that owns the
+       bank. Consecutive bursts lie in different banks, so the two passes
+       never wait for each other.
+     - workload run (verdict latency), long_run run of 100 back-to-back
+       bursts (latency not growing from burst to burst)
+   * - 17
+     - The turn index of the unwrap is wrong when the angles wrap. At P = 60
+       and f = 1/60 cycle a symbol the fine angle and D times the coarse angle
+       both wrap, the index reads 0 and the estimate is -546 instead of
+       1,092. Every offset above 1/80 cycle a symbol would fail.
+     - high
+     - Both angles are read as signed 16-bit values, D times the coarse angle
+       is a signed 22-bit product, the index lies within ±20 and the unwrapped
+       angle is a signed 22-bit value. The division by D rounds halves away
+       from zero.
+     - cases run, frequency_offset case (±1/60, ±1/49 and ±1/48 cycle a
+       symbol, model against RTL); the case generator fails with the wrapping
+       arithmetic
+   * - 18
+     - For P = 1 the fine lag is zero and the estimate divides zero by zero,
+       so the model and the RTL can't agree.
+     - low
+     - Δ = 0 for P = 1, the lag-1 angle for P = 2, and D = floor(2P/3) from
+       P = 3.
+     - cases run, short_preamble case (P = 1, 2 and 3)
+   * - 19
+     - A die area locked before the revision would fail for good, because the
+       floorplan sized the core from the netlist and the added accumulators
+       grow it past the frozen outline.
+     - medium
+     - The floorplan places the frozen outline, as the chip plans around it,
+       and only the starting utilization moves. The floorplan and scan check
+       holds it at 52% within half a point and the die area against the
+       locked goal.
+     - floorplan and scan check, die-area goal of the sign-off command
+   * - 20
+     - Stitching by location with the scan ports and the register file on the
+       south edge can run a chain from APB flops into smp flops and back, so
+       the smp-to-APB crossing has no latch and its shift hold rests on the
+       skew between trees.
+     - low
+     - The APB flops form one segment right after the chain's scan input, so
+       the only crossing is APB to smp, with its latch on the APB tree.
+     - floorplan and scan check (one crossing, with its latch), scan shift
+       simulation through every chain, shift-mode hold at both corners
+
+   * - 21
+     - The frozen outline leaves about 17,000 µm² of cells before the starting
+       utilization leaves 52% by more than half a point. The revision's
+       estimate of 20,000 µm² would already give 52.58%, and the revised
+       netlist added 25,394 µm², so it starts at 52.75%.
+     - medium
+     - Open. The outline and the die stay as frozen and within the locked die
+       area. The floorplan and scan check reports the utilization as open,
+       and signoff/pending lists it. Less logic in the frequency pass (one
+       accumulator adder shared by both lag sums, say) or a decision on the
+       band or the outline would close it.
+     - floorplan and scan check (utilization against 52% within half a point)
 
 The review also recomputed these figures without finding a fault: the trigger
 path takes 9 cycles against 10, a record follows its burst's last sample by

@@ -809,14 +809,14 @@ changes.
 RTL                    cells (µm²)  macros (µm²)  utilization  run
 ====================== ============ ============= ============ ====================================
 frozen, cd1a5ec        857,669      861,017       51.98%       Frozen outline and lock-up latch
-two-lag estimate       889,330      861,017       52.94%       Revised RTL on the frozen outline
+two-lag estimate       883,063      861,017       52.75%       Revised RTL on the frozen outline
 ====================== ============ ============= ============ ====================================
 
 The two-lag frequency estimate and the second capture read channel added
-31,661 µm² of cells (161 flops and about 2,400 gates), against an estimate of
+25,394 µm² of cells (145 flops and about 1,900 gates), against an estimate of
 20,000 µm². The frozen outline leaves room for only about 17,000 µm² more
 than the frozen netlist within the band, and even 20,000 µm² would have
-given 52.58%. The revised netlist therefore starts at 52.94%, outside the
+given 52.58%. The revised netlist therefore starts at 52.75%, outside the
 band. This is an open item of the design review (row 21). It is listed in
 the sign-off's pending items, and the floorplan and scan check reports it as
 open. Closing it needs either less logic in the frequency pass or a decision
