@@ -551,12 +551,17 @@ Capture buffers
     and cb2 and cb3 in MX directly below them. Their pin edges face each
     other across a channel of 80 µm, which holds the wrapper registers. The
     write bus enters the channel from its west end and the read bus leaves
-    from its east end, so the smp and est trees meet there. The halos of the
-    west and east pairs abut, so that a gap of about 20 µm between them
-    carries the wires that reach the channel from the south; with a gap of
-    one halo, global routing left that gap over its capacity (run record
-    Routing without overflow). The stack takes 1,401 µm by 532 µm with its
-    halos.
+    from its east end, so the smp and est trees meet there. The west pair
+    stands 40 µm from the core's west edge, so that the write bus has rows
+    to come in by, and the two pairs stand 60 µm apart, so that the read
+    channel of each bank and the wires from the south reach the channel
+    between them. With the columns' halos abutting (20 µm apart) and the
+    west pair on the core's edge, the revised netlist left 44 gcell edges
+    over capacity in those two places, with 40 µm on both sides 4 edges at
+    the mouth of the middle gap, and with 60 µm on both sides the east pair
+    came so close to the SRAM column that 18 edges beside the column were
+    full (run record Revised RTL on the frozen outline). The stack takes
+    1,481 µm by 532 µm with its halos.
 
 Reference and symbol SRAMs
     The four single-port SRAMs form a column at the east edge, in the

@@ -26,16 +26,19 @@ proc place_on_grid {name x y orientation} {
 }
 
 # Capture buffers along the north edge: cb0 and cb1 on top with pins down, cb2 and cb3
-# mirrored below with pins up, so that both ports face one channel. The halos of the two
-# columns abut, so that the wires from the south into the channel have 20 um between them.
+# mirrored below with pins up, so that both ports face one channel. The wires into the
+# channel need room: the write bus comes in past the west column, and the read channel of
+# each bank and the logic to the south pass between the columns. A wider gap between the
+# columns pushes the east column toward the SRAM column and crowds the die margin there.
 lassign $capture_buffers cb0 cb1 cb2 cb3
 lassign [macro_size $cb0] capture_width capture_height
 set upper_y [expr {$core_top - $capture_height}]
 set lower_y [expr {$upper_y - $capture_channel - $capture_height}]
-set second_x [expr {$core_left + $capture_width + 2 * $macro_halo}]
-place_on_grid $cb0 $core_left $upper_y R0
+set first_x [expr {$core_left + $capture_edge_gap}]
+set second_x [expr {$first_x + $capture_width + $capture_gap}]
+place_on_grid $cb0 $first_x $upper_y R0
 place_on_grid $cb1 $second_x $upper_y R0
-set capture_bottom [place_on_grid $cb2 $core_left $lower_y MX]
+set capture_bottom [place_on_grid $cb2 $first_x $lower_y MX]
 place_on_grid $cb3 $second_x $lower_y MX
 
 # Column of facing pairs in the north-east corner, channels open to the west
