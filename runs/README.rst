@@ -21,7 +21,19 @@ route_no_overflow               7fb09f9  routed     +0.280 est  0.000    +0.098 
 signoff_second                  fb17742  sign-off   +0.167 est  0.000    +0.083   0 edges   0       1,890,228
 signoff_third (PASS)            25f2003  sign-off   +0.167 est  0.000    +0.083   0 edges   0       1,890,228
 outline_lockup                  6e0762d  routed     +0.236 est  0.000    +0.087   0 edges   0       1,883,290
+revised_rtl_gaps_0_20 (failed)  f4c89ab  g. route   -0.732 cap  -195.583 +0.101   44 edges  not run not read
+revised_rtl_gaps_40_40 (failed) f4c89ab  g. route   -0.491 cap  -325.688 +0.100   4 edges   not run not read
+revised_rtl_gaps_60_60 (failed) f4c89ab  g. route   +0.227 cap  0.000    +0.100   18 edges  not run not read
+revised_rtl                     2b4a09f  routed     -0.841 cap  -480.5   +0.089   0 edges   0       1,944,084
 =============================== ======== ========== =========== ======== ======== ========= ======= ============
+
+The three failed runs of the revised RTL give the slack after the timing
+repair behind the clock tree, on placement estimates, because they stopped at
+global routing. The revised_rtl row gives the sign-off command's slack, with
+"cap" for capture mode, and its TNS is the sum over the recovery misses.
+Its record is Revised RTL on the frozen outline. The records Frequency
+estimate figure and OCC pulses on the routed layout hold runs that are not
+layout stages.
 
 Synthesis slack is the synthesis tool's own estimate before any repair, so it
 reads worse than the placed figures.
