@@ -2223,8 +2223,8 @@ module bmt_tb;
     logic [3:0] issued = '0;
     logic [9:0] sample [2];
     for (int b = 0; b < 2; b++) begin
-      sample[b] = 10'(dut.u_capture.read_start + dut.u_capture.read_offset);
-      if (dut.u_capture.read_enable === 1'b1 && dut.u_capture.read_bank === 1'(b)) issued[2 * b + int'(sample[b][0])] = 1'b1;
+      sample[b] = 10'(dut.u_capture.read_start[b] + dut.u_capture.read_offset[b]);
+      if (dut.u_capture.read_enable[b] === 1'b1) issued[2 * b + int'(sample[b][0])] = 1'b1;
     end
     if (write !== 4'b0000) fail($sformatf("capture port B writes (B_WEN %b)", write));
     if (read !== enable) fail($sformatf("capture port B enabled without a read or the reverse (B_MEN %b, B_REN %b)", enable, read));
