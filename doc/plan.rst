@@ -330,6 +330,40 @@ word   contents
 Every DOUT is registered at the macro's pins, so a read has two cycles of
 latency. DLY pins are tied high and the BIST inputs low.
 
+An SRAM is enabled (MEN high) only in the cycles of its own clock in which
+it is accessed, with WEN high for a write and REN high for a read, never
+both. The table gives those cycles for each port.
+
+=============== ===================================================================
+port            enabled exactly in
+=============== ===================================================================
+cb(2b+i), A     the smp_clk cycle in which a sample is written into bank b at a
+                sample address a with a mod 2 = i, as a write of word a >> 1 with
+                the sample as data. A sample accepted at smp_clk edge n is
+                written at edge n+2. Port A never reads.
+cb(2b+i), B     the est_clk cycles in which the read channel of bank b issues a
+                read of sample address a with a mod 2 = i, as a read of word
+                a >> 1. Each bank has its own read channel, driven by the pass
+                that owns the bank, so both banks can be read in one cycle, and
+                port B of each macro serves at most one read a cycle. Port B
+                never writes.
+ref0, ref1      the est_clk cycles in which the reference port issues an access to
+                entries 0 to 3 (ref0) or 4 to 7 (ref1): a pipeline read, a read of
+                the configuration apply, or a host access, at most one a cycle and
+                in that order of priority. A host access is issued once, two
+                cycles before the bridge gets its answer, and is the only write.
+                An apply reads word 63 of its entry, then, for an applied
+                length L above 0, words 60 to 60 + min(2, floor(L/16)).
+sym0, sym1      the est_clk cycles in which the apply pass issues a symbol to the
+                store that it chose in its first cycle (a write), and the cycle
+                in which a host read of that store is issued, two cycles before
+                the bridge gets its answer. A pass that chose no store enables
+                neither. One store can be written while the other is read.
+=============== ===================================================================
+
+Note that for L = 16 and L = 32 the apply reads one sign word more than the
+sync word needs. The extra word is read and not used.
+
 Clocks, resets and crossings
 ----------------------------
 
@@ -779,8 +813,8 @@ The following rules settle cases that normal operation does not reach.
   next burst's frequency pass never waits for the current burst's apply pass.
   A bank is released two cycles after the last read
   of its sample 1,022.
-* The apply reads word 63 of the entry first, then words 60 to 62 only as far
-  as L needs. Pipeline reads of the reference come first, then the apply's
+* The apply reads word 63 of the entry first, then the sign words that the
+  Memories section gives for its L. Pipeline reads of the reference come first, then the apply's
   reads, then host accesses.
 * If smp is reset before the configuration request is sent, the apply completes
   once smp leaves reset. If it is reset after, the handshake is cleared and

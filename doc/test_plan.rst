@@ -41,21 +41,33 @@ reset_all    The three resets together and overlapping, at the minimum length of
              100 ns, from a random start state, and starting in each cycle of a
              transfer between clocks.
 backpressure ``rec_tready`` held low for long stretches: record order, the FIFO
-             full stall, overruns with no free bank, lost peaks while the
-             descriptor handshake is busy, and a bank released while a sync word
-             is passing, which must give an overrun.
-reconfig     Changes of L and of the reference entry between bursts, an APPLY
-             during a burst, and a reconfiguration directly after a full-power
-             burst. Checks every trigger decision and that every pass of a burst
-             uses the entry of its descriptor.
+             full stall at four records and not five, overruns with no free bank,
+             lost peaks while the descriptor handshake is busy, and the lost
+             counts held at their saturation values (127 at the trigger, 255 in
+             the record) after 295 lost peaks.
+cases        Four cases in turn, each after a reset. Changes of L and of the
+             reference entry between bursts, an APPLY during a burst, and a
+             reconfiguration directly after a full-power burst. A sync word of
+             L = N_TAPS symbols, which uses every tap and the last word of the
+             delay line. Frequency offsets of ±1/60, ±1/49 and ±1/48 cycle a
+             symbol, a burst at the weakest level before the gain saturates, and
+             preambles of one to three symbols.
 freeze       A store frozen during sustained bursts, all 512 words read over APB
              and compared with the model's burst, and the STOREn status.
-full_length  A sync word of L = N_TAPS symbols, which uses every tap and the last
-             word of the delay line.
+long_run     One hundred back-to-back bursts. Checks every record exactly and that
+             the verdict latency of the last ten bursts is at most 4 est_clk
+             cycles above the first ten's.
 ============ ======================================================================
 
 The capture wrapper holds an assertion that no read of an incomplete bank
-reaches the write address minus two, and it is checked in every run.
+reaches the write address minus two, and it is checked in every run. Every
+run also checks that ``apb_pslverr`` is low in each cycle in which
+``apb_pready`` is low.
+
+On the RTL, seven of the runs are repeated with checks of every SRAM's
+enables against the accesses that its wrapper issues (the Memories section of
+the specification). They reach into the design, so they are not run on
+netlists.
 
 Project scripts
 ---------------
