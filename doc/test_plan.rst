@@ -64,10 +64,11 @@ reaches the write address minus two, and it is checked in every run. Every
 run also checks that ``apb_pslverr`` is low in each cycle in which
 ``apb_pready`` is low.
 
-On the RTL, seven of the runs are repeated with checks of every SRAM's
-enables against the accesses that its wrapper issues (the Memories section of
-the specification). They reach into the design, so they are not run on
-netlists.
+Built with the define MEMORY_CHECKS, seven of the runs also check every
+SRAM's enables against the accesses that its wrapper issues (the Memories
+section of the specification). They reach into the design, so they are not
+run on netlists, and the sign-off bench is built without them because its
+mutant runs flatten the hierarchy. No CI run runs them.
 
 Project scripts
 ---------------

@@ -43,11 +43,9 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lock-up latch of the scan chain that carries the APB flops into smp flops, added at stitching, transparent while the APB clock is low"
 
-# The SRAM enable checks probe the wrappers, so they build on the RTL alone.
 [[extra_bench]]
 top = "bmt_tb"
 files = ["tb/bmt_tb.sv"]
-defines = ["MEMORY_CHECKS"]
 plusargs = ["+test=occ_pulses", "+test=workload", "+test=apb", "+test=freeze", "+test=backpressure", "+test=reset_all", "+test=cases"]
 
 # Crossings
