@@ -95,8 +95,8 @@ Frequency estimate
 ------------------
 
 ``frequency_estimate`` follows the specification's frequency pass step by
-step. It forms the lag sums at lags 1 and D = floor(2P/3) in 44-bit integers,
-takes both angles from the vectoring CORDIC and reads them as signed 16-bit
+step. It forms the lag sums at lags 1 and D = floor(2P/3), checks that they
+fit 40 and 39 bits, takes both angles from the vectoring CORDIC and reads them as signed 16-bit
 values, and computes the turn index and the unwrapped angle without any
 wrapping. It asserts that D·c and the unwrapped angle fit 22 bits and that
 the turn index lies within ±20, so a case that breaks these widths stops the

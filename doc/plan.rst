@@ -214,7 +214,10 @@ Frequency pass
     ``zQ = sat((yQ·pI - yI·pQ) >>> 15, 18)``. A lag sum at lag m is
     ``A(m) = sum over k = m..P-1 of z_k·conj(z_(k-m))``, with
     ``AI += zI_k·zI_(k-m) + zQ_k·zQ_(k-m)`` and
-    ``AQ += zQ_k·zI_(k-m) - zI_k·zQ_(k-m)`` in 44-bit accumulators.
+    ``AQ += zQ_k·zI_(k-m) - zI_k·zQ_(k-m)``. Every z is at most 2^16 in
+    magnitude, so a product term is at most 2^33 and the sums never leave
+    40 bits for A(1) (at most 62 terms) and 39 bits for A(D) (at most 21),
+    which are the widths of the accumulators.
     The pass forms the coarse sum A(1) and the fine sum A(D), with
     ``D = floor(2P/3)`` (40 for P = 60), in the same read of the preamble.
     The vectoring CORDIC (below) gives their angles c = angle(A(1)) and

@@ -390,6 +390,7 @@ class TriggerPath:
 # Est pipeline
 
 def lag_sum(derotated, length, lag):
+    width = 40 if lag == 1 else 39
     sum_i = 0
     sum_q = 0
     for k in range(lag, length):
@@ -397,7 +398,7 @@ def lag_sum(derotated, length, lag):
         prev_i, prev_q = derotated[k - lag]
         sum_i += z_i * prev_i + z_q * prev_q
         sum_q += z_q * prev_i - z_i * prev_q
-        assert fits(sum_i, 44) and fits(sum_q, 44), f"lag {lag} accumulator overflow"
+        assert fits(sum_i, width) and fits(sum_q, width), f"lag {lag} accumulator overflow"
     return sum_i, sum_q
 
 

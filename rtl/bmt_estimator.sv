@@ -72,14 +72,15 @@ module bmt_estimator
   logic fine_valid_q;
   logic unwrap_issue_q;
   logic unwrap_valid_q;
+  logic pair_issue_q;
 
   logic signed [17:0] operand_x_i;
   logic signed [17:0] operand_x_q;
   logic signed [17:0] operand_w_i;
   logic signed [17:0] operand_w_q;
-  logic signed [36:0] common_product;
-  logic signed [36:0] real_sum;
-  logic signed [36:0] imaginary_sum;
+  logic signed [34:0] common_product;
+  logic signed [34:0] real_sum;
+  logic signed [34:0] imaginary_sum;
   logic signed [15:0] square_operand;
   logic square_second_q;
   logic square_valid_q;
@@ -90,12 +91,12 @@ module bmt_estimator
   logic [3:0] scale_step_q;
   logic scaling_q;
 
-  logic signed [43:0] sum_i_q;
-  logic signed [43:0] sum_q_q;
+  logic signed [39:0] sum_i_q;
+  logic signed [39:0] sum_q_q;
   logic fits_i;
   logic fits_q;
-  logic signed [43:0] fine_i_q;
-  logic signed [43:0] fine_q_q;
+  logic signed [38:0] fine_i_q;
+  logic signed [38:0] fine_q_q;
   logic fine_fits;
   logic fine_load;
 
@@ -159,19 +160,16 @@ module bmt_estimator
   // registered. Symbol k-D is read right after symbol k and takes the place of
   // symbol k-1, which that product no longer needs, for the lag-D product two
   // cycles later. The scheduler reads on even cycles only, so a lag product
-  // never meets a symbol product. The idle multiplier also forms D times the
-  // coarse angle for the unwrap.
+  // never meets a symbol product. For the unwrap, the coarse angle and D are
+  // loaded into the same two registers, so the idle multiplier forms D times
+  // the coarse angle. The select is a register of its own, one cycle ahead of
+  // the product, to keep it off the multiplier's path.
   always_comb begin
-    if (lag_issue_q || fine_issue_q) begin
+    if (pair_issue_q) begin
       operand_x_i = derotated_i_q;
       operand_x_q = derotated_q_q;
       operand_w_i = previous_i_q;
       operand_w_q = previous_q_q;
-    end else if (unwrap_issue_q) begin
-      operand_x_i = 18'(signed'(angle_q));
-      operand_x_q = '0;
-      operand_w_i = 18'(lag_q);
-      operand_w_q = '0;
     end else begin
       operand_x_i = 18'(signed'(sample_q[15:0]));
       operand_x_q = 18'(signed'(sample_q[31:16]));
@@ -181,16 +179,18 @@ module bmt_estimator
   end
 
   // Multiply x by the conjugate of w
-  // The three multiplies share c = w_i*(x_i + x_q).
-  assign common_product = 37'(operand_w_i * (19'(operand_x_i) + 19'(operand_x_q)));
+  // The three multiplies share c = w_i*(x_i + x_q). Every operand is at most
+  // 2^16 in magnitude, so each product fits 35 bits and the sums are exact
+  // modulo 2^35.
+  assign common_product = 35'(operand_w_i * (19'(operand_x_i) + 19'(operand_x_q)));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       real_sum <= '0;
       imaginary_sum <= '0;
     end else begin
-      real_sum <= 37'(common_product) - 37'(operand_x_q * (19'(operand_w_i) - 19'(operand_w_q)));
-      imaginary_sum <= 37'(common_product) - 37'(operand_x_i * (19'(operand_w_i) + 19'(operand_w_q)));
+      real_sum <= common_product - 35'(operand_x_q * (19'(operand_w_i) - 19'(operand_w_q)));
+      imaginary_sum <= common_product - 35'(operand_x_i * (19'(operand_w_i) + 19'(operand_w_q)));
     end
   end
 
@@ -230,6 +230,7 @@ module bmt_estimator
       lag_valid_q <= 1'b0;
       fine_issue_q <= 1'b0;
       fine_valid_q <= 1'b0;
+      pair_issue_q <= 1'b0;
     end else begin
       product_valid_q <= entry_valid_q && !flush;
       product_delayed_q <= entry_delayed_q;
@@ -239,6 +240,8 @@ module bmt_estimator
       lag_valid_q <= lag_issue_q && !flush;
       fine_issue_q <= delayed_valid_q && !flush;
       fine_valid_q <= fine_issue_q && !flush;
+      pair_issue_q <= ((derotated_valid_q && !phase_pass_q && have_previous_q) || delayed_valid_q || fine_load)
+                      && !flush;
       if (product_valid_q && !product_delayed_q) begin
         derotated_i_q <= real_sum[32:15];
         derotated_q_q <= imaginary_sum[32:15];
@@ -248,6 +251,12 @@ module bmt_estimator
       if (product_valid_q && product_delayed_q) begin
         previous_i_q <= real_sum[32:15];
         previous_q_q <= imaginary_sum[32:15];
+      end
+      if (fine_load) begin
+        derotated_i_q <= 18'(signed'(rotated_angle));
+        derotated_q_q <= '0;
+        previous_i_q <= 18'(lag_q);
+        previous_q_q <= '0;
       end
       if (frequency_start || phase_start || flush) begin
         have_previous_q <= 1'b0;
@@ -324,8 +333,8 @@ module bmt_estimator
   end
 
   // Accumulate the lag-1 product or the rotated residuals
-  assign fits_i = (sum_i_q[43:19] == {25{sum_i_q[19]}});
-  assign fits_q = (sum_q_q[43:19] == {25{sum_q_q[19]}});
+  assign fits_i = (sum_i_q[39:19] == {21{sum_i_q[19]}});
+  assign fits_q = (sum_q_q[39:19] == {21{sum_q_q[19]}});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -335,21 +344,21 @@ module bmt_estimator
       sum_i_q <= '0;
       sum_q_q <= '0;
     end else if (lag_valid_q) begin
-      sum_i_q <= sum_i_q + 44'(real_sum);
-      sum_q_q <= sum_q_q + 44'(imaginary_sum);
+      sum_i_q <= sum_i_q + 40'(real_sum);
+      sum_q_q <= sum_q_q + 40'(imaginary_sum);
     end else if (rotated_valid) begin
-      sum_i_q <= sum_i_q + 44'(rotated_i);
-      sum_q_q <= sum_q_q + 44'(rotated_q);
+      sum_i_q <= sum_i_q + 40'(rotated_i);
+      sum_q_q <= sum_q_q + 40'(rotated_q);
     end else if (fine_load) begin
-      sum_i_q <= fine_i_q;
-      sum_q_q <= fine_q_q;
+      sum_i_q <= 40'(fine_i_q);
+      sum_q_q <= 40'(fine_q_q);
     end else if (state_q == NORMALIZE && !(fits_i && fits_q)) begin
       sum_i_q <= sum_i_q >>> 1;
       sum_q_q <= sum_q_q >>> 1;
     end
   end
 
-  // Multiply the coarse angle by D while angle_q still holds it
+  // Form D times the coarse angle after the last rotation step
   assign fine_load = state_q == ROTATE && step_q == 5'd15 && !phase_pass_q && lag_q != 6'd0 && !fine_round_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -365,7 +374,7 @@ module bmt_estimator
   // Accumulate the lag-D product and normalize it while the lag-1 angle is formed
   // The sum moves to the lag-1 accumulator when the lag-1 angle is done, and
   // its normalization ends there if it has not yet.
-  assign fine_fits = (fine_i_q[43:19] == {25{fine_i_q[19]}}) && (fine_q_q[43:19] == {25{fine_q_q[19]}});
+  assign fine_fits = (fine_i_q[38:19] == {20{fine_i_q[19]}}) && (fine_q_q[38:19] == {20{fine_q_q[19]}});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -375,8 +384,8 @@ module bmt_estimator
       fine_i_q <= '0;
       fine_q_q <= '0;
     end else if (fine_valid_q) begin
-      fine_i_q <= fine_i_q + 44'(real_sum);
-      fine_q_q <= fine_q_q + 44'(imaginary_sum);
+      fine_i_q <= fine_i_q + 39'(real_sum);
+      fine_q_q <= fine_q_q + 39'(imaginary_sum);
     end else if ((state_q == NORMALIZE || state_q == ROTATE) && !phase_pass_q && !fine_round_q && !fine_fits) begin
       fine_i_q <= fine_i_q >>> 1;
       fine_q_q <= fine_q_q >>> 1;
