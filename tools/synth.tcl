@@ -36,7 +36,8 @@ foreach pattern $clock_cells {
 
 # Build the netlist
 puts "synthesizing bmt with [llength $::env(RTL_FILES)] source files"
-synthesize -stages $out_dir/synth_stages
+# Build at high effort, which gave about 1% less cell area than the default on this netlist
+synthesize -effort high -stages $out_dir/synth_stages
 
 # Write the netlist and its reports
 file mkdir $report_dir
