@@ -218,11 +218,9 @@ outline and the lock-up latch.
        estimate of 20,000 µm² would already give 52.58%, and the revised
        netlist added 25,394 µm², so it starts at 52.75%.
      - medium
-     - Open. The outline and the die stay as frozen and within the locked die
-       area. The floorplan and scan check reports the utilization as open,
-       and signoff/pending lists it. Less logic in the frequency pass (one
-       accumulator adder shared by both lag sums, say) or a decision on the
-       band or the outline would close it.
+     - The outline and the die stay as frozen. The estimator's sums take the
+       widths their values can reach (40 and 39 bits), and synthesis runs at
+       high effort, about 1% less cell area. The netlist starts at 52.31%.
      - floorplan and scan check (utilization against 52% within half a point)
 
 The review also recomputed these figures without finding a fault: the trigger

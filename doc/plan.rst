@@ -852,14 +852,15 @@ RTL                    cells (µm²)  macros (µm²)  utilization  run
 ====================== ============ ============= ============ ====================================
 frozen, cd1a5ec        857,669      861,017       51.98%       Frozen outline and lock-up latch
 two-lag estimate       883,063      861,017       52.75%       Revised RTL on the frozen outline
+trimmed sums, high     868,334      861,017       52.31%       Closure of the revised RTL
+effort synthesis
 ====================== ============ ============= ============ ====================================
 
-The two-lag frequency estimate and the second capture read channel added
-25,394 µm² of cells (145 flops and about 1,900 gates), against an estimate of
-20,000 µm². The frozen outline leaves room for only about 17,000 µm² more
-than the frozen netlist within the band, and even 20,000 µm² would have
-given 52.58%. The revised netlist therefore starts at 52.75%, outside the
-band. This is an open item of the design review (row 21). It is listed in
-the sign-off's pending items, and the floorplan and scan check reports it as
-open. Closing it needs either less logic in the frequency pass or a decision
-to move the band or the outline.
+The two-lag frequency estimate and the second capture read channel first
+added 25,394 µm² of cells (145 flops and about 1,900 gates), against an
+estimate of 20,000 µm², and the netlist started at 52.75%. The frozen
+outline leaves room for only about 17,000 µm² more than the frozen netlist
+within the band. Two changes brought it back: the estimator's sums take the
+widths that their values can reach (40 and 39 bits, 21 flops fewer), and
+synthesis runs at high effort, which gave about 1% less cell area on the same
+RTL. The netlist now starts at 52.31%.
