@@ -129,7 +129,7 @@ $(FLOW_DIR)/4_5_eco.odb: $(STAMP_DIR)/eco.sha
 # Final database, DEF, netlist and parasitics
 $(FLOW_DIR)/5_final.odb: $(STAMP_DIR)/final.sha
 	$(PNR_RUN) flow/final.tcl > $(FLOW_DIR)/logs/5_final.log 2>&1 || (tail -30 $(FLOW_DIR)/logs/5_final.log; exit 1)
-$(FLOW_DIR)/5_final.def $(FLOW_DIR)/5_final.v: $(FLOW_DIR)/5_final.odb ;
+$(FLOW_DIR)/5_final.def $(FLOW_DIR)/5_final.v $(FLOW_DIR)/5_final.spef: $(FLOW_DIR)/5_final.odb ;
 
 # GDS merged by KLayout from the final DEF and the layouts of the cells and SRAMs
 KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
@@ -154,7 +154,7 @@ VIEW_DIR = $(FLOW_DIR)/views
 VIEW_STEPS := abstract slow typ fast
 views: $(foreach step,$(VIEW_STEPS),$(VIEW_DIR)/$(step).done) $(FLOW_DIR)/5_final.gds
 	@echo "hand-off views in $(VIEW_DIR): $$(cd $(VIEW_DIR) && ls bmt*); netlist, SPEF and GDS: $(FLOW_DIR)/5_final.v, 5_final.spef, 5_final.gds"
-$(VIEW_DIR)/%.done: $(FLOW_DIR)/5_final.odb flow/views.tcl $(SDC)
+$(VIEW_DIR)/%.done: $(FLOW_DIR)/5_final.odb $(FLOW_DIR)/5_final.spef flow/views.tcl $(SDC)
 	mkdir -p $(VIEW_DIR)
 	VIEW_STEP=$* $(PNR_RUN) flow/views.tcl > $(FLOW_DIR)/logs/views_$*.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/views_$*.log; exit 1)
 	touch $@

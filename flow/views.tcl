@@ -45,8 +45,15 @@ if {$step eq "abstract"} {
     rename view_set_driving_cell set_driving_cell
     set_propagated_clock [all_clocks]
 
-    # Extract the nominal parasitics, since the kit's extraction rules have one corner only
-    extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+    # Time the nominal delays
+    # The model kept the 5% derates in its port checks but not in its output arcs, so they are
+    # removed here, and the top's own derates apply to the block's arcs as to its other cells.
+    unset_timing_derate
+
+    # Annotate the hand-off parasitics
+    # An extraction in this session would reach the timer only through a SPEF, and without it
+    # the model was written with no wire delays.
+    read_spef $flow_dir/5_final.spef
     report_checks -path_delay max -group_path_count 1 -format end
     write_timing_model -library_name bmt_$step -cell_name bmt $view_dir/bmt_$step.lib
     puts "wrote $view_dir/bmt_$step.lib"
