@@ -97,7 +97,7 @@ $(STAMP_DIR)/final.sha: $(FLOW_DIR)/4_5_eco.odb
 ROUTE_STAGES := 4_1_cts 4_2_repair 4_3_groute 4_4_route 4_5_eco 5_final
 $(foreach stage,$(ROUTE_STAGES),$(FLOW_DIR)/$(stage).odb): private THREADS = $(ROUTE_THREADS)
 
-.PHONY: cts groute route eco final gds views views-check sdf runs-picture check-clocks check-clocks-bad lockup-timing signoff
+.PHONY: cts groute route eco final gds views views-check views-check-bad sdf runs-picture check-clocks check-clocks-bad lockup-timing signoff
 
 # Clock tree and the timing repair behind it
 cts: $(FLOW_DIR)/4_2_repair.odb
@@ -163,6 +163,10 @@ $(VIEW_DIR)/%.done: $(FLOW_DIR)/5_final.odb $(FLOW_DIR)/5_final.spef flow/views.
 # port arcs against the flat timing of the routed block at the same corner
 views-check: views scripts/check_views.py scripts/check_views.tcl scripts/view_arcs.sdc
 	$(PYTHON) scripts/check_views.py --pnr "$(PNR_RUN)" --netlist $(FLOW_DIR)/5_final.v --work $(CHECK_DIR)/views
+
+# The read-back must fail on a copy of the slow model with one output's arcs moved by 0.2 ns
+views-check-bad: views scripts/check_views.py scripts/check_views.tcl scripts/view_arcs.sdc
+	$(call expect_failure,scripts/check_views.py --pnr "$(PNR_RUN)",$(FLOW_DIR)/5_final.v,tests/cases/views_shifted_arc.edit,$(CHECK_DIR)/views_bad,tests/cases/views_shifted_arc.expected)
 
 # Delays of the routed block at the slow and fast corners, one session each
 SDF_CORNERS := slow fast

@@ -13,6 +13,8 @@ from pathlib import Path
 TOLERANCE_NS = 0.050
 CORNERS = ("slow", "typ", "fast")
 PORT = re.compile(r"^\s*(input|output)\s+(\[\d+:\d+\]\s+)?(\w+)\s*;", re.M)
+TABLE = re.compile(r"((?:cell_rise|cell_fall|rise_constraint|fall_constraint)\s*\(\w+\)\s*\{\s*values\s*\()([^;]*?)(\)\s*;)")
+NUMBER = re.compile(r"-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?")
 
 
 def say(text):
@@ -32,11 +34,59 @@ def write_top(netlist, path):
     say(f"views: top with {len(ports)} ports in {path}")
 
 
-def run_side(pnr, side, corner, work, top):
+def pin_group(text, pin):
+    start = text.find(f'pin("{pin}")')
+    if start < 0:
+        start = text.find(f"pin({pin})")
+    if start < 0:
+        return None
+    depth = 0
+    for position in range(text.index("{", start), len(text)):
+        depth += {"{": 1, "}": -1}.get(text[position], 0)
+        if depth == 0:
+            return start, position + 1
+    return None
+
+
+def shift_tables(text, shift):
+    count = 0
+
+    def shifted(match):
+        nonlocal count
+        count += 1
+        values = NUMBER.sub(lambda number: f"{float(number.group()) + shift:.5f}", match.group(2))
+        return match.group(1) + values + match.group(3)
+
+    return TABLE.sub(shifted, text), count
+
+
+def edited_libraries(edits, work, views):
+    # Edit a copy of a model: every delay and check table of one pin moved by a time
+    libraries = {}
+    for line in Path(edits).read_text().splitlines():
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        corner, pin, shift = line.split()
+        if corner not in libraries:
+            libraries[corner] = work / f"bmt_{corner}.lib"
+            libraries[corner].write_text((views / f"bmt_{corner}.lib").read_text())
+        text = libraries[corner].read_text()
+        span = pin_group(text, pin)
+        if span is None:
+            raise SystemExit(f"FAIL views-check: no pin {pin} in the {corner} model")
+        group, count = shift_tables(text[span[0]:span[1]], float(shift))
+        if not count:
+            raise SystemExit(f"FAIL views-check: no delay or check table at pin {pin} in the {corner} model")
+        libraries[corner].write_text(text[:span[0]] + group + text[span[1]:])
+        say(f"views: {corner} model edited: {pin} moved by {float(shift):+.3f} ns in {count} tables")
+    return libraries
+
+
+def run_side(pnr, side, corner, work, top, library):
     out = work / f"{side}_{corner}.txt"
     log = work / f"{side}_{corner}.log"
     environment = dict(os.environ, VIEW_CHECK_SIDE=side, VIEW_CHECK_CORNER=corner,
-                       VIEW_CHECK_OUT=str(out), VIEW_CHECK_TOP=str(top))
+                       VIEW_CHECK_OUT=str(out), VIEW_CHECK_TOP=str(top), VIEW_CHECK_LIB=str(library))
     with open(log, "w") as handle:
         status = subprocess.run(shlex.split(pnr) + ["scripts/check_views.tcl"], env=environment,
                                 stdout=handle, stderr=subprocess.STDOUT).returncode
@@ -89,17 +139,23 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--corners", default=",".join(CORNERS))
+    parser.add_argument("--edits", help="model edits to apply to a copy first")
     args = parser.parse_args()
 
     work = Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
+    views = Path(os.environ.get("FLOW_DIR", "build/flow")) / "views"
     top = work / "bmt_top.v"
     write_top(args.netlist, top)
+    libraries = edited_libraries(args.edits, work, views) if args.edits else {}
     failures = 0
     for corner in args.corners.split(","):
-        say(f"views: {corner}")
-        flat = run_side(args.pnr, "flat", corner, work, top)
-        model = run_side(args.pnr, "model", corner, work, top)
+        library = libraries.get(corner, views / f"bmt_{corner}.lib")
+        if not library.is_file():
+            raise SystemExit(f"FAIL views-check: no model {library}")
+        say(f"views: {corner} against {library}")
+        flat = run_side(args.pnr, "flat", corner, work, top, library)
+        model = run_side(args.pnr, "model", corner, work, top, library)
         failures += compare(corner, flat, model)
     if failures:
         say(f"FAIL views-check: {failures} arcs missing or over the tolerance")

@@ -17,25 +17,18 @@ if {$side eq "flat"} {
     }
     read_db $flow_dir/5_final.odb
     read_spef $flow_dir/5_final.spef
-    source /opt/signoff/sdc.tcl
-    proc port_reference {clock} {
-        at_mean_arrival $clock
-    }
     source scripts/view_arcs.sdc
 } elseif {$side eq "model"} {
     # Link a small top around the block's LEF and Liberty views
     read_lef $tech_lef
     read_lef $cell_lef
     read_lef $flow_dir/views/bmt.lef
-    read_liberty $flow_dir/views/bmt_$corner.lib
+    read_liberty $::env(VIEW_CHECK_LIB)
     read_verilog $::env(VIEW_CHECK_TOP)
     link_design bmt_top
     set block [get_cells u_bmt]
     puts "linked bmt_top: [get_property $block ref_name] from [get_full_name [get_property $block liberty_cell]], [llength [get_pins u_bmt/*]] pins"
     report_checks -path_delay max -format end
-    proc port_reference {clock} {
-        list -clock $clock
-    }
     source scripts/view_arcs.sdc
 } else {
     error "VIEW_CHECK_SIDE must be flat or model, not $side"

@@ -10,13 +10,20 @@ foreach clock {est_clk smp_clk apb_clk scan_clk} {
 }
 set_propagated_clock [all_clocks]
 
+# Derate as the block's sign-off does
+# The models keep these derates in their port checks, while their delay arcs take the top's own.
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
 # Hold the functional mode
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # Time every data port against its own clock at zero external delay, so each slack is the arc itself.
-# The views refer every port to the mean arrival of its clock, and port_reference gives that
-# reference on the routed block and the bare clock on the model.
+# A model's arcs count from the block's clock pin, so the flat side must refer each port to that
+# pin too, not to the mean clock arrival of the block's own budgets.
 set port_clocks {
     ddc_* smp_clk
     acq_* smp_clk
@@ -27,9 +34,9 @@ foreach {pattern clock} $port_clocks {
     set inputs [get_ports -quiet $pattern -filter "direction == input"]
     set outputs [get_ports -quiet $pattern -filter "direction == output"]
     if {[llength $inputs]} {
-        set_input_delay 0.0 {*}[port_reference $clock] $inputs
+        set_input_delay 0.0 -clock $clock $inputs
     }
     if {[llength $outputs]} {
-        set_output_delay 0.0 {*}[port_reference $clock] $outputs
+        set_output_delay 0.0 -clock $clock $outputs
     }
 }
