@@ -45,11 +45,6 @@ if {$step eq "abstract"} {
     rename view_set_driving_cell set_driving_cell
     set_propagated_clock [all_clocks]
 
-    # Time the nominal delays
-    # The model kept the 5% derates in its port checks but not in its output arcs, so they are
-    # removed here, and the top's own derates apply to the block's arcs as to its other cells.
-    unset_timing_derate
-
     # Annotate the hand-off parasitics
     # An extraction in this session would reach the timer only through a SPEF, and without it
     # the model was written with no wire delays.
