@@ -17,6 +17,12 @@ if {$step eq "abstract"} {
     read_db $flow_dir/5_final.odb
     write_abstract_lef -bloat_occupied_layers $view_dir/bmt.lef
     puts "wrote $view_dir/bmt.lef"
+
+    # Refer the port budgets to this layout's trees
+    # The constraints name the register nearest each clock's mean arrival only once the tree
+    # flag is set, and they take that arrival from the extracted wires.
+    read_spef $flow_dir/5_final.spef
+    set ::clock_tree_built 1
     foreach mode $timing_modes {
         read_sdc -mode $mode constraints/$mode.sdc
     }
