@@ -219,6 +219,7 @@ signoff: final
 	$(MAKE) occ-check scan-check xcheck latency-check OCC_NETLIST=$(FINAL_NETLIST) SCAN_NETLIST=$(FINAL_NETLIST) \
 	    XCHECK_NETLIST=$(FINAL_NETLIST) LATENCY_NETLIST=$(FINAL_NETLIST) || echo "netlist checks" >> $(SIGNOFF_FAILED)
 	$(MAKE) occ-timed || echo "occ-timed" >> $(SIGNOFF_FAILED)
+	$(MAKE) views-check || echo "views-check" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "sign-off failed in:"; cat $(SIGNOFF_FAILED); exit 1; fi
 	@echo "sign-off and the project's checks passed"
 
