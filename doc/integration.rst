@@ -157,13 +157,28 @@ bmt_fast.lib                 slow (1.08 V, 125 C), typical (1.2 V, 25 C) and
 Each Liberty model is written in a session of its own, with only its
 corner's libraries loaded, so that no delay of another corner enters it, and
 without the driving cell of the inputs, so that its arcs hold no delay of a
-driver outside the block. Its wires are the nominal extraction of the kit's
-rules, which have one corner only. The models leave out the path exceptions
-that have ``-through`` or ``-to``, so they may be tighter than the block; the
-exceptions stand in the SDC. The views were written on the layout of commit
-7fb09f9 and read back by the layout tool: the LEF as a block of 2,091.84 by
-1,610.28 µm with 238 pins, and each Liberty file as one cell. No chip-level
-timing has been run with them.
+driver outside the block. Its wires are those of the hand-off SPEF, the
+nominal extraction of the kit's rules, which have one corner only. The models
+leave out the path exceptions that have ``-through`` or ``-to``, so they may
+be tighter than the block. The exceptions stand in the SDC.
+
+The models keep the block's 5% derates in the setup and hold checks of their
+inputs, because a top cannot apply them to the paths inside those checks.
+Their clock-to-output arcs hold the nominal delays. You must set the 5% cell
+derate at the top (``set_timing_derate -cell_delay``), which then applies to
+the block's delay arcs as to your own cells, and you should not derate the
+block's checks again with ``-cell_check``. The models hold no clock
+uncertainty, so the top's own applies.
+
+In the SDC views, every port delay names as its reference pin the register
+nearest its clock's mean arrival on this layout, as the block's constraints
+do once the tree is built. The func view gives the same port slacks as the
+block's own constraints.
+
+The views of the revised RTL's first layout (flow of commit 2b4a09f) were
+read back by the layout tool: the LEF as a block of 2,091.84 by 1,610.28 µm
+with 238 pins, and each Liberty file as one cell. No chip-level timing has
+been run with them.
 
 What the views leave out
 ------------------------
@@ -178,10 +193,12 @@ Liberty      shift and capture modes (the models are of func mode alone);
              path exceptions with ``-through`` or ``-to``, which stand only
              in the SDC; the crossings between est_clk, smp_clk and apb_clk,
              which are asynchronous; the driving cells of the block's own
-             sign-off; wire corners other than the nominal extraction
-SDC          nothing of the block's constraints, but every figure in it is
-             referred to this layout's trees, so it holds only for this
-             layout
+             sign-off; the derates of the clock-to-output arcs and the clock
+             uncertainty, which the top sets; wire corners other than the
+             nominal extraction
+SDC          nothing of the block's constraints, but every port delay is
+             referred to a register of this layout's trees, so it holds only
+             for this layout
 SPEF         one extraction corner (nominal), because the kit's rules have
              no other; the slow and fast timing use it with their own cells
 LEF          the placement inside the block, since Metal1 to Metal5 are
@@ -189,32 +206,30 @@ LEF          the placement inside the block, since Metal1 to Metal5 are
 netlist      the fill cells, which are in the GDS only
 ============ ===============================================================
 
-``make views-check`` reads every view back. It links each Liberty model with
+``make views-check`` reads the views back. It links each Liberty model with
 the LEF in a small top that instantiates the block, and compares the model's
-port arcs with the flat timing of the routed block at the same corner, with
-a tolerance of 50 ps (the spread of the model's tables against the flat
-paths that one arc stands for). On the layout of commit f587dbd every port
-had its arcs in every model, but the check failed: the model's
-clock-to-output arcs are shorter than the flat timing, by 0.47 to 0.78 ns at
-the slow corner, 0.32 to 0.50 ns at the typical one and 0.22 to 0.33 ns at
-the fast one, and about a third of the input arcs differ by more than the
-tolerance too. The differences are nearly equal and opposite for the late
-and the early arcs, which points at a different clock reference in the two
-timings rather than at the arcs themselves. Until that is settled, you
-should time the acq and rec outputs at the top against the SDC view, not the
-Liberty models alone.
+port arcs with the flat timing of the routed block at the same corner. Both
+sides time every data port at zero external delay against the bare clock at
+the block's pin, with ideal ports and the sign-off derates of 5%. An arc
+fails when it differs by more than 50 ps (the spread of the model's tables
+against the flat paths that one arc stands for). On the revised RTL's first
+layout every arc agreed:
 
-========= ================== =================== =================== ===================
-corner    clock to output    clock to output     input setup         input hold
-          (late)             (early)
-========= ================== =================== =================== ===================
-slow      +0.21 to +0.78 ns  -0.74 to -0.22 ns   -0.45 to +0.40 ns   -0.25 to +0.29 ns
-typical   +0.13 to +0.50 ns  -0.47 to -0.14 ns   -0.29 to +0.24 ns   -0.15 to +0.19 ns
-fast      +0.09 to +0.33 ns  -0.31 to -0.09 ns   -0.20 to +0.15 ns   -0.09 to +0.13 ns
-========= ================== =================== =================== ===================
+========= ============ ==================== ============================
+corner    arcs         largest difference   where
+========= ============ ==================== ============================
+slow      422          13 ps                setup of ``apb_paddr[2]``
+typical   422          12 ps                setup of ``apb_paddr[2]``
+fast      422          8 ps                 setup of ``apb_paddr[2]``
+========= ============ ==================== ============================
 
-The table gives the model's slack minus the flat slack, with zero external
-delay on every port.
+``make views-check-bad`` moves the clock-to-output arcs of ``acq_trigger``
+in a copy of the slow model by 0.2 ns, and the check must fail on exactly
+those two arcs. ``make signoff`` runs the read-back on every final layout.
+The check does not compare the reset inputs, the scan ports or the models'
+clock tree arcs, and it uses one point of each table (zero input slew and
+zero output load). The run record Read-back of the hand-off views gives the
+cause of the earlier differences and the figures before and after.
 
 Clock insertion delay
 ---------------------

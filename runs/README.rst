@@ -25,6 +25,7 @@ revised_rtl_gaps_0_20 (failed)  f4c89ab  g. route   -0.732 cap  -195.583 +0.101 
 revised_rtl_gaps_40_40 (failed) f4c89ab  g. route   -0.491 cap  -325.688 +0.100   4 edges   not run not read
 revised_rtl_gaps_60_60 (failed) f4c89ab  g. route   +0.227 cap  0.000    +0.100   18 edges  not run not read
 revised_rtl                     2b4a09f  routed     -0.841 cap  -480.5   +0.089   0 edges   0       1,944,084
+views_check                     4482462  views      n/a         n/a      n/a      n/a       n/a     n/a
 =============================== ======== ========== =========== ======== ======== ========= ======= ============
 
 The three failed runs of the revised RTL give the slack after the timing
@@ -33,7 +34,9 @@ global routing. The revised_rtl row gives the sign-off command's slack, with
 "cap" for capture mode, and its TNS is the sum over the recovery misses.
 Its record is Revised RTL on the frozen outline. The records Frequency
 estimate figure and OCC pulses on the routed layout hold runs that are not
-layout stages.
+layout stages. The views_check row writes and reads back the hand-off views
+of the revised_rtl layout and changes none of its figures. Its record is
+Read-back of the hand-off views.
 
 Synthesis slack is the synthesis tool's own estimate before any repair, so it
 reads worse than the placed figures.
