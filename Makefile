@@ -164,7 +164,8 @@ $(VIEW_DIR)/%.done: $(FLOW_DIR)/5_final.odb $(FLOW_DIR)/5_final.spef flow/views.
 views-check: views scripts/check_views.py scripts/check_views.tcl scripts/view_arcs.sdc
 	$(PYTHON) scripts/check_views.py --pnr "$(PNR_RUN)" --netlist $(FLOW_DIR)/5_final.v --work $(CHECK_DIR)/views
 
-# The read-back must fail on a copy of the slow model with one output's arcs moved by 0.2 ns
+# The read-back must fail on a copy of the slow model with the arcs of one output and the checks
+# of one input moved by 0.2 ns
 views-check-bad: views scripts/check_views.py scripts/check_views.tcl scripts/view_arcs.sdc
 	$(call expect_failure,scripts/check_views.py --pnr "$(PNR_RUN)",$(FLOW_DIR)/5_final.v,tests/cases/views_shifted_arc.edit,$(CHECK_DIR)/views_bad,tests/cases/views_shifted_arc.expected)
 

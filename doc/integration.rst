@@ -224,8 +224,8 @@ fast      422          8 ps                 setup of ``apb_paddr[2]``
 ========= ============ ==================== ============================
 
 ``make views-check-bad`` moves the clock-to-output arcs of ``acq_trigger``
-in a copy of the slow model by 0.2 ns, and the check must fail on exactly
-those two arcs. ``make signoff`` runs the read-back on every final layout.
+and the setup and hold checks of ``acq_holdoff`` in a copy of the slow model
+by 0.2 ns, and the check must fail on exactly those four arcs. ``make signoff`` runs the read-back on every final layout.
 The check does not compare the reset inputs, the scan ports or the models'
 clock tree arcs, and it uses one point of each table (zero input slew and
 zero output load). The run record Read-back of the hand-off views gives the

@@ -95,13 +95,16 @@ the more pessimistic). The check printed::
 Writing the views and reading them back took about 30 seconds on four
 threads.
 
-``make views-check-bad`` moves every delay table of acq_trigger in a copy of
-the slow model by +0.2 ns (tests/cases/views_shifted_arc.edit). The check
-failed on exactly those two arcs, by 0.2 ns times the top's derate::
+``make views-check-bad`` moves every delay table of acq_trigger and every
+check table of acq_holdoff in a copy of the slow model by +0.2 ns
+(tests/cases/views_shifted_arc.edit). The check failed on exactly those four
+arcs, the clock-to-output ones by 0.2 ns times the top's derate::
 
+    acq_holdoff      setup                     8.954    8.754   -0.200 over
+    acq_holdoff      hold                     -0.380   -0.580   -0.200 over
     acq_trigger      clock to output, max      6.888    6.677   -0.211 over
     acq_trigger      clock to output, min      1.789    1.979    0.190 over
-    FAIL views-check: 2 arcs missing or over the tolerance
+    FAIL views-check: 4 arcs missing or over the tolerance
 
 SDC views
 ---------

@@ -61,7 +61,7 @@ def shift_tables(text, shift):
 
 
 def edited_libraries(edits, work, views):
-    # Edit a copy of a model: every delay and check table of one pin moved by a time
+    # Move every delay and check table of one pin in a copy of its model
     libraries = {}
     for line in Path(edits).read_text().splitlines():
         if not line.strip() or line.lstrip().startswith("#"):
