@@ -51,8 +51,8 @@ The view session now reads the hand-off SPEF (5_final.spef) before it
 writes each model, so the models and the SPEF hold the same wires. The
 derates stay in the models, because a top cannot put them back into the
 block's port checks, while its own cell derate does apply to the model's
-delay arcs. A probe on the slow model showed it: ``set_timing_derate -late
-1.05 -cell_delay`` at the top moved the acq_index[5] clock-to-output slack by
+delay arcs. In a probe on the slow model, ``set_timing_derate -late 1.05
+-cell_delay`` at the top moved the acq_index[5] clock-to-output slack by
 0.115 ns and left the acq_holdoff setup slack as it was. The check now times
 both sides with the sign-off derates of 5%, and names the bare clock directly
 on both sides instead of going through the constraints' reference procedure.
