@@ -97,7 +97,7 @@ $(STAMP_DIR)/final.sha: $(FLOW_DIR)/4_5_eco.odb
 ROUTE_STAGES := 4_1_cts 4_2_repair 4_3_groute 4_4_route 4_5_eco 5_final
 $(foreach stage,$(ROUTE_STAGES),$(FLOW_DIR)/$(stage).odb): private THREADS = $(ROUTE_THREADS)
 
-.PHONY: cts groute route eco final gds views views-check sdf runs-picture check-clocks check-clocks-bad lockup-timing signoff
+.PHONY: cts groute route eco final gds views views-check views-check-bad sdf runs-picture check-clocks check-clocks-bad lockup-timing signoff
 
 # Clock tree and the timing repair behind it
 cts: $(FLOW_DIR)/4_2_repair.odb
@@ -129,7 +129,7 @@ $(FLOW_DIR)/4_5_eco.odb: $(STAMP_DIR)/eco.sha
 # Final database, DEF, netlist and parasitics
 $(FLOW_DIR)/5_final.odb: $(STAMP_DIR)/final.sha
 	$(PNR_RUN) flow/final.tcl > $(FLOW_DIR)/logs/5_final.log 2>&1 || (tail -30 $(FLOW_DIR)/logs/5_final.log; exit 1)
-$(FLOW_DIR)/5_final.def $(FLOW_DIR)/5_final.v: $(FLOW_DIR)/5_final.odb ;
+$(FLOW_DIR)/5_final.def $(FLOW_DIR)/5_final.v $(FLOW_DIR)/5_final.spef: $(FLOW_DIR)/5_final.odb ;
 
 # GDS merged by KLayout from the final DEF and the layouts of the cells and SRAMs
 KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
@@ -154,7 +154,7 @@ VIEW_DIR = $(FLOW_DIR)/views
 VIEW_STEPS := abstract slow typ fast
 views: $(foreach step,$(VIEW_STEPS),$(VIEW_DIR)/$(step).done) $(FLOW_DIR)/5_final.gds
 	@echo "hand-off views in $(VIEW_DIR): $$(cd $(VIEW_DIR) && ls bmt*); netlist, SPEF and GDS: $(FLOW_DIR)/5_final.v, 5_final.spef, 5_final.gds"
-$(VIEW_DIR)/%.done: $(FLOW_DIR)/5_final.odb flow/views.tcl $(SDC)
+$(VIEW_DIR)/%.done: $(FLOW_DIR)/5_final.odb $(FLOW_DIR)/5_final.spef flow/views.tcl $(SDC)
 	mkdir -p $(VIEW_DIR)
 	VIEW_STEP=$* $(PNR_RUN) flow/views.tcl > $(FLOW_DIR)/logs/views_$*.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/views_$*.log; exit 1)
 	touch $@
@@ -163,6 +163,11 @@ $(VIEW_DIR)/%.done: $(FLOW_DIR)/5_final.odb flow/views.tcl $(SDC)
 # port arcs against the flat timing of the routed block at the same corner
 views-check: views scripts/check_views.py scripts/check_views.tcl scripts/view_arcs.sdc
 	$(PYTHON) scripts/check_views.py --pnr "$(PNR_RUN)" --netlist $(FLOW_DIR)/5_final.v --work $(CHECK_DIR)/views
+
+# The read-back must fail on a copy of the slow model with the arcs of one output and the checks
+# of one input moved by 0.2 ns
+views-check-bad: views scripts/check_views.py scripts/check_views.tcl scripts/view_arcs.sdc
+	$(call expect_failure,scripts/check_views.py --pnr "$(PNR_RUN)",$(FLOW_DIR)/5_final.v,tests/cases/views_shifted_arc.edit,$(CHECK_DIR)/views_bad,tests/cases/views_shifted_arc.expected)
 
 # Delays of the routed block at the slow and fast corners, one session each
 SDF_CORNERS := slow fast
@@ -215,6 +220,7 @@ signoff: final
 	$(MAKE) occ-check scan-check xcheck latency-check OCC_NETLIST=$(FINAL_NETLIST) SCAN_NETLIST=$(FINAL_NETLIST) \
 	    XCHECK_NETLIST=$(FINAL_NETLIST) LATENCY_NETLIST=$(FINAL_NETLIST) || echo "netlist checks" >> $(SIGNOFF_FAILED)
 	$(MAKE) occ-timed || echo "occ-timed" >> $(SIGNOFF_FAILED)
+	$(MAKE) views-check || echo "views-check" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "sign-off failed in:"; cat $(SIGNOFF_FAILED); exit 1; fi
 	@echo "sign-off and the project's checks passed"
 

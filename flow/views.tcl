@@ -17,6 +17,12 @@ if {$step eq "abstract"} {
     read_db $flow_dir/5_final.odb
     write_abstract_lef -bloat_occupied_layers $view_dir/bmt.lef
     puts "wrote $view_dir/bmt.lef"
+
+    # Refer the port budgets to this layout's trees
+    # The constraints name the register nearest each clock's mean arrival only once the tree
+    # flag is set, and they take that arrival from the extracted wires.
+    read_spef $flow_dir/5_final.spef
+    set ::clock_tree_built 1
     foreach mode $timing_modes {
         read_sdc -mode $mode constraints/$mode.sdc
     }
@@ -45,8 +51,10 @@ if {$step eq "abstract"} {
     rename view_set_driving_cell set_driving_cell
     set_propagated_clock [all_clocks]
 
-    # Extract the nominal parasitics, since the kit's extraction rules have one corner only
-    extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+    # Annotate the hand-off parasitics
+    # An extraction in this session would reach the timer only through a SPEF, and without it
+    # the model was written with no wire delays.
+    read_spef $flow_dir/5_final.spef
     report_checks -path_delay max -group_path_count 1 -format end
     write_timing_model -library_name bmt_$step -cell_name bmt $view_dir/bmt_$step.lib
     puts "wrote $view_dir/bmt_$step.lib"
