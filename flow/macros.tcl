@@ -55,6 +55,13 @@ foreach pair $column_pairs {
 }
 set column_bottom $pair_bottom
 
+# Keep a band west of the column free of cells
+# The nets into the column's channels run north and south along its west edge, and the
+# global route overflowed there by a track on three gcell edges beside the halo.
+set band_right [expr {$column_x - $macro_halo}]
+odb::dbBlockage_create $block [dbu [expr {$band_right - $column_west_band}]] [dbu [expr {$column_bottom - $macro_halo}]] \
+    [dbu $band_right] [dbu $core_top]
+
 # Keep rows out of the halos
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
