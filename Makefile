@@ -210,11 +210,13 @@ lockup-timing: $(CLOCK_DB) flow/lockup_timing.tcl
 # Full sign-off: the layout to GDS, the sign-off command and the project's own checks
 # Each step has a line of its own and notes its failure, so that every step runs and
 # make -n runs none of them.
+# SIGNOFF_FLAGS passes --record, which renews runs/signoff.csv, or --release.
 FINAL_NETLIST := $(FLOW_DIR)/5_final.v
 SIGNOFF_FAILED := build/signoff_full.failed
+SIGNOFF_FLAGS ?=
 signoff: final
 	rm -f $(SIGNOFF_FAILED)
-	signoff run signoff/bmt.toml --out build/signoff_full || echo "signoff" >> $(SIGNOFF_FAILED)
+	signoff run signoff/bmt.toml --out build/signoff_full $(SIGNOFF_FLAGS) || echo "signoff" >> $(SIGNOFF_FAILED)
 	$(MAKE) check-clocks || echo "check-clocks" >> $(SIGNOFF_FAILED)
 	$(MAKE) check-floorplan CHECK_DB=$(FLOW_DIR)/5_final.odb || echo "check-floorplan" >> $(SIGNOFF_FAILED)
 	$(MAKE) occ-check scan-check xcheck latency-check OCC_NETLIST=$(FINAL_NETLIST) SCAN_NETLIST=$(FINAL_NETLIST) \
