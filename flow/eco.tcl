@@ -23,6 +23,37 @@ foreach inst [$block getInsts] {
 # Repair slew, load and hold between incremental global routes
 remove_fillers
 global_route -start_incremental
+
+# Give an input port a buffer of its own where the repairs left logic other than a register on its net
+# The global-route repair took the buffers off smp_rst_n and put a reset mux on the port.
+# Hold repair turns some port buffers into delay cells, which serve as well.
+set port_buffer_cells {sg13g2_buf_* sg13g2_dlygate*}
+foreach input [all_inputs -no_clocks] {
+    set port [get_full_name $input]
+    set bterm [$block findBTerm $port]
+    set net [$bterm getNet]
+    set logic 0
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        set buffered 0
+        foreach pattern $port_buffer_cells {
+            if {[string match $pattern [$master getName]]} {
+                set buffered 1
+            }
+        }
+        if {[$iterm isInputSignal] && ![$master isSequential] && !$buffered} {
+            incr logic
+        }
+    }
+    if {$logic == 0} {
+        continue
+    }
+    set pin [$bterm getBBox]
+    insert_buffer -net $net -buffer_cell $port_buffer \
+        -location [list [microns [$pin xCenter]] [microns [$pin yCenter]]] \
+        -buffer_name ${port}_port_buffer -net_name ${port}_port_buffered
+    puts "buffer put on port $port, which drove $logic logic pins"
+}
 repair_design {*}$repair_design_options
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
