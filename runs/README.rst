@@ -26,6 +26,9 @@ revised_rtl_gaps_40_40 (failed) f4c89ab  g. route   -0.491 cap  -325.688 +0.100 
 revised_rtl_gaps_60_60 (failed) f4c89ab  g. route   +0.227 cap  0.000    +0.100   18 edges  not run not read
 revised_rtl                     2b4a09f  routed     -0.841 cap  -480.5   +0.089   0 edges   0       1,944,084
 views_check                     4482462  views      n/a         n/a      n/a      n/a       n/a     n/a
+reset_trees (dropped)           n/a      g. route   -0.225 cap  -0.337   +0.157   not run   not run 1,893,750
+closure_no_band (failed)        8b5f6f4  g. route   +0.351 est  0.000    +0.103   3 edges   not run not read
+closure                         dfa1975  routed     +0.261      0.000    +0.077   0 edges   0       1,896,905
 =============================== ======== ========== =========== ======== ======== ========= ======= ============
 
 The three failed runs of the revised RTL give the slack after the timing
@@ -37,6 +40,12 @@ estimate figure and OCC pulses on the routed layout hold runs that are not
 layout stages. The views_check row writes and reads back the hand-off views
 of the revised_rtl layout and changes none of its figures. Its record is
 Read-back of the hand-off views.
+
+The record Closure of the revised RTL holds the last three rows. The
+reset_trees variant was a flow change that was not kept, so it has no
+commit, and it stopped after the tree's repair, which its slack and area come
+from. The closure row gives the sign-off command's slack and electrical
+checks.
 
 Synthesis slack is the synthesis tool's own estimate before any repair, so it
 reads worse than the placed figures.
