@@ -181,12 +181,15 @@ runs-picture: $(FLOW_DIR)/5_final.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/5_final.def PICTURE=runs/bmt_routed.png PICTURE_RESOLUTION=3.5 \
 	    openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture_runs.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/picture_runs.log; exit 1)
 
-# Insertion delay and skew of the fast trees in every mode
+# Insertion delay and skew of the fast trees in every mode, then the arrival of every
+# tree at both corners for the chip's balancing
 CLOCK_DB ?= $(FLOW_DIR)/5_final.odb
 check-clocks: private THREADS = $(ROUTE_THREADS)
-check-clocks: $(CLOCK_DB) scripts/check_clocks.tcl
+check-clocks: $(CLOCK_DB) scripts/check_clocks.tcl scripts/clock_arrivals.tcl
 	CHECK_DB=$(CLOCK_DB) $(PNR_RUN) scripts/check_clocks.tcl > $(FLOW_DIR)/logs/check_clocks.log 2>&1; status=$$?; \
-	    grep "^PASS\|^FAIL\|^checking\|sinks in\|^Error\|^     " $(FLOW_DIR)/logs/check_clocks.log; exit $$status
+	    grep "^PASS\|^FAIL\|^checking\|sinks in\|^Error\|^     " $(FLOW_DIR)/logs/check_clocks.log; \
+	    CHECK_DB=$(CLOCK_DB) $(PNR_RUN) scripts/clock_arrivals.tcl > $(FLOW_DIR)/logs/clock_arrivals.log 2>&1 || status=1; \
+	    grep "^arrival\|^reference\|^PASS\|^FAIL\|^measuring\|^Error" $(FLOW_DIR)/logs/clock_arrivals.log; exit $$status
 
 # The clock check must fail where a limit lies below the measured figure
 CLOCKS_BAD_LOG := $(FLOW_DIR)/tests/check_clocks_bad.log
