@@ -7,8 +7,20 @@ and TopMetal1 for its power grid, and leaves TopMetal2 to the chip. The core
 is 2,072.64 by 1,595.16 µm in a die of 2,091.84 by 1,610.28 µm, wide east
 to west. The outline in the LEF view of the hand-off is the one to use.
 
+Every measured figure below names the run that made it. Most come from the
+first layout of the revised RTL (run record Revised RTL on the frozen
+outline, flow of commit 2b4a09f), which is not signed off, so you must take
+them again from the final layout before you close the chip's timing or
+power.
+
 Pins
 ----
+
+All signal pins lie on the die's edge, and the supply pins are the TopMetal1
+stripes of the power grid. The flow's pin script fixes each port's edge and
+layer, and the pin placer chooses the position along the edge from the
+placement, so the positions move from one layout to the next. Read them from
+the LEF view of the final layout.
 
 ================ ====== ===================================================== =====
 edge             layer  ports                                                 count
@@ -22,86 +34,212 @@ south            Metal2 ``est_clk``, ``smp_clk``, ``apb_clk``, ``scan_clk``,  10
                         ``apb_*``, ``scan_*``
 ================ ====== ===================================================== =====
 
-The west pins lie south of the capture SRAMs, and the east pins south of the
-SRAM column in the north-east corner. On the south edge smp_clk is in the west
-half and est_clk in the east half. The exact positions are in the LEF view.
-Every input drives one buffer or register next to its pin, and every output
-comes from one.
+The LEF written from the revised RTL's layout holds these 236 signal pins
+and the two supply pins, on the edges and layers of the table. On that
+layout the west pins lie between y = 381 and 1,071 µm, south of the capture
+SRAMs, and the east pins between y = 358 and 568 µm, south of the SRAM
+column in the north-east corner. The south pins spread from x = 21 to
+2,071 µm, with the four clocks and three resets close together between
+x = 1,729 and 1,777 µm. Every input drives one buffer or register next to
+its pin, and every output comes from one.
 
-Clocks
-------
-
-========== ========== =============================================================
-clock      period     inside the block
-========== ========== =============================================================
-est_clk    8.510 ns   through its OCC, at most 2.7 ns from the port to any sink,
-                      with 0.6 ns of skew
-smp_clk    8.888 ns   through its OCC, at most 2.7 ns from the port to any sink,
-                      with 0.6 ns of skew
-apb_clk    20 ns      through the clock mux
-scan_clk   40 ns      every chain in shift, the APB domain in capture
-========== ========== =============================================================
-
-The three functional clocks are asynchronous to each other. smp_clk is
-shared with the DDC, and est_clk comes from a clock pad of its own. The
-Liberty view gives the insertion delay that the block measured on its own
-layout.
-
-Port budgets
-------------
-
-========== ========= ============ ==============================================
-ports      clock     budget       referred to
-========== ========= ============ ==============================================
-``ddc_*``  smp_clk   input 4.0 ns smp_clk at the block's pin
-``acq_*``  smp_clk   5.78 ns in   a clock that arrives with the block's own
-                     and out      insertion delay, so the controller's smp_clk
-                                  must be balanced to the block's mean arrival
-``rec_*``  est_clk   3.4 ns in    est_clk at the block's pin
-                     and out
-``apb_*``  apb_clk   10 ns in     apb_clk at the block's pin
-                     and out
-``scan_*`` scan_clk  20 ns in     scan_clk at the block's pin
-                     and out
-========== ========= ============ ==============================================
-
-The budgets are the time that the chip may use outside the block. Because the
-acq budgets are referred to the balanced clock, you must give the
-acquisition controller's smp_clk the insertion delay that the block's Liberty
-view states, or take the difference from the chip's side of the budget.
+The LEF blocks Metal1 to TopMetal1 over the whole die, apart from the pins,
+so you can route over the block on TopMetal2 only.
 
 Power
 -----
 
-The block has one supply, VDD and VSS at 1.2 V, on vertical TopMetal1 stripes
-that run the full height of the core. A VDD and a VSS stripe, 4 µm wide, come
-every 100 µm. The stripes are the supply pins.
+The block has one supply, VDD and VSS at 1.2 V. Vertical TopMetal1 stripes,
+2.2 µm wide, run the full height of the core from y = 7.34 to 1,602.94 µm.
+Each net has a stripe every 75.6 µm, and the VDD and VSS stripes alternate
+37.8 µm apart. The first VSS stripe is centred at x = 23.2 µm and the first
+VDD stripe at x = 61.0 µm, and the last ones at x = 2,064.4 µm (VSS) and
+2,026.6 µm (VDD), which gives 28 VSS and 27 VDD stripes. On the revised
+RTL's layout, two short VDD stripes at x = 17.6 and 765.4 µm, beside the
+upper pair of capture SRAMs, cover y = 1,069 to 1,312 µm and 1,364 to 1,603
+µm. The stripes are the supply pins of the LEF.
 
-The static drop of the block (3% on each rail) is computed with these
-assumed TopMetal2 straps of the chip as its only sources:
+You feed the block from TopMetal2 straps through vias where they cross the
+stripes of their net. The static drop of the block was computed with these
+assumed straps as its only sources:
 
 * The straps run east to west across the whole block, VDD and VSS
-  alternating.
-* A VDD strap is centred 50 µm above the block's south edge and then every
-  200 µm, and a VSS strap 150 µm above it and then every 200 µm, as far as the
-  north edge.
-* Each strap feeds the block through a via array wherever it crosses a
-  TopMetal1 stripe of its net.
+  alternating, one every 100 µm.
+* A VDD strap is centred 50 µm above the die's south edge and then every
+  200 µm, and a VSS strap 150 µm above it and then every 200 µm, as far as
+  the north edge (eight of each).
+* Each strap feeds the block at every crossing with a stripe of its net. The
+  resistance of the via arrays at the crossings is not included.
 
-If the chip's straps differ from this, the static drop has to be computed
-again. The drop in the chip's own grid, up to those crossings, comes on top of
-the block's 3%, so the chip must budget it from its own share.
+The feed points are written into the sign-off configuration from the final
+DEF by ``make power-sources``. On the layout of commit 7fb09f9 they were 216
+for VDD and 224 for VSS. The revised RTL's layout adds four VDD points on
+its two short stripes, so the points must be written again on the final DEF
+before the drop is measured again.
+
+The drop was measured in the record run of the run record Second whole
+sign-off run, on the layout of commit 7fb09f9, at the workload's power of
+43.2 mW (about 36 mA) at the typical corner:
+
+====== ================== ============ ====================
+rail   block's drop       budget (3%)  share of the budget
+====== ================== ============ ====================
+VDD    0.760 mV (0.063%)  36 mV        2.1%
+VSS    0.802 mV (0.067%)  36 mV        2.2%
+====== ================== ============ ====================
+
+The drops of the chip and the block add, so the chip's grid may drop at
+most about 35.2 mV on each rail up to the crossings. If your straps differ
+from those above, the block's drop has to be computed again with your
+crossings as sources.
+
+Clocks
+------
+
+========== ========== ================================================
+clock      period     inside the block
+========== ========== ================================================
+est_clk    8.510 ns   through its OCC to the est tree
+smp_clk    8.888 ns   through its OCC to the smp tree
+apb_clk    20 ns      through the clock mux to the APB tree
+scan_clk   40 ns      every tree in shift, the APB tree in capture
+========== ========== ================================================
+
+The three functional clocks are asynchronous to each other. smp_clk is
+shared with the DDC, and est_clk comes from a clock pad of its own. The
+specification limits the insertion delay of est_clk and smp_clk, OCC
+included, to 2.7 ns at the slow corner, and their skew within each domain
+to 0.6 ns.
+
+For your balancing, the table gives the arrival of each clock at the
+registers of each tree, from the block's clock pin, at the slow (1.08 V,
+125 C) and fast (1.32 V, -40 C) corners. An arrival is the midpoint of the
+early and the late arrival, as the port budgets take it. The figures were
+measured by ``make check-clocks`` of commit f03579b on the revised RTL's
+layout.
+
+======== ============ ========= ========= ========================== ==========================
+mode     tree         clock     registers slow: min, mean, max (ns)  fast: min, mean, max (ns)
+======== ============ ========= ========= ========================== ==========================
+func     est          est_clk   3,598     1.667, 1.741, 1.819        0.720, 0.773, 0.796
+func     smp          smp_clk   2,880     1.260, 1.308, 1.424        0.568, 0.580, 0.606
+func     APB          apb_clk   129       0.609, 0.617, 0.622        0.264, 0.267, 0.268
+capture  est          est_clk   3,598     1.667, 1.741, 1.819        0.720, 0.773, 0.796
+capture  smp          smp_clk   2,880     1.260, 1.308, 1.424        0.568, 0.580, 0.606
+capture  APB          scan_clk  129       1.726, 1.734, 1.739        0.739, 0.742, 0.744
+shift    est          scan_clk  3,593     1.644, 1.717, 1.761        0.709, 0.763, 0.786
+shift    smp          scan_clk  2,875     1.556, 1.603, 1.634        0.691, 0.703, 0.713
+shift    APB          scan_clk  129       1.726, 1.734, 1.739        0.739, 0.742, 0.744
+======== ============ ========= ========= ========================== ==========================
+
+In shift, scan_clk arrives at all 6,599 registers that it reaches with a
+mean of 1.668 ns at the slow corner and 0.736 ns at the fast one. The five
+control flops of each OCC stay on their fast clock in every mode, and the
+two flops that record the fall of ``scan_en`` take scan_clk at 1.847 ns
+(slow) and 0.788 ns (fast). In func at the slow corner, the SRAM clock pins
+arrive at 1.653 to 1.755 ns (est) and 1.247 to 1.343 ns (smp).
+
+The same command checks the limits with the late arrivals, which carry the
+5% derate, at the slow corner:
+
+======== ========= ========== ============= ==========
+mode     domain    clock      insertion     skew
+======== ========= ========== ============= ==========
+func     est       est_clk    1.910 ns      0.174 ns
+func     smp       smp_clk    1.495 ns      0.186 ns
+capture  est       est_clk    1.910 ns      0.174 ns
+capture  smp       smp_clk    1.495 ns      0.186 ns
+shift    est       scan_clk   1.849 ns      0.138 ns
+shift    smp       scan_clk   1.720 ns      0.102 ns
+======== ========= ========== ============= ==========
+
+Port budgets
+------------
+
+Each budget is the time that the chip may use outside the block. An input
+delay is the time from the reference clock edge to the data at the block's
+pin, and an output delay is the time that the data needs outside the block
+before the next reference edge. The constraints refer every port to the mean
+arrival of its clock at the block's registers, not to the clock at the
+block's pin. Every minimum delay is 0 ns.
+
+=========================================== ============ =============== ===============
+ports                                       clock        input (max)     output (max)
+=========================================== ============ =============== ===============
+``ddc_tdata``, ``ddc_tvalid``               smp_clk      4.0 ns          
+``acq_arm``, ``acq_holdoff``                smp_clk      5.78 ns         
+``acq_trigger``, ``acq_index``,             smp_clk                      5.78 ns
+``acq_desc``
+``rec_tready``                              est_clk      3.4 ns          
+``rec_tdata``, ``rec_tvalid``               est_clk                      3.4 ns
+``apb_psel``, ``apb_penable``,              apb_clk      10 ns           
+``apb_pwrite``, ``apb_paddr``,
+``apb_pwdata``
+``apb_prdata``, ``apb_pready``,             apb_clk                      10 ns
+``apb_pslverr``
+``scan_mode``, ``scan_en``, ``scan_in``     scan_clk     20 ns           
+``scan_out[3:0]``                           est_clk                      4.255 ns
+``scan_out[7:4]``                           smp_clk                      4.444 ns
+``est_rst_n``                               est_clk      4.255 ns        
+``smp_rst_n``                               smp_clk      4.444 ns        
+``apb_rst_n``                               apb_clk      10 ns           
+=========================================== ============ =============== ===============
+
+The table holds for func mode. In capture the APB ports and ``apb_rst_n``
+take scan_clk with 20 ns, and the rest stays as in func. In shift every port
+takes scan_clk with 20 ns, ``scan_out`` and the resets included.
+
+The reference is the clock at the register of the domain whose arrival is
+nearest the domain's mean. In the SDC views it is named on every port delay
+by ``-reference_pin``. On the revised RTL's layout these registers are
+``u_estimator.sample_q[8]`` (est_clk), ``u_correlator.term_q_q[83]``
+(smp_clk), ``u_apb_regs.prdata_q[12]`` (apb_clk) and, in func,
+``u_occ_smp.shift_done_q`` (scan_clk). In capture scan_clk refers to
+``u_est_state_apb.u_sync.stage2_q`` and in shift to
+``u_record.entry_q[2][52]``, because there it reaches every tree.
+
+This means for the chip that a neighbour's register must see the clock edge
+at the block's mean arrival to get the whole budget. For smp_clk on the
+revised RTL's layout that is 1.308 ns (slow) or 0.580 ns (fast) after the
+edge at the block's smp_clk pin. You can balance the neighbour's tree to that
+arrival, or take the difference from your side of the budget. A neighbour
+clock that arrives earlier than the block's mean gains that time on an input
+and loses it on an output, and one that arrives later does the reverse, with
+the opposite effect on hold. This matters most on the acq ports, whose
+budgets leave the block less than 3 ns in each direction.
+
+Use the SDC view of the final layout, so that the reference pins and the
+arrivals come from the same layout as the Liberty views.
 
 Resets
 ------
 
 ``est_rst_n``, ``smp_rst_n`` and ``apb_rst_n`` are asynchronous and active
 low, and each one resets one clock domain. They can be asserted in any order
-and at any time. The minimum length of each reset, and what each reset alone
-does, are given in the specification.
+and at any time. Each must be held low for at least 100 ns, which is five
+apb_clk cycles and more than eleven est_clk and smp_clk cycles. What each
+reset alone does is given in the specification.
 
-Scan and test modes
--------------------
+In func mode every reset is asserted at once and released through a two-flop
+synchronizer in each domain that keeps a copy of it, so you need not time
+the release against any clock. The constraints still bound the spread of the
+release to one period of the domain's clock. Each reset port has an input
+delay of half its domain's period, counted from the mean clock arrival at
+the registers like every other input delay. A maximum delay from the port
+ignores the tree at its capture end, so it is the period plus the mean
+arrival (10.251 ns for ``est_rst_n``, 10.196 ns for ``smp_rst_n`` and 20.617
+ns for ``apb_rst_n`` on the revised RTL's layout). The release then has half
+a period inside the block. There is no removal check.
+
+In scan mode the synchronizers are bypassed and each reset pin reaches every
+flop of its domain directly, so the tester controls the resets. In shift
+every reset is timed on scan_clk with 20 ns, and in capture ``est_rst_n``
+and ``smp_rst_n`` are timed on their fast clocks. Hold all three high
+through shift and capture. ``est_rst_n`` and ``smp_rst_n`` also clear the
+request logic of their OCC.
+
+Test modes
+----------
 
 ======== ========= ======= =============================================================
 mode     scan_mode scan_en clocks
@@ -111,28 +249,114 @@ shift    1         1       scan_clk at 25 MHz on every chain, est_clk and smp_cl
 capture  1         0       two pulses of each fast clock, APB domain on scan_clk
 ======== ========= ======= =============================================================
 
-``scan_mode`` is static. The block has eight chains, from ``scan_in[n]`` to
-``scan_out[n]``. The counts are those of the routed layout of the frozen RTL.
+``scan_mode`` is static. Set it high for the whole test and low in
+functional use. In scan mode each OCC passes scan_clk to its tree while
+``scan_en`` is high, and the clock mux puts the APB tree on scan_clk. The
+functional clock gates are open while ``scan_en`` is high.
+
+``scan_en`` and ``scan_in`` have an input budget of 20 ns on scan_clk,
+counted from the mean arrival, so you change them in the first half of the
+scan_clk period after a rising edge. The chain outputs change after a rising
+edge and are valid within half a period.
+
+In shift, est_clk and smp_clk must keep running, because each OCC
+synchronizes the fall of ``scan_en`` to its fast clock and its request logic
+must return to idle between captures. The OCCs give no fast pulse while
+``scan_en`` is high.
+
+For a capture, you drop ``scan_en`` and hold it low for at least three
+scan_clk periods (120 ns). Each OCC records the low ``scan_en`` at the next
+rising edge of scan_clk, which comes at most 40 ns after the fall,
+synchronizes it to its fast clock, and then gives exactly two pulses of that
+clock, a launch and a capture pulse one period apart at full rate. The
+pulses of both OCCs end at most 84.4 ns after the fall of ``scan_en``, so at
+least 35 ns separate the capture pulse from the next shift pulse. The APB
+domain takes every scan_clk rise while ``scan_en`` is low as a capture edge,
+which is three edges in the shortest window. Each capture needs its own fall
+and rise of ``scan_en``.
+
+Scan chains
+-----------
+
+The block has eight chains, from ``scan_in[n]`` to ``scan_out[n]``. The
+counts are those of the revised RTL's layout.
 
 ===== ========== ===============================================================
 chain flops      contents, from ``scan_in``
 ===== ========== ===============================================================
-0-3   854 or 855 est flops
-4     748        126 APB flops, a lock-up latch, then 622 smp flops
+0-3   890 or 891 est flops
+4     748        126 APB flops, the lock-up latch, then 622 smp flops
 5-7   749        smp flops
 ===== ========== ===============================================================
 
-A load takes as many shift cycles as the longest chain (855). The lock-up
-latch is open while scan_clk is low and adds no shift cycle, so the bit that
-the last APB flop takes at one rising edge enters the first smp flop at the
-next. The order of the flops in each chain follows the placement, so you must
-read it from the routed netlist. In shift
-est_clk and smp_clk must keep running, because the OCCs watch ``scan_en`` on
-them. For a capture, you hold ``scan_en`` low for at least three scan_clk
-periods. Each OCC then gives exactly one launch and one capture pulse of its
-fast clock, and the APB domain captures on scan_clk. While ``scan_mode`` is
-high, the reset synchronizers are bypassed, so the tester controls the
-resets.
+A load takes as many shift cycles as the longest chain (891). The order of
+the flops in each chain follows the placement, so you must read it from the
+routed netlist of the final layout.
+
+Chain 4 crosses from the APB tree to the smp tree. The lock-up latch
+``scan_lockup_4`` (sg13g2_dllrq_1, RESET_B tied high) sits between its last
+APB flop and its first smp flop. Its gate is on the clock net of the APB
+tree, and it is transparent while that clock is low. It takes the bit of the
+last APB flop while scan_clk is low and holds it through the rising edge at
+which the first smp flop samples, so it adds no shift cycle, and the bit
+that the last APB flop takes at one rising edge enters the first smp flop at
+the next. Your test tool must model it as a lock-up latch on the APB clock.
+On the layout of the run record Frozen outline and lock-up latch, the hold
+margin of the step from the latch to the smp flop in shift was 21.167 ns
+(slow) and 20.407 ns (fast), about half a scan_clk period.
+
+OCC results
+-----------
+
+Both OCCs were simulated on the final netlist of commit f587dbd with the
+routed delays of the slow and the fast corner (run record OCC pulses on the
+routed layout). At each corner and for each OCC, all 96 capture requests
+gave exactly two fast pulses, one period apart, shift gave no fast pulse,
+and no pulse was cut at either handover. The narrowest phases at the OCC
+output were:
+
+======== ========= ========= ========= ==========
+OCC      corner    high      low       period
+======== ========= ========= ========= ==========
+est      slow      4.301 ns  4.209 ns  8.510 ns
+smp      slow      4.488 ns  4.400 ns  8.888 ns
+est      fast      4.272 ns  4.238 ns  8.510 ns
+smp      fast      4.460 ns  4.428 ns  8.888 ns
+======== ========= ========= ========= ==========
+
+The timing checks of each OCC's first synchronizer stage are left out of
+that run, because its input is asynchronous by design.
+
+Constraints of the three modes
+------------------------------
+
+The constraints are one top file a mode, which sources the shared files by
+clock and interface:
+
+======== ================================ =============================================
+mode     case analysis                    what is timed
+======== ================================ =============================================
+func     ``scan_mode`` 0, ``scan_en`` 0   est_clk, smp_clk and apb_clk with the port
+                                          budgets of the table above, and the crossings
+capture  ``scan_mode`` 1, ``scan_en`` 0   est_clk and smp_clk at full rate, the APB
+                                          domain and its ports on scan_clk
+shift    ``scan_mode`` 1, ``scan_en`` 1,  every chain on scan_clk, every port on
+         both fast clock gates held off   scan_clk with 20 ns
+======== ================================ =============================================
+
+Every mode sets the four clocks at their periods, a setup uncertainty of 3%
+of each period (0.256, 0.267, 0.6 and 1.2 ns) and a hold uncertainty of
+50 ps, derates of 5% early and late on cells and nets, a driving cell
+sg13g2_buf_4 at every input and a load of 10 fF at every output.
+
+The crossings between asynchronous clocks have a maximum delay of one
+est_clk period (8.51 ns), ignoring the trees, and no hold check. The
+capture request of the smp OCC, from scan_clk to smp_clk, has one smp_clk
+period. In func and capture the scan input of every scan flop is not timed,
+because it is read only while ``scan_en`` is high. The shift mode holds both
+OCCs' fast gates off at their enable pins, because the pulse counters that
+drive them run on the free fast clocks, which a constant on the ports does
+not reach.
 
 Hand-off views
 --------------
@@ -146,7 +370,7 @@ view                         content
 ============================ ===============================================
 bmt.lef                      abstract: outline, signal pins with antenna
                              values, VDD and VSS stripes on TopMetal1, and
-                             Metal1 to Metal5 blocked over the whole die
+                             Metal1 to TopMetal1 blocked over the whole die
 bmt_func.sdc, bmt_shift.sdc, the constraints of each mode, flat, with the
 bmt_capture.sdc              propagated clocks of the built trees
 bmt_slow.lib, bmt_typ.lib,   a timing model of the block in func mode at the
@@ -170,10 +394,9 @@ the block's delay arcs as to your own cells, and you should not derate the
 block's checks again with ``-cell_check``. The models hold no clock
 uncertainty, so the top's own applies.
 
-In the SDC views, every port delay names as its reference pin the register
-nearest its clock's mean arrival on this layout, as the block's constraints
-do once the tree is built. The func view gives the same port slacks as the
-block's own constraints.
+In the SDC views, every port delay names its reference pin as described in
+Port budgets. The func view gives the same port slacks as the block's own
+constraints.
 
 The views of the revised RTL's first layout (flow of commit 2b4a09f) were
 read back by the layout tool: the LEF as a block of 2,091.84 by 1,610.28 µm
@@ -201,7 +424,7 @@ SDC          nothing of the block's constraints, but every port delay is
              for this layout
 SPEF         one extraction corner (nominal), because the kit's rules have
              no other; the slow and fast timing use it with their own cells
-LEF          the placement inside the block, since Metal1 to Metal5 are
+LEF          the placement inside the block, since Metal1 to TopMetal1 are
              blocked over the whole die
 netlist      the fill cells, which are in the GDS only
 ============ ===============================================================
@@ -225,51 +448,29 @@ fast      422          8 ps                 setup of ``apb_paddr[2]``
 
 ``make views-check-bad`` moves the clock-to-output arcs of ``acq_trigger``
 and the setup and hold checks of ``acq_holdoff`` in a copy of the slow model
-by 0.2 ns, and the check must fail on exactly those four arcs. ``make signoff`` runs the read-back on every final layout.
-The check does not compare the reset inputs, the scan ports or the models'
-clock tree arcs, and it uses one point of each table (zero input slew and
-zero output load). The run record Read-back of the hand-off views gives the
-cause of the earlier differences and the figures before and after.
+by 0.2 ns, and the check must fail on exactly those four arcs. ``make
+signoff`` runs the read-back on every final layout. The check does not
+compare the reset inputs, the scan ports or the models' clock tree arcs, and
+it uses one point of each table (zero input slew and zero output load). The
+run record Read-back of the hand-off views gives the cause of the earlier
+differences and the figures before and after.
 
-Clock insertion delay
----------------------
+Known limits
+------------
 
-``make check-clocks`` measured the trees of the layout of commit f587dbd at
-the slow corner, from the clock port through the OCC to every sink:
-
-======== ========== ============ ============================= ==========
-mode     domain     clock        registers (ns)                skew (ns)
-======== ========== ============ ============================= ==========
-func     est        est_clk      1.469 to 1.653                0.203
-func     smp        smp_clk      1.379 to 1.559                0.231
-capture  est        est_clk      1.469 to 1.653                0.203
-capture  smp        smp_clk      1.379 to 1.559                0.231
-shift    est        scan_clk     1.480 to 1.605                0.145
-shift    smp        scan_clk     1.574 to 1.635                0.112
-======== ========== ============ ============================= ==========
-
-The SRAM clock pins arrive at 1.449 to 1.503 ns on est_clk and 1.328 to
-1.431 ns on smp_clk in func mode. Every figure is within the limits of
-2.7 ns and 0.6 ns.
-
-OCC results
------------
-
-Both OCCs were simulated on the final netlist of commit f587dbd with the
-routed delays of the slow and the fast corner. At each corner and for each
-OCC, all 96 capture requests gave exactly two fast pulses, one period apart,
-shift gave no fast pulse, and no pulse was cut at either handover. The
-narrowest phases at the OCC output were:
-
-======== ========= ========= ========= ==========
-OCC      corner    high      low       period
-======== ========= ========= ========= ==========
-est      slow      4.301 ns  4.209 ns  8.510 ns
-smp      slow      4.488 ns  4.400 ns  8.888 ns
-est      fast      4.272 ns  4.238 ns  8.510 ns
-smp      fast      4.460 ns  4.428 ns  8.888 ns
-======== ========= ========= ========= ==========
-
-The timing checks of each OCC's first synchronizer stage are left out of
-that run, because its input is asynchronous by design. The run record on the
-routed OCCs gives the details.
+* The block is not signed off. The revised RTL's first layout misses setup
+  in func by 0.162 ns and, in capture, recovery of ``est_rst_n`` by
+  0.841 ns and setup from ``smp_rst_n`` by 0.196 ns (run record Revised RTL
+  on the frozen outline). Every figure of this document that names that
+  run must be taken again from the final layout.
+* The static drop and its feed points come from the layout of commit
+  7fb09f9, before the RTL was revised.
+* The OCC results come from the layout of commit f587dbd, and the hold
+  margin of the lock-up latch from that of the run record Frozen outline and
+  lock-up latch. Neither was repeated on the revised RTL's layout.
+* The SDC views and their reference pins hold only for the layout that they
+  were written from.
+* The pin placer chooses the positions along each edge. The specification
+  places smp_clk in the west half of the south edge and est_clk in the east
+  half, each under its OCC, but on the revised RTL's layout both lie near
+  x = 1,760 µm, about 18 µm apart. Only the edges and layers are checked.
