@@ -51,11 +51,12 @@ reset ends, are dropped.
 Trigger output
 --------------
 
-``acq_trigger`` is high for exactly one smp_clk cycle a burst. ``acq_index``
-and ``acq_desc`` change only in the cycle of a strobe and hold until the next
-one. All three are low after an smp reset. ``acq_arm`` and ``acq_holdoff`` are
-registered at the port, and the values sampled at edge t+8 decide for a peak
-at sample t (accepted at edge 0).
+``acq_trigger`` is high for exactly one smp_clk cycle at each strobe,
+overrun strobes included. ``acq_index`` and ``acq_desc`` change only in the
+cycle of a strobe and hold until the next one. All three are low after an smp
+reset. ``acq_arm`` and ``acq_holdoff`` are registered at the port. For a peak
+at sample t, the values sampled at the eighth smp_clk edge after the edge
+that accepted sample t decide whether it qualifies.
 
 Records
 -------
