@@ -61,11 +61,12 @@ that accepted sample t decide whether it qualifies.
 Records
 -------
 
-A record is sent for every strobe, in strobe order. ``rec_tvalid`` rises when a
-record is ready, and ``rec_tdata`` holds until the cycle in which both
-``rec_tvalid`` and ``rec_tready`` are high. Up to four records wait in the
-FIFO while ``rec_tready`` is low. When the FIFO is full, the est pipeline stops
-at the finish pass, banks are not released, and later bursts become overruns.
+A record is sent for every strobe, in strobe order, except the records that an
+est reset discards (see Resets). ``rec_tvalid`` rises when a record is ready,
+and ``rec_tdata`` holds until the cycle in which both ``rec_tvalid`` and
+``rec_tready`` are high. Up to four records wait in the FIFO while
+``rec_tready`` is low. When the FIFO is full, the est pipeline stops at the
+finish pass, banks are not released, and later bursts become overruns.
 
 =========== ============================================================
 bits        field
