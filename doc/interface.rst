@@ -153,7 +153,10 @@ Symbol store
     Each burst's apply pass writes all 512 symbols to one store. It writes the
     store that the previous burst did not write, unless that one is frozen, in
     which case it writes the same store again if that one is not frozen, or no
-    store. A freeze takes effect at the next apply pass. The pipeline's writes
+    store. After an est reset the choice starts as if store 1 had been written
+    last, so the first apply pass writes store 0 unless it is frozen. A pass
+    that writes no store leaves the alternation as it was. A freeze takes
+    effect at the next apply pass. The pipeline's writes
     have priority, so a host read of the store being written waits for at most
     520 est_clk cycles plus the bridge crossing. STOREn.complete is cleared when
     a burst starts writing the store and set after its last symbol.
