@@ -7,11 +7,10 @@ and TopMetal1 for its power grid, and leaves TopMetal2 to the chip. The core
 is 2,072.64 by 1,595.16 µm in a die of 2,091.84 by 1,610.28 µm, wide east
 to west. The outline in the LEF view of the hand-off is the one to use.
 
-Every measured figure below names the run that made it. Most come from the
-first layout of the revised RTL (run record Revised RTL on the frozen
-outline, flow of commit 2b4a09f), which is not signed off, so you must take
-them again from the final layout before you close the chip's timing or
-power.
+Every measured figure below names the layout or run that made it. Most come
+from the layout built from commit 1af2705, measured with the scripts of this
+document's commit, on which the sign-off command has not run yet. The static
+drop and the OCC results come from earlier layouts and are named with them.
 
 Pins
 ----
@@ -34,13 +33,13 @@ south            Metal2 ``est_clk``, ``smp_clk``, ``apb_clk``, ``scan_clk``,  10
                         ``apb_*``, ``scan_*``
 ================ ====== ===================================================== =====
 
-The LEF written from the revised RTL's layout holds these 236 signal pins
-and the two supply pins, on the edges and layers of the table. On that
-layout the west pins lie between y = 381 and 1,071 µm, south of the capture
-SRAMs, and the east pins between y = 358 and 568 µm, south of the SRAM
+The LEF written from the layout of commit 1af2705 holds these 236 signal
+pins and the two supply pins, on the edges and layers of the table. On that
+layout the west pins lie between y = 247 and 1,071 µm, south of the capture
+SRAMs, and the east pins between y = 298 and 589 µm, south of the SRAM
 column in the north-east corner. The south pins spread from x = 21 to
 2,071 µm, with the four clocks and three resets close together between
-x = 1,729 and 1,777 µm. Every input drives one buffer or register next to
+x = 1,748 and 1,774 µm. Every input drives one buffer or register next to
 its pin, and every output comes from one.
 
 The LEF blocks Metal1 to TopMetal1 over the whole die, apart from the pins,
@@ -50,12 +49,12 @@ Power
 -----
 
 The block has one supply, VDD and VSS at 1.2 V. Vertical TopMetal1 stripes,
-2.2 µm wide, run the full height of the core from y = 7.34 to 1,602.94 µm.
+2.2 µm wide, run the full height of the core from about y = 7 to 1,603 µm.
 Each net has a stripe every 75.6 µm, and the VDD and VSS stripes alternate
 37.8 µm apart. The first VSS stripe is centred at x = 23.2 µm and the first
 VDD stripe at x = 61.0 µm, and the last ones at x = 2,064.4 µm (VSS) and
-2,026.6 µm (VDD), which gives 28 VSS and 27 VDD stripes. On the revised
-RTL's layout, two short VDD stripes at x = 17.6 and 765.4 µm, beside the
+2,026.6 µm (VDD), which gives 28 VSS and 27 VDD stripes. On the layout of
+commit 1af2705, two short VDD stripes at x = 17.6 and 765.4 µm, beside the
 upper pair of capture SRAMs, cover y = 1,069 to 1,312 µm and 1,364 to 1,603
 µm. The stripes are the supply pins of the LEF.
 
@@ -72,10 +71,9 @@ assumed straps as its only sources:
   resistance of the via arrays at the crossings is not included.
 
 The feed points are written into the sign-off configuration from the final
-DEF by ``make power-sources``. On the layout of commit 7fb09f9 they were 216
-for VDD and 224 for VSS. The revised RTL's layout adds four VDD points on
-its two short stripes, so the points must be written again on the final DEF
-before the drop is measured again.
+DEF by ``make power-sources``. On the layout of commit 1af2705 they are 220
+for VDD and 224 for VSS, which is four more for VDD, on the two short
+stripes, than the 216 with which the drop below was computed.
 
 The drop was measured in the record run of the run record Second whole
 sign-off run, on the layout of commit 7fb09f9, at the workload's power of
@@ -88,10 +86,11 @@ VDD    0.760 mV (0.063%)  36 mV        2.1%
 VSS    0.802 mV (0.067%)  36 mV        2.2%
 ====== ================== ============ ====================
 
-The drops of the chip and the block add, so the chip's grid may drop at
-most about 35.2 mV on each rail up to the crossings. If your straps differ
-from those above, the block's drop has to be computed again with your
-crossings as sources.
+The drops of the chip and the block add, so the chip's grid may drop at most
+about 35.2 mV on each rail up to the crossings. The drop has not been
+measured again on the layout of commit 1af2705. If your straps differ from
+those above, the block's drop has to be computed again with your crossings
+as sources.
 
 Clocks
 ------
@@ -115,42 +114,41 @@ For your balancing, the table gives the arrival of each clock at the
 registers of each tree, from the block's clock pin, at the slow (1.08 V,
 125 C) and fast (1.32 V, -40 C) corners. An arrival is the midpoint of the
 early and the late arrival, as the port budgets take it. The figures were
-measured by ``make check-clocks`` of commit f03579b on the revised RTL's
-layout.
+measured by ``make check-clocks`` on the layout of commit 1af2705.
 
 ======== ============ ========= ========= ========================== ==========================
 mode     tree         clock     registers slow: min, mean, max (ns)  fast: min, mean, max (ns)
 ======== ============ ========= ========= ========================== ==========================
-func     est          est_clk   3,598     1.667, 1.741, 1.819        0.720, 0.773, 0.796
-func     smp          smp_clk   2,880     1.260, 1.308, 1.424        0.568, 0.580, 0.606
-func     APB          apb_clk   129       0.609, 0.617, 0.622        0.264, 0.267, 0.268
-capture  est          est_clk   3,598     1.667, 1.741, 1.819        0.720, 0.773, 0.796
-capture  smp          smp_clk   2,880     1.260, 1.308, 1.424        0.568, 0.580, 0.606
-capture  APB          scan_clk  129       1.726, 1.734, 1.739        0.739, 0.742, 0.744
-shift    est          scan_clk  3,593     1.644, 1.717, 1.761        0.709, 0.763, 0.786
-shift    smp          scan_clk  2,875     1.556, 1.603, 1.634        0.691, 0.703, 0.713
-shift    APB          scan_clk  129       1.726, 1.734, 1.739        0.739, 0.742, 0.744
+func     est          est_clk   3,577     1.375, 1.467, 1.555        0.607, 0.649, 0.674
+func     smp          smp_clk   2,880     1.192, 1.268, 1.440        0.537, 0.566, 0.610
+func     APB          apb_clk   129       0.613, 0.617, 0.620        0.262, 0.264, 0.265
+capture  est          est_clk   3,577     1.375, 1.467, 1.555        0.607, 0.649, 0.674
+capture  smp          smp_clk   2,880     1.192, 1.268, 1.440        0.537, 0.566, 0.610
+capture  APB          scan_clk  129       1.561, 1.565, 1.568        0.665, 0.666, 0.668
+shift    est          scan_clk  3,572     1.386, 1.477, 1.531        0.611, 0.653, 0.678
+shift    smp          scan_clk  2,875     1.381, 1.457, 1.484        0.616, 0.645, 0.665
+shift    APB          scan_clk  129       1.561, 1.565, 1.568        0.665, 0.666, 0.668
 ======== ============ ========= ========= ========================== ==========================
 
-In shift, scan_clk arrives at all 6,599 registers that it reaches with a
-mean of 1.668 ns at the slow corner and 0.736 ns at the fast one. The five
+In shift, scan_clk arrives at all 6,578 registers that it reaches with a
+mean of 1.470 ns at the slow corner and 0.650 ns at the fast one. The five
 control flops of each OCC stay on their fast clock in every mode, and the
-two flops that record the fall of ``scan_en`` take scan_clk at 1.847 ns
-(slow) and 0.788 ns (fast). In func at the slow corner, the SRAM clock pins
-arrive at 1.653 to 1.755 ns (est) and 1.247 to 1.343 ns (smp).
+two flops that record the fall of ``scan_en`` take scan_clk at 1.685 ns
+(slow) and 0.713 ns (fast). In func at the slow corner, the SRAM clock pins
+arrive at 1.421 to 1.500 ns (est) and 1.139 to 1.189 ns (smp).
 
 The same command checks the limits with the late arrivals, which carry the
-5% derate, at the slow corner:
+5% derate, at the slow corner, on the same layout:
 
 ======== ========= ========== ============= ==========
 mode     domain    clock      insertion     skew
 ======== ========= ========== ============= ==========
-func     est       est_clk    1.910 ns      0.174 ns
-func     smp       smp_clk    1.495 ns      0.186 ns
-capture  est       est_clk    1.910 ns      0.174 ns
-capture  smp       smp_clk    1.495 ns      0.186 ns
-shift    est       scan_clk   1.849 ns      0.138 ns
-shift    smp       scan_clk   1.720 ns      0.102 ns
+func     est       est_clk    1.632 ns      0.188 ns
+func     smp       smp_clk    1.512 ns      0.316 ns
+capture  est       est_clk    1.632 ns      0.188 ns
+capture  smp       smp_clk    1.512 ns      0.316 ns
+shift    est       scan_clk   1.608 ns      0.153 ns
+shift    smp       scan_clk   1.558 ns      0.164 ns
 ======== ========= ========== ============= ==========
 
 Port budgets
@@ -191,17 +189,16 @@ takes scan_clk with 20 ns, ``scan_out`` and the resets included.
 
 The reference is the clock at the register of the domain whose arrival is
 nearest the domain's mean. In the SDC views it is named on every port delay
-by ``-reference_pin``. On the revised RTL's layout these registers are
-``u_estimator.sample_q[8]`` (est_clk), ``u_correlator.term_q_q[83]``
-(smp_clk), ``u_apb_regs.prdata_q[12]`` (apb_clk) and, in func,
-``u_occ_smp.shift_done_q`` (scan_clk). In capture scan_clk refers to
-``u_est_state_apb.u_sync.stage2_q`` and in shift to
-``u_record.entry_q[2][52]``, because there it reaches every tree.
+by ``-reference_pin``. In the views of the layout of commit 1af2705 these
+registers are ``u_evm.root_q[9]`` (est_clk), ``u_trigger.pair_low_q[28]``
+(smp_clk), ``u_apb_regs.prdata_q[5]`` (apb_clk) and, in func,
+``u_occ_est.shift_done_q`` (scan_clk). In capture scan_clk refers to
+``u_apb_regs.pready_q`` and in shift to ``u_correlator.term_i_q[156]``,
+because there it reaches every tree.
 
 This means for the chip that a neighbour's register must see the clock edge
-at the block's mean arrival to get the whole budget. For smp_clk on the
-revised RTL's layout that is 1.308 ns (slow) or 0.580 ns (fast) after the
-edge at the block's smp_clk pin. You can balance the neighbour's tree to that
+at the block's mean arrival to get the whole budget. For smp_clk on the layout of commit 1af2705 that is 1.268 ns (slow) or
+0.566 ns (fast) after the edge at the block's smp_clk pin. You can balance the neighbour's tree to that
 arrival, or take the difference from your side of the budget. A neighbour
 clock that arrives earlier than the block's mean gains that time on an input
 and loses it on an output, and one that arrives later does the reverse, with
@@ -227,8 +224,8 @@ release to one period of the domain's clock. Each reset port has an input
 delay of half its domain's period, counted from the mean clock arrival at
 the registers like every other input delay. A maximum delay from the port
 ignores the tree at its capture end, so it is the period plus the mean
-arrival (10.251 ns for ``est_rst_n``, 10.196 ns for ``smp_rst_n`` and 20.617
-ns for ``apb_rst_n`` on the revised RTL's layout). The release then has half
+arrival (9.977 ns for ``est_rst_n``, 10.156 ns for ``smp_rst_n`` and 20.617 ns for
+``apb_rst_n`` on the layout of commit 1af2705). The release then has half
 a period inside the block. There is no removal check.
 
 In scan mode the synchronizers are bypassed and each reset pin reaches every
@@ -254,10 +251,18 @@ functional use. In scan mode each OCC passes scan_clk to its tree while
 ``scan_en`` is high, and the clock mux puts the APB tree on scan_clk. The
 functional clock gates are open while ``scan_en`` is high.
 
-``scan_en`` and ``scan_in`` have an input budget of 20 ns on scan_clk,
-counted from the mean arrival, so you change them in the first half of the
-scan_clk period after a rising edge. The chain outputs change after a rising
-edge and are valid within half a period.
+``scan_in`` has an input budget of 20 ns on scan_clk, counted from the mean
+arrival, so you change it in the first half of the scan_clk period after a
+rising edge. The chain outputs change after a rising edge and are valid
+within half a period. ``scan_en`` is a constant in the constraints of every
+mode, so no timing check covers its changes, and its window comes from the
+OCC simulation with routed delays. On the layout of commit 1af2705 that
+simulation passed at both corners for every change of ``scan_en`` from 5 to
+39.5 ns after a rising edge of scan_clk at the block's pin, and failed at
+the slow corner for changes 0.5 and 2.5 ns after it (see OCC results).
+Change ``scan_en`` between 5 and 20 ns after a rising edge at the block's
+pin, which lies inside the window that passed and in the first half of the
+period like the other scan inputs.
 
 In shift, est_clk and smp_clk must keep running, because each OCC
 synchronizes the fall of ``scan_en`` to its fast clock and its request logic
@@ -279,19 +284,19 @@ Scan chains
 -----------
 
 The block has eight chains, from ``scan_in[n]`` to ``scan_out[n]``. The
-counts are those of the revised RTL's layout.
+counts are those of the layout of commit 1af2705.
 
 ===== ========== ===============================================================
 chain flops      contents, from ``scan_in``
 ===== ========== ===============================================================
-0-3   890 or 891 est flops
+0-3   885 or 886 est flops
 4     748        126 APB flops, the lock-up latch, then 622 smp flops
 5-7   749        smp flops
 ===== ========== ===============================================================
 
-A load takes as many shift cycles as the longest chain (891). The order of
-the flops in each chain follows the placement, so you must read it from the
-routed netlist of the final layout.
+A load takes as many shift cycles as the longest chain (886), which is 8.4%
+above the mean of 817.1. The order of the flops in each chain follows the
+placement, so you must read it from the routed netlist of the final layout.
 
 Chain 4 crosses from the APB tree to the smp tree. The lock-up latch
 ``scan_lockup_4`` (sg13g2_dllrq_1, RESET_B tied high) sits between its last
@@ -301,31 +306,45 @@ last APB flop while scan_clk is low and holds it through the rising edge at
 which the first smp flop samples, so it adds no shift cycle, and the bit
 that the last APB flop takes at one rising edge enters the first smp flop at
 the next. Your test tool must model it as a lock-up latch on the APB clock.
-On the layout of the run record Frozen outline and lock-up latch, the hold
-margin of the step from the latch to the smp flop in shift was 21.167 ns
-(slow) and 20.407 ns (fast), about half a scan_clk period.
+``make lockup-timing`` on the layout of commit 1af2705 gave a hold margin
+of 21.016 ns (slow) and 20.353 ns (fast) from the latch to the first smp
+flop in shift, about half a scan_clk period, and 0.388 ns and 0.132 ns from
+the last APB flop into the latch.
 
 OCC results
 -----------
 
-Both OCCs were simulated on the final netlist of commit f587dbd with the
-routed delays of the slow and the fast corner (run record OCC pulses on the
-routed layout). At each corner and for each OCC, all 96 capture requests
-gave exactly two fast pulses, one period apart, shift gave no fast pulse,
-and no pulse was cut at either handover. The narrowest phases at the OCC
-output were:
+``make occ-timed`` simulates both OCCs on the final netlist with the routed
+delays of the slow and the fast corner. It runs functional mode, 20 shift
+pulses and 96 capture requests, with the fall of ``scan_en`` at 12 offsets
+over the scan_clk period and 8 phases of the fast clocks, and then
+functional mode again. It passes when every request gives exactly two fast
+pulses one period apart, shift gives no fast pulse, and no pulse is cut at
+either handover.
 
-======== ========= ========= ========= ==========
-OCC      corner    high      low       period
-======== ========= ========= ========= ==========
-est      slow      4.301 ns  4.209 ns  8.510 ns
-smp      slow      4.488 ns  4.400 ns  8.888 ns
-est      fast      4.272 ns  4.238 ns  8.510 ns
-smp      fast      4.460 ns  4.428 ns  8.888 ns
-======== ========= ========= ========= ==========
+============ ========= ============================== ========= ========= ==========
+layout       corner    result                         high      low       period
+============ ========= ============================== ========= ========= ==========
+f587dbd      slow      pass, est and smp              4.301 ns  4.209 ns  8.510 ns
+                                                      4.488 ns  4.400 ns  8.888 ns
+f587dbd      fast      pass, est and smp              4.272 ns  4.238 ns  8.510 ns
+                                                      4.460 ns  4.428 ns  8.888 ns
+1af2705      slow      fail, 61 failure lines         4.301 ns  0.424 ns  8.510 ns
+                                                      4.493 ns  0.184 ns  8.888 ns
+1af2705      fast      pass, est and smp              4.272 ns  4.238 ns  8.510 ns
+                                                      4.462 ns  4.426 ns  8.888 ns
+============ ========= ============================== ========= ========= ==========
 
-The timing checks of each OCC's first synchronizer stage are left out of
-that run, because its input is asynchronous by design.
+The phases are the narrowest at the output of each OCC (est above smp). The
+results of commit f587dbd are those of the run record OCC pulses on the
+routed layout. On the layout of commit 1af2705 at the slow corner, the
+requests with ``scan_en`` falling 0.5 or 2.5 ns after the rise of scan_clk
+at the pin failed in six of the eight phase steps, and every request from 5
+ns on passed. The flop that records the fall in each OCC missed its setup
+check 16 times, by 72 ps each, its output became unknown, and both OCC
+outputs went unknown and gave pulses of 20 to 38 ns. The timing checks of
+each OCC's first synchronizer stage are left out of both runs, because its
+input is asynchronous by design.
 
 Constraints of the three modes
 ------------------------------
@@ -458,19 +477,20 @@ differences and the figures before and after.
 Known limits
 ------------
 
-* The block is not signed off. The revised RTL's first layout misses setup
-  in func by 0.162 ns and, in capture, recovery of ``est_rst_n`` by
-  0.841 ns and setup from ``smp_rst_n`` by 0.196 ns (run record Revised RTL
-  on the frozen outline). Every figure of this document that names that
-  run must be taken again from the final layout.
-* The static drop and its feed points come from the layout of commit
-  7fb09f9, before the RTL was revised.
-* The OCC results come from the layout of commit f587dbd, and the hold
-  margin of the lock-up latch from that of the run record Frozen outline and
-  lock-up latch. Neither was repeated on the revised RTL's layout.
+* The block is not signed off. The sign-off command has not run on the
+  layout of commit 1af2705. The flow's own timing of that layout after the
+  routed repair gives +0.366 ns of setup and +0.102 ns of hold, with no
+  router violation.
+* The OCC simulation with routed delays fails at the slow corner on the
+  layout of commit 1af2705 when ``scan_en`` changes 0.5 or 2.5 ns after a
+  rising edge of scan_clk (OCC results). No timing check covers
+  ``scan_en``, which is a constant in every mode's constraints.
+* The static drop comes from the layout of commit 7fb09f9 and its 216 VDD
+  feed points. It has not been measured on the layout of commit 1af2705.
 * The SDC views and their reference pins hold only for the layout that they
-  were written from.
+  were written from. The views read back by ``make views-check`` are those
+  of the revised RTL's first layout.
 * The pin placer chooses the positions along each edge. The specification
   places smp_clk in the west half of the south edge and est_clk in the east
-  half, each under its OCC, but on the revised RTL's layout both lie near
-  x = 1,760 µm, about 18 µm apart. Only the edges and layers are checked.
+  half, each under its OCC, but on the layout of commit 1af2705 both lie
+  near x = 1,760 µm, 19 µm apart. Only the edges and layers are checked.
