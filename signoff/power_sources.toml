@@ -4,26 +4,27 @@
 # cross the chip's assumed TopMetal2 straps
 [power]
 sources.VDD = [
-    ["TopMetal1", 61.0, 50.0], ["TopMetal1", 61.0, 250.0], ["TopMetal1", 61.0, 450.0], ["TopMetal1", 61.0, 650.0],
-    ["TopMetal1", 61.0, 850.0], ["TopMetal1", 61.0, 1050.0], ["TopMetal1", 61.0, 1250.0], ["TopMetal1", 61.0, 1450.0],
-    ["TopMetal1", 136.6, 50.0], ["TopMetal1", 136.6, 250.0], ["TopMetal1", 136.6, 450.0], ["TopMetal1", 136.6, 650.0],
-    ["TopMetal1", 136.6, 850.0], ["TopMetal1", 136.6, 1050.0], ["TopMetal1", 136.6, 1250.0], ["TopMetal1", 136.6, 1450.0],
-    ["TopMetal1", 212.2, 50.0], ["TopMetal1", 212.2, 250.0], ["TopMetal1", 212.2, 450.0], ["TopMetal1", 212.2, 650.0],
-    ["TopMetal1", 212.2, 850.0], ["TopMetal1", 212.2, 1050.0], ["TopMetal1", 212.2, 1250.0], ["TopMetal1", 212.2, 1450.0],
-    ["TopMetal1", 287.8, 50.0], ["TopMetal1", 287.8, 250.0], ["TopMetal1", 287.8, 450.0], ["TopMetal1", 287.8, 650.0],
-    ["TopMetal1", 287.8, 850.0], ["TopMetal1", 287.8, 1050.0], ["TopMetal1", 287.8, 1250.0], ["TopMetal1", 287.8, 1450.0],
-    ["TopMetal1", 363.4, 50.0], ["TopMetal1", 363.4, 250.0], ["TopMetal1", 363.4, 450.0], ["TopMetal1", 363.4, 650.0],
-    ["TopMetal1", 363.4, 850.0], ["TopMetal1", 363.4, 1050.0], ["TopMetal1", 363.4, 1250.0], ["TopMetal1", 363.4, 1450.0],
-    ["TopMetal1", 439.0, 50.0], ["TopMetal1", 439.0, 250.0], ["TopMetal1", 439.0, 450.0], ["TopMetal1", 439.0, 650.0],
-    ["TopMetal1", 439.0, 850.0], ["TopMetal1", 439.0, 1050.0], ["TopMetal1", 439.0, 1250.0], ["TopMetal1", 439.0, 1450.0],
-    ["TopMetal1", 514.6, 50.0], ["TopMetal1", 514.6, 250.0], ["TopMetal1", 514.6, 450.0], ["TopMetal1", 514.6, 650.0],
-    ["TopMetal1", 514.6, 850.0], ["TopMetal1", 514.6, 1050.0], ["TopMetal1", 514.6, 1250.0], ["TopMetal1", 514.6, 1450.0],
-    ["TopMetal1", 590.2, 50.0], ["TopMetal1", 590.2, 250.0], ["TopMetal1", 590.2, 450.0], ["TopMetal1", 590.2, 650.0],
-    ["TopMetal1", 590.2, 850.0], ["TopMetal1", 590.2, 1050.0], ["TopMetal1", 590.2, 1250.0], ["TopMetal1", 590.2, 1450.0],
-    ["TopMetal1", 665.8, 50.0], ["TopMetal1", 665.8, 250.0], ["TopMetal1", 665.8, 450.0], ["TopMetal1", 665.8, 650.0],
-    ["TopMetal1", 665.8, 850.0], ["TopMetal1", 665.8, 1050.0], ["TopMetal1", 665.8, 1250.0], ["TopMetal1", 665.8, 1450.0],
-    ["TopMetal1", 741.4, 50.0], ["TopMetal1", 741.4, 250.0], ["TopMetal1", 741.4, 450.0], ["TopMetal1", 741.4, 650.0],
-    ["TopMetal1", 741.4, 850.0], ["TopMetal1", 741.4, 1050.0], ["TopMetal1", 741.4, 1250.0], ["TopMetal1", 741.4, 1450.0],
+    ["TopMetal1", 17.6, 1250.0], ["TopMetal1", 17.6, 1450.0], ["TopMetal1", 61.0, 50.0], ["TopMetal1", 61.0, 250.0],
+    ["TopMetal1", 61.0, 450.0], ["TopMetal1", 61.0, 650.0], ["TopMetal1", 61.0, 850.0], ["TopMetal1", 61.0, 1050.0],
+    ["TopMetal1", 61.0, 1250.0], ["TopMetal1", 61.0, 1450.0], ["TopMetal1", 136.6, 50.0], ["TopMetal1", 136.6, 250.0],
+    ["TopMetal1", 136.6, 450.0], ["TopMetal1", 136.6, 650.0], ["TopMetal1", 136.6, 850.0], ["TopMetal1", 136.6, 1050.0],
+    ["TopMetal1", 136.6, 1250.0], ["TopMetal1", 136.6, 1450.0], ["TopMetal1", 212.2, 50.0], ["TopMetal1", 212.2, 250.0],
+    ["TopMetal1", 212.2, 450.0], ["TopMetal1", 212.2, 650.0], ["TopMetal1", 212.2, 850.0], ["TopMetal1", 212.2, 1050.0],
+    ["TopMetal1", 212.2, 1250.0], ["TopMetal1", 212.2, 1450.0], ["TopMetal1", 287.8, 50.0], ["TopMetal1", 287.8, 250.0],
+    ["TopMetal1", 287.8, 450.0], ["TopMetal1", 287.8, 650.0], ["TopMetal1", 287.8, 850.0], ["TopMetal1", 287.8, 1050.0],
+    ["TopMetal1", 287.8, 1250.0], ["TopMetal1", 287.8, 1450.0], ["TopMetal1", 363.4, 50.0], ["TopMetal1", 363.4, 250.0],
+    ["TopMetal1", 363.4, 450.0], ["TopMetal1", 363.4, 650.0], ["TopMetal1", 363.4, 850.0], ["TopMetal1", 363.4, 1050.0],
+    ["TopMetal1", 363.4, 1250.0], ["TopMetal1", 363.4, 1450.0], ["TopMetal1", 439.0, 50.0], ["TopMetal1", 439.0, 250.0],
+    ["TopMetal1", 439.0, 450.0], ["TopMetal1", 439.0, 650.0], ["TopMetal1", 439.0, 850.0], ["TopMetal1", 439.0, 1050.0],
+    ["TopMetal1", 439.0, 1250.0], ["TopMetal1", 439.0, 1450.0], ["TopMetal1", 514.6, 50.0], ["TopMetal1", 514.6, 250.0],
+    ["TopMetal1", 514.6, 450.0], ["TopMetal1", 514.6, 650.0], ["TopMetal1", 514.6, 850.0], ["TopMetal1", 514.6, 1050.0],
+    ["TopMetal1", 514.6, 1250.0], ["TopMetal1", 514.6, 1450.0], ["TopMetal1", 590.2, 50.0], ["TopMetal1", 590.2, 250.0],
+    ["TopMetal1", 590.2, 450.0], ["TopMetal1", 590.2, 650.0], ["TopMetal1", 590.2, 850.0], ["TopMetal1", 590.2, 1050.0],
+    ["TopMetal1", 590.2, 1250.0], ["TopMetal1", 590.2, 1450.0], ["TopMetal1", 665.8, 50.0], ["TopMetal1", 665.8, 250.0],
+    ["TopMetal1", 665.8, 450.0], ["TopMetal1", 665.8, 650.0], ["TopMetal1", 665.8, 850.0], ["TopMetal1", 665.8, 1050.0],
+    ["TopMetal1", 665.8, 1250.0], ["TopMetal1", 665.8, 1450.0], ["TopMetal1", 741.4, 50.0], ["TopMetal1", 741.4, 250.0],
+    ["TopMetal1", 741.4, 450.0], ["TopMetal1", 741.4, 650.0], ["TopMetal1", 741.4, 850.0], ["TopMetal1", 741.4, 1050.0],
+    ["TopMetal1", 741.4, 1250.0], ["TopMetal1", 741.4, 1450.0], ["TopMetal1", 765.4, 1250.0], ["TopMetal1", 765.4, 1450.0],
     ["TopMetal1", 817.0, 50.0], ["TopMetal1", 817.0, 250.0], ["TopMetal1", 817.0, 450.0], ["TopMetal1", 817.0, 650.0],
     ["TopMetal1", 817.0, 850.0], ["TopMetal1", 817.0, 1050.0], ["TopMetal1", 817.0, 1250.0], ["TopMetal1", 817.0, 1450.0],
     ["TopMetal1", 892.6, 50.0], ["TopMetal1", 892.6, 250.0], ["TopMetal1", 892.6, 450.0], ["TopMetal1", 892.6, 650.0],
