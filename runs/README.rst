@@ -26,6 +26,7 @@ revised_rtl_gaps_40_40 (failed) f4c89ab  g. route   -0.491 cap  -325.688 +0.100 
 revised_rtl_gaps_60_60 (failed) f4c89ab  g. route   +0.227 cap  0.000    +0.100   18 edges  not run not read
 revised_rtl                     2b4a09f  routed     -0.841 cap  -480.5   +0.089   0 edges   0       1,944,084
 views_check                     4482462  views      n/a         n/a      n/a      n/a       n/a     n/a
+integration_checks              1af2705  checks     n/a         n/a      n/a      n/a       n/a     n/a
 =============================== ======== ========== =========== ======== ======== ========= ======= ============
 
 The three failed runs of the revised RTL give the slack after the timing
@@ -36,7 +37,10 @@ Its record is Revised RTL on the frozen outline. The records Frequency
 estimate figure and OCC pulses on the routed layout hold runs that are not
 layout stages. The views_check row writes and reads back the hand-off views
 of the revised_rtl layout and changes none of its figures. Its record is
-Read-back of the hand-off views.
+Read-back of the hand-off views. The integration_checks row measures the clock
+trees, pins, feed points, lock-up latch and OCCs of the layout of commit
+1af2705 for the integration notes, and its OCC check fails at the slow
+corner. Its record is Integration checks on the layout of commit 1af2705.
 
 Synthesis slack is the synthesis tool's own estimate before any repair, so it
 reads worse than the placed figures.
