@@ -8,9 +8,10 @@ is 2,072.64 by 1,595.16 µm in a die of 2,091.84 by 1,610.28 µm, wide east
 to west. The outline in the LEF view of the hand-off is the one to use.
 
 Every measured figure below names the layout or run that made it. Most come
-from the layout built from commit 1af2705, measured with the scripts of this
-document's commit, on which the sign-off command has not run yet. The static
-drop and the OCC results come from earlier layouts and are named with them.
+from the layout built from commit 1af2705, on which the sign-off command has
+not run yet (run record Integration checks on the layout of commit 1af2705).
+The static drop and the OCC results come from earlier layouts and are named
+with them.
 
 Pins
 ----
@@ -337,14 +338,15 @@ f587dbd      fast      pass, est and smp              4.272 ns  4.238 ns  8.510 
 
 The phases are the narrowest at the output of each OCC (est above smp). The
 results of commit f587dbd are those of the run record OCC pulses on the
-routed layout. On the layout of commit 1af2705 at the slow corner, the
-requests with ``scan_en`` falling 0.5 or 2.5 ns after the rise of scan_clk
-at the pin failed in six of the eight phase steps, and every request from 5
-ns on passed. The flop that records the fall in each OCC missed its setup
-check 16 times, by 72 ps each, its output became unknown, and both OCC
-outputs went unknown and gave pulses of 20 to 38 ns. The timing checks of
-each OCC's first synchronizer stage are left out of both runs, because its
-input is asynchronous by design.
+routed layout, and those of commit 1af2705 are in the run record Integration
+checks on the layout of commit 1af2705. On the layout of commit 1af2705 at
+the slow corner, the requests with ``scan_en`` falling 0.5 or 2.5 ns after
+the rise of scan_clk at the pin failed in six of the eight phase steps, and
+every request from 5 ns on passed. The flop that records the fall in each
+OCC missed its setup check 16 times, by 72 ps each, its output became
+unknown, and both OCC outputs went unknown and gave pulses of 20 to 38 ns.
+The timing checks of each OCC's first synchronizer stage are left out of
+both runs, because its input is asynchronous by design.
 
 Constraints of the three modes
 ------------------------------
