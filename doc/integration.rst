@@ -10,8 +10,7 @@ to west. The outline in the LEF view of the hand-off is the one to use.
 Every measured figure below names the layout or run that made it. Most come
 from the layout built from commit 1af2705, on which the sign-off command has
 not run yet (run record Integration checks on the layout of commit 1af2705).
-The static drop and the OCC results come from earlier layouts and are named
-with them.
+The static drop comes from an earlier layout and is named with it.
 
 Pins
 ----
@@ -186,7 +185,9 @@ ports                                       clock        input (max)     output 
 
 The table holds for func mode. In capture the APB ports and ``apb_rst_n``
 take scan_clk with 20 ns, and the rest stays as in func. In shift every port
-takes scan_clk with 20 ns, ``scan_out`` and the resets included.
+takes scan_clk with 20 ns, ``scan_out`` and the resets included. The delays
+of ``scan_mode`` and ``scan_en`` time nothing, because every mode holds
+them constant.
 
 The reference is the clock at the register of the domain whose arrival is
 nearest the domain's mean. In the SDC views it is named on every port delay
@@ -198,13 +199,14 @@ registers are ``u_evm.root_q[9]`` (est_clk), ``u_trigger.pair_low_q[28]``
 because there it reaches every tree.
 
 This means for the chip that a neighbour's register must see the clock edge
-at the block's mean arrival to get the whole budget. For smp_clk on the layout of commit 1af2705 that is 1.268 ns (slow) or
-0.566 ns (fast) after the edge at the block's smp_clk pin. You can balance the neighbour's tree to that
-arrival, or take the difference from your side of the budget. A neighbour
-clock that arrives earlier than the block's mean gains that time on an input
-and loses it on an output, and one that arrives later does the reverse, with
-the opposite effect on hold. This matters most on the acq ports, whose
-budgets leave the block less than 3 ns in each direction.
+at the block's mean arrival to get the whole budget. For smp_clk on the
+layout of commit 1af2705 that is 1.268 ns (slow) or 0.566 ns (fast) after
+the edge at the block's smp_clk pin. You can balance the neighbour's tree to
+that arrival, or take the difference from your side of the budget. A
+neighbour clock that arrives earlier than the block's mean gains that time
+on an input and loses it on an output, and one that arrives later does the
+reverse, with the opposite effect on hold. This matters most on the acq
+ports, whose budgets leave the block less than 3 ns in each direction.
 
 Use the SDC view of the final layout, so that the reference pins and the
 arrivals come from the same layout as the Liberty views.
@@ -225,9 +227,9 @@ release to one period of the domain's clock. Each reset port has an input
 delay of half its domain's period, counted from the mean clock arrival at
 the registers like every other input delay. A maximum delay from the port
 ignores the tree at its capture end, so it is the period plus the mean
-arrival (9.977 ns for ``est_rst_n``, 10.156 ns for ``smp_rst_n`` and 20.617 ns for
-``apb_rst_n`` on the layout of commit 1af2705). The release then has half
-a period inside the block. There is no removal check.
+arrival (9.977 ns for ``est_rst_n``, 10.156 ns for ``smp_rst_n`` and 20.617
+ns for ``apb_rst_n`` on the layout of commit 1af2705). The release then has
+half a period inside the block. There is no removal check.
 
 In scan mode the synchronizers are bypassed and each reset pin reaches every
 flop of its domain directly, so the tester controls the resets. In shift
