@@ -228,12 +228,12 @@ APB, apb domain     While ``apb_rst_n`` is low no access completes. An access
                     whose setup phase is in the first cycle after the reset ends
                     completes normally, with wait states until the APB domain
                     has left reset.
-APB, est resources  The outcome is decided in the access's setup phase. An
-                    access whose setup phase comes while est is in reset, or
-                    within two apb_clk cycles after ``est_rst_n`` rises, ends
-                    with ``apb_pslverr`` high, because the APB side learns of
-                    the release through a two-flop synchronizer. A later access
-                    completes normally.
+APB, est resources  An access whose setup phase comes while est is in reset,
+                    or within two apb_clk cycles after ``est_rst_n`` rises,
+                    ends with ``apb_pslverr`` high, because the APB side learns
+                    of the release through a two-flop synchronizer. A later
+                    access completes normally. An access already in flight
+                    when the reset begins is given in the table below.
 =================== =============================================================
 
 The table below gives the outcome of each reset alone in the middle of each
