@@ -8,9 +8,8 @@ is 2,072.64 by 1,595.16 µm in a die of 2,091.84 by 1,610.28 µm, wide east
 to west. The outline in the LEF view of the hand-off is the one to use.
 
 Every measured figure below names the layout or run that made it. Most come
-from the layout built from commit 1af2705, on which the sign-off command has
-not run yet (run record Integration checks on the layout of commit 1af2705).
-The static drop comes from an earlier layout and is named with it.
+from the layout built from commit 1af2705, which is not signed off (run
+record Integration checks on the layout of commit 1af2705).
 
 Pins
 ----
@@ -72,25 +71,23 @@ assumed straps as its only sources:
 
 The feed points are written into the sign-off configuration from the final
 DEF by ``make power-sources``. On the layout of commit 1af2705 they are 220
-for VDD and 224 for VSS, which is four more for VDD, on the two short
-stripes, than the 216 with which the drop below was computed.
+for VDD and 224 for VSS.
 
-The drop was measured in the record run of the run record Second whole
-sign-off run, on the layout of commit 7fb09f9, at the workload's power of
-43.2 mW (about 36 mA) at the typical corner:
+The sign-off command's power and drop checks measured the drop on the
+layout of commit 1af2705 from these feed points, at the workload's power of
+43.6 mW (about 36 mA) at the typical corner:
 
 ====== ================== ============ ====================
 rail   block's drop       budget (3%)  share of the budget
 ====== ================== ============ ====================
-VDD    0.760 mV (0.063%)  36 mV        2.1%
-VSS    0.802 mV (0.067%)  36 mV        2.2%
+VDD    1.02 mV (0.085%)   36 mV        2.8%
+VSS    1.49 mV (0.12%)    36 mV        4.2%
 ====== ================== ============ ====================
 
 The drops of the chip and the block add, so the chip's grid may drop at most
-about 35.2 mV on each rail up to the crossings. The drop has not been
-measured again on the layout of commit 1af2705. If your straps differ from
-those above, the block's drop has to be computed again with your crossings
-as sources.
+about 35.0 mV on VDD and 34.5 mV on VSS up to the crossings. If your straps
+differ from those above, the block's drop has to be computed again with your
+crossings as sources.
 
 Clocks
 ------
@@ -481,16 +478,14 @@ differences and the figures before and after.
 Known limits
 ------------
 
-* The block is not signed off. The sign-off command has not run on the
-  layout of commit 1af2705. The flow's own timing of that layout after the
-  routed repair gives +0.366 ns of setup and +0.102 ns of hold, with no
-  router violation.
+* The block is not signed off. Of the sign-off command's checks, only
+  power and the static drop have run on the layout of commit 1af2705. The
+  flow's own timing of that layout after the routed repair gives +0.366 ns
+  of setup and +0.102 ns of hold, with no router violation.
 * The OCC simulation with routed delays fails at the slow corner on the
   layout of commit 1af2705 when ``scan_en`` changes 0.5 or 2.5 ns after a
   rising edge of scan_clk (OCC results). No timing check covers
   ``scan_en``, which is a constant in every mode's constraints.
-* The static drop comes from the layout of commit 7fb09f9 and its 216 VDD
-  feed points. It has not been measured on the layout of commit 1af2705.
 * The SDC views and their reference pins hold only for the layout that they
   were written from. The views read back by ``make views-check`` are those
   of the revised RTL's first layout.
