@@ -39,8 +39,8 @@ layout stages. The views_check row writes and reads back the hand-off views
 of the revised_rtl layout and changes none of its figures. Its record is
 Read-back of the hand-off views. The integration_checks row measures the clock
 trees, pins, feed points, lock-up latch and OCCs of the layout of commit
-1af2705 for the integration notes, and its OCC check fails at the slow
-corner. Its record is Integration checks on the layout of commit 1af2705.
+1af2705 for the integration notes, with the sign-off command's power and
+drop checks, and its OCC check fails at the slow corner. Its record is Integration checks on the layout of commit 1af2705.
 
 Synthesis slack is the synthesis tool's own estimate before any repair, so it
 reads worse than the placed figures.

@@ -5,8 +5,8 @@ These runs took the figures of the integration notes from the layout that
 the flow built from commit 1af2705 (the RTL with the trimmed estimator sums,
 high-effort synthesis, the reset bounds from the mean arrival and the free
 band west of the SRAM column). The final database, DEF, SPEF and netlist
-were copied from that build and not rebuilt. The sign-off command was not
-run on them. Every run used two threads.
+were copied from that build and not rebuilt. Of the sign-off command, only
+the power and drop checks ran on them. Every run used two threads.
 
 ============================ ===================================================
 run                          what it gave
@@ -17,6 +17,7 @@ views, abstract step         LEF and the three SDC views, read for pins and
 ``scripts/power_sources.py`` feed points of the static drop
 ``make lockup-timing``       shift timing into and out of the lock-up latch
 ``make occ-timed``           both OCCs with routed delays, slow and fast
+sign-off, power and ir       power on the workload and the static drop
 ============================ ===================================================
 
 Clocks
@@ -53,6 +54,29 @@ and lock-up latch. The feed points are 220 for VDD and 224 for VSS, four
 more for VDD than before, on two short stripes beside the upper capture
 SRAMs.
 
+Static drop
+-----------
+
+``signoff run signoff/bmt.toml --only power,ir`` passed on the feed points
+written from this layout's DEF::
+
+    PASS  power        6 of 6 items passed, 939 s
+    PASS  ir           2 of 2 items passed, 1274 s
+            note: static, with ideal supplies: VDD at the 220 points of power.sources; VSS at the 224 points of power.sources
+    figures: power_mw=43.587
+
+========== =============================== ===============================
+figure     layout of commit 7fb09f9        this layout (1af2705)
+========== =============================== ===============================
+power      43.2 mW                         43.6 mW
+VDD drop   0.760 mV, 216 feed points       1.02 mV, 220 feed points
+VSS drop   0.802 mV, 224 feed points       1.49 mV, 224 feed points
+========== =============================== ===============================
+
+The figures of commit 7fb09f9 are those of the run record Second whole
+sign-off run. Both drops stay far below the 36 mV of the 3% limit, and the
+cause of the rise was not looked into.
+
 OCC pulses
 ----------
 
@@ -84,6 +108,6 @@ rise, and ask the tester for 5 to 20 ns.
 Not run
 -------
 
-The sign-off command, and with it slack, electrical checks, power and the
-static drop; the Liberty views and their read-back; the scan shift, reset
-state and latency simulations on this netlist.
+The sign-off command's other checks, slack and electrical ones among them;
+the Liberty views and their read-back; the scan shift, reset state and
+latency simulations on this netlist.
