@@ -51,20 +51,22 @@ reset ends, are dropped.
 Trigger output
 --------------
 
-``acq_trigger`` is high for exactly one smp_clk cycle a burst. ``acq_index``
-and ``acq_desc`` change only in the cycle of a strobe and hold until the next
-one. All three are low after an smp reset. ``acq_arm`` and ``acq_holdoff`` are
-registered at the port, and the values sampled at edge t+8 decide for a peak
-at sample t (accepted at edge 0).
+``acq_trigger`` is high for exactly one smp_clk cycle at each strobe,
+overrun strobes included. ``acq_index`` and ``acq_desc`` change only in the
+cycle of a strobe and hold until the next one. All three are low after an smp
+reset. ``acq_arm`` and ``acq_holdoff`` are registered at the port. For a peak
+at sample t, the values sampled at the eighth smp_clk edge after the edge
+that accepted sample t decide whether it qualifies.
 
 Records
 -------
 
-A record is sent for every strobe, in strobe order. ``rec_tvalid`` rises when a
-record is ready, and ``rec_tdata`` holds until the cycle in which both
-``rec_tvalid`` and ``rec_tready`` are high. Up to four records wait in the
-FIFO while ``rec_tready`` is low. When the FIFO is full, the est pipeline stops
-at the finish pass, banks are not released, and later bursts become overruns.
+A record is sent for every strobe, in strobe order, except the records that an
+est reset discards (see Resets). ``rec_tvalid`` rises when a record is ready,
+and ``rec_tdata`` holds until the cycle in which both ``rec_tvalid`` and
+``rec_tready`` are high. Up to four records wait in the FIFO while
+``rec_tready`` is low. When the FIFO is full, the est pipeline stops at the
+finish pass, banks are not released, and later bursts become overruns.
 
 =========== ============================================================
 bits        field
@@ -151,7 +153,10 @@ Symbol store
     Each burst's apply pass writes all 512 symbols to one store. It writes the
     store that the previous burst did not write, unless that one is frozen, in
     which case it writes the same store again if that one is not frozen, or no
-    store. A freeze takes effect at the next apply pass. The pipeline's writes
+    store. After an est reset the choice starts as if store 1 had been written
+    last, so the first apply pass writes store 0 unless it is frozen. A pass
+    that writes no store leaves the alternation as it was. A freeze takes
+    effect at the next apply pass. The pipeline's writes
     have priority, so a host read of the store being written waits for at most
     520 est_clk cycles plus the bridge crossing. STOREn.complete is cleared when
     a burst starts writing the store and set after its last symbol.
@@ -223,10 +228,12 @@ APB, apb domain     While ``apb_rst_n`` is low no access completes. An access
                     whose setup phase is in the first cycle after the reset ends
                     completes normally, with wait states until the APB domain
                     has left reset.
-APB, est resources  An access ends with ``apb_pslverr`` high while est is in reset
-                    and until two apb_clk cycles after ``est_rst_n`` rises.
-                    After that, est is out of reset and the access completes
-                    normally.
+APB, est resources  An access whose setup phase comes while est is in reset,
+                    or within two apb_clk cycles after ``est_rst_n`` rises,
+                    ends with ``apb_pslverr`` high, because the APB side learns
+                    of the release through a two-flop synchronizer. A later
+                    access completes normally. An access already in flight
+                    when the reset begins is given in the table below.
 =================== =============================================================
 
 The table below gives the outcome of each reset alone in the middle of each

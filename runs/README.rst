@@ -29,17 +29,22 @@ views_check                     4482462  views      n/a         n/a      n/a    
 reset_trees (dropped)           n/a      g. route   -0.225 cap  -0.337   +0.157   not run   not run 1,893,750
 closure_no_band (failed)        8b5f6f4  g. route   +0.351 est  0.000    +0.103   3 edges   not run not read
 closure                         dfa1975  routed     +0.261      0.000    +0.077   0 edges   0       1,896,905
+integration_checks              1af2705  checks     n/a         n/a      n/a      n/a       n/a     n/a
 =============================== ======== ========== =========== ======== ======== ========= ======= ============
 
 The three failed runs of the revised RTL give the slack after the timing
 repair behind the clock tree, on placement estimates, because they stopped at
 global routing. The revised_rtl row gives the sign-off command's slack, with
-"cap" for capture mode, and its TNS is the sum over the recovery misses.
-Its record is Revised RTL on the frozen outline. The records Frequency
-estimate figure and OCC pulses on the routed layout hold runs that are not
-layout stages. The views_check row writes and reads back the hand-off views
-of the revised_rtl layout and changes none of its figures. Its record is
-Read-back of the hand-off views.
+"cap" for capture mode, and its TNS is the sum over the recovery misses. Its
+record is Revised RTL on the frozen outline. The records Frequency estimate
+figure and OCC pulses on the routed layout hold runs that are not layout
+stages. The views_check row writes and reads back the hand-off views of the
+revised_rtl layout and changes none of its figures. Its record is Read-back of
+the hand-off views. The integration_checks row measures the clock trees, pins,
+feed points, lock-up latch and OCCs of the layout of commit 1af2705 for the
+integration notes, with the sign-off command's power and drop checks, and its
+OCC check fails at the slow corner. Its record is Integration checks on the
+layout of commit 1af2705.
 
 The record Closure of the revised RTL holds the last three rows. The
 reset_trees variant was a flow change that was not kept, so it has no
