@@ -317,8 +317,10 @@ OCC results
 ``make occ-timed`` simulates both OCCs on the final netlist with the routed
 delays of the slow and the fast corner. It runs functional mode, 20 shift
 pulses and 96 capture requests, with the fall of ``scan_en`` at 12 offsets
-over the scan_clk period and 8 phases of the fast clocks, and then
-functional mode again. It passes when every request gives exactly two fast
+from 5 to 39.5 ns after the scan_clk rise at the pin (the window of 5 to
+20 ns and on to the end of the period) and 8 phases of the fast clocks, and
+then functional mode again. Up to the layout of commit 1af2705 the offsets
+started at 0.5 ns after the rise. It passes when every request gives exactly two fast
 pulses one period apart, shift gives no fast pulse, and no pulse is cut at
 either handover.
 
@@ -333,6 +335,10 @@ f587dbd      fast      pass, est and smp              4.272 ns  4.238 ns  8.510 
                                                       4.493 ns  0.184 ns  8.888 ns
 1af2705      fast      pass, est and smp              4.272 ns  4.238 ns  8.510 ns
                                                       4.462 ns  4.426 ns  8.888 ns
+dfa1975      slow      pass, est and smp, window      4.301 ns  4.209 ns  8.510 ns
+                       from 5 ns                      4.493 ns  4.395 ns  8.888 ns
+dfa1975      fast      pass, est and smp, window      4.272 ns  4.238 ns  8.510 ns
+                       from 5 ns                      4.462 ns  4.426 ns  8.888 ns
 ============ ========= ============================== ========= ========= ==========
 
 The phases are the narrowest at the output of each OCC (est above smp). The
@@ -341,7 +347,12 @@ routed layout, and those of commit 1af2705 are in the run record Integration
 checks on the layout of commit 1af2705. On the layout of commit 1af2705 at
 the slow corner, the requests with ``scan_en`` falling 0.5 or 2.5 ns after
 the rise of scan_clk at the pin failed in six of the eight phase steps, and
-every request from 5 ns on passed. The flop that records the fall in each
+every request from 5 ns on passed. A change of ``scan_en`` that early
+reaches the flop that records the fall (about 1.1 ns from the pin) just before
+scan_clk does (1.685 ns), so it lies outside any window that a synchronous
+input can have, and the window now starts at 5 ns. The layout of commit
+dfa1975, which differs from that of 1af2705 only by the buffer on
+smp_rst_n, passes the sweep over the window at both corners. The flop that records the fall in each
 OCC missed its setup check 16 times, by 72 ps each, its output became
 unknown, and both OCC outputs went unknown and gave pulses of 20 to 38 ns.
 The timing checks of each OCC's first synchronizer stage are left out of

@@ -437,7 +437,11 @@ closed and its output is low. Two flops synchronize this to the fast clock, and
 a counter then opens the fast gate for exactly two cycles (a launch and a
 capture pulse). The fast pulses can't merge with a shift pulse, because they
 begin only after a scan_clk rise that the scan gate did not pass. The tester
-must hold scan_en low for at least three scan_clk periods. The OCC's control
+must hold scan_en low for at least three scan_clk periods, and change it
+between 5 and 20 ns after a rising edge of scan_clk at the block's pin. Every
+mode holds scan_en constant, so no timing check covers its changes, and a
+change within the insertion delay of scan_clk (about 1.7 ns at the slow
+corner) would reach the flop that records the fall at its own clock edge. The OCC's control
 flops run on the ungated clocks and are on no chain.
 
 Eight chains of mux-D scan flops are stitched by location after placement

@@ -142,3 +142,27 @@ gave shift hold into the lock-up latch of +0.388 ns at the slow corner and
 
 Not run in this record: the whole sign-off run, which runs from a clean
 checkout (run record Clean-checkout sign-off).
+
+OCC pulses with routed delays
+-----------------------------
+
+The first clean-checkout ``make signoff`` of commit dfa1975 failed in
+``make occ-timed`` at the slow corner, as the same netlist simulation had on
+the layout of commit 1af2705 (run record Integration checks on the layout of
+commit 1af2705)::
+
+    FAIL u_occ_est at 3333.483 ns: clock output is x
+    FAIL u_occ_est capture, scan_en low 0.5 ns after the rise, phase step 0: 4 shift and 2 fast pulses, expected 6 and 2
+    timing check $setup failed in occ_tb.dut.u_occ_est.shift_done_q$_DFF_PN0_ (events at 3274783 and 3274684, limit 170)
+
+The bench dropped ``scan_en`` 0.5 ns after the scan_clk rise at the pin. That
+change reached the flop that records the fall 99 ps before scan_clk did, so
+the flop's model went unknown and both OCCs gave pulses of 20 to 38 ns. The
+requests at 2.5 ns failed after it, and every request from 5 ns on passed.
+Every mode holds scan_en constant, so no timing check covers its changes.
+The specification now gives it a window of 5 to 20 ns after a rising edge at
+the pin, and the bench sweeps 12 offsets from 5 to 39.5 ns. With that sweep
+both OCCs give exactly two full fast pulses in all 96 requests at both
+corners, none in shift; the narrowest phases at the slow corner are 4.301 and
+4.209 ns (est, 8.51 ns) and 4.493 and 4.395 ns (smp, 8.888 ns), and
+``make occ-timed-bad`` still fails on the netlist with the wrong pulse count.
