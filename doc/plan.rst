@@ -632,9 +632,9 @@ east   Metal3 ``acq_*`` and ``rec_*``, south of the SRAM    96
 south  Metal2 clocks, resets, ``apb_*`` and ``scan_*``      107
 ====== ====== ============================================= =====
 
-On the south edge smp_clk is placed in the west half and est_clk in the east
-half, each under its OCC, and apb_clk, scan_clk, the resets, the APB and the
-scan ports lie between them. Every port has a buffer or a register next to its
+On the south edge the clock, reset, APB and scan pins are spread by the pin
+placer, which put smp_clk and est_clk next to each other near x = 1,760 µm on
+the final layout. The floorplan check holds only each pin's edge and layer. Every port has a buffer or a register next to its
 pin. The supply pins are the TopMetal1 stripes of the power grid.
 
 Power grid
@@ -644,19 +644,19 @@ The block has one supply, VDD and VSS at 1.2 V. The macros' VDD! and
 VDDARRAY! pins join VDD, and VSS! joins VSS.
 
 Metal1 carries the rails of the standard-cell rows. TopMetal1 carries
-vertical stripes, VDD and VSS alternating, one of each every 100 µm, 4 µm wide,
-over the full height of the core. A via stack from Metal1 to TopMetal1 joins a
+vertical stripes, VDD and VSS alternating, one of each every 75.6 µm, 2.2 µm
+wide, over the full height of the core. A via stack from Metal1 to TopMetal1 joins a
 stripe to every rail of its net that it crosses. Metal1 and Metal5 both run
 horizontally, so a Metal5 stripe can't reach the rails, and Metal2 to Metal4
 carry no stripes, because they are signal layers. The farthest point of a
-rail is 50 µm from a via stack of its net.
+rail is 37.8 µm from a via stack of its net.
 
 Over every SRAM, horizontal Metal5 stripes cross the macro's vertical Metal4
 supply pins and are joined to them, and to the TopMetal1 stripes above
 through TopVia1. Metal5 is the only signal layer over a macro, so the stripes
 take at most a fifth of its tracks there. With a track pitch of 0.42 µm, a
-stripe of 2.2 µm takes six tracks, and a VDD and a VSS stripe every 40 µm take
-12 of 95 tracks (13%).
+stripe of 2.0 µm with its spacing takes six tracks, and a VDD and a VSS
+stripe every 30 µm take 16.8% of the tracks, as the floorplan stage prints.
 
 TopMetal2 belongs to the chip. Its horizontal straps feed the block where they
 cross the TopMetal1 stripes of their net, and the static drop is computed with
