@@ -57,6 +57,6 @@ reads worse than the placed figures.
 
 runs/signoff.csv holds the main figures against which the sign-off command's
 record check compares each run. It is written by the command itself, with
-``signoff run signoff/bmt.toml --only size,placement,routing,slack,clocks,electrical,power,ir,bench,coverage,mutants --record``,
+``signoff run signoff/bmt.toml --only size,placement,routing,slack,clocks,electrical,power,ir,bench,coverage,mutants,sdc,exceptions,constrained --record``,
 and was last written on the layout of commit dfa1975, rebuilt by make signoff
 from a clean checkout (run record Clean-checkout sign-off).
