@@ -45,7 +45,8 @@ reason = "lock-up latch of the scan chain that carries the APB flops into smp fl
 
 [[extra_bench]]
 top = "bmt_tb"
-files = ["tb/bmt_tb.sv"]
+files = ["tb/bmt_tb.sv", "tb/bmt_capture_probe.sv", "tb/bmt_single_port_probe.sv"]
+defines = ["MEMORY_CHECKS"]
 plusargs = ["+test=occ_pulses", "+test=workload", "+test=apb", "+test=freeze", "+test=backpressure", "+test=reset_all", "+test=cases"]
 
 # Crossings

@@ -46,6 +46,7 @@ module bmt_tb;
   localparam int LATENCY_GROWTH = 4;
   localparam int APB_WAIT_LIMIT = 400;
   localparam realtime WATCHDOG_NS = 4_000_000.0;
+  localparam realtime LONG_WATCHDOG_NS = 8_000_000.0;
 
   // Plans for a played burst
   localparam int PLAN_NONE = 0;
@@ -402,6 +403,16 @@ module bmt_tb;
   int arm_low_to = -1;
   bit playing = 1'b0;
 
+  // Free stream of one peak every two samples
+  localparam int WINDOW_PEAKS = 512;
+  localparam int FREE_LOST_PEAKS = 300;
+  bit free_stream = 1'b0;
+  bit free_stream_on = 1'b0;
+  bit free_stream_quiet = 1'b0;
+  int free_peaks = 0;
+  int free_peaks_at_strobe = 0;
+  int saturated_strobes = 0;
+
   function automatic int lost7(input int count);
     return count > DESC_LOST_SATURATION ? DESC_LOST_SATURATION : count;
   endfunction
@@ -522,29 +533,33 @@ module bmt_tb;
     if (!config_valid) fail($sformatf("trigger at smp edge %0d with no applied configuration", smp_edge));
     if (zero_length) fail($sformatf("trigger at smp edge %0d under an entry that must apply with length 0", smp_edge));
 
-    // Match a sync word
-    for (int i = 0; i < peak_edge_q.size(); i++) begin
-      if (peak_edge_q[i] + TRIGGER_LATENCY - MATCH_WINDOW <= smp_edge && smp_edge <= peak_edge_q[i] + TRIGGER_LATENCY + MATCH_WINDOW) begin
-        found = i;
-        break;
-      end
-    end
-    if (found < 0) begin
-      fail($sformatf("trigger at smp edge %0d matches no sync word", smp_edge));
+    // Match a sync word, or count the free stream's peaks since the last trigger
+    if (free_stream) begin
+      free_stream_strobe();
     end else begin
-      for (int i = 0; i < found; i++) miss_peak();
-      burst = peak_burst_q[0];
-      serial = peak_serial_q[0];
-      peak_edge = peak_edge_q[0];
-      count = peak_count_q[0];
-      if (peak_forbidden_q[0]) fail($sformatf("trigger for burst %0d (serial %0d) despite acq_arm or acq_holdoff", burst, serial));
-      drop_peak();
-      latency = smp_edge - peak_edge;
-      if (stream_continuous(peak_edge - 2, peak_edge + TRIGGER_LATENCY)) begin
-        if (latency < trigger_latency_min) trigger_latency_min = latency;
-        if (latency > trigger_latency_max) trigger_latency_max = latency;
-        if (latency != TRIGGER_LATENCY)
-          fail($sformatf("trigger for burst %0d set at edge t+%0d, expected t+%0d", burst, latency, TRIGGER_LATENCY));
+      for (int i = 0; i < peak_edge_q.size(); i++) begin
+        if (peak_edge_q[i] + TRIGGER_LATENCY - MATCH_WINDOW <= smp_edge && smp_edge <= peak_edge_q[i] + TRIGGER_LATENCY + MATCH_WINDOW) begin
+          found = i;
+          break;
+        end
+      end
+      if (found < 0) begin
+        fail($sformatf("trigger at smp edge %0d matches no sync word", smp_edge));
+      end else begin
+        for (int i = 0; i < found; i++) miss_peak();
+        burst = peak_burst_q[0];
+        serial = peak_serial_q[0];
+        peak_edge = peak_edge_q[0];
+        count = peak_count_q[0];
+        if (peak_forbidden_q[0]) fail($sformatf("trigger for burst %0d (serial %0d) despite acq_arm or acq_holdoff", burst, serial));
+        drop_peak();
+        latency = smp_edge - peak_edge;
+        if (stream_continuous(peak_edge - 2, peak_edge + TRIGGER_LATENCY)) begin
+          if (latency < trigger_latency_min) trigger_latency_min = latency;
+          if (latency > trigger_latency_max) trigger_latency_max = latency;
+          if (latency != TRIGGER_LATENCY)
+            fail($sformatf("trigger for burst %0d set at edge t+%0d, expected t+%0d", burst, latency, TRIGGER_LATENCY));
+        end
       end
     end
 
@@ -588,8 +603,12 @@ module bmt_tb;
     strobe_last_seen[slot] = 1'b0;
     strobe_last_est[slot] = 0;
     strobe_ready_gap[slot] = 1'b0;
-    if (lost_at_once) records_lost_by_reset++;
-    else outstanding.push_back(slot);
+    if (lost_at_once) begin
+      records_lost_by_reset++;
+    end else begin
+      outstanding.push_back(slot);
+      memory_strobe(slot);
+    end
     held_index = acq_index;
     held_desc = acq_desc;
     $display("trigger %0d at %t: burst %0d serial %0d latency %0d desc %h index %h", strobe_total, $realtime, burst, serial,
@@ -673,6 +692,7 @@ module bmt_tb;
     last_record_strobe = slot;
     burst = strobe_burst[slot];
     status = word[63:62];
+    memory_record(slot, status);
     processed_fields = {word[61], word[41:40], word[39:24], word[15:0]};
     $display("record %0d at %t: %h (burst %0d)", records_received, $realtime, word, burst);
 
@@ -694,7 +714,7 @@ module bmt_tb;
     end else if (status == 2'd0) begin
       if (strobe_abort_required[slot]) fail($sformatf("record %h processed a burst cut by an smp reset", word));
       if (burst < 0) begin
-        fail($sformatf("processed record %h for an unknown burst", word));
+        if (!free_stream) fail($sformatf("processed record %h for an unknown burst", word));
       end else begin
         model = records[burst];
         if (processed_fields !== {model[61], model[41:40], model[39:24], model[15:0]})
@@ -811,6 +831,7 @@ module bmt_tb;
     apb_pwrite = write;
     apb_paddr = address;
     apb_pwdata = write ? wdata : random_word();
+    memory_access_begin(write, address, wdata);
     apb_rise();
     #1;
     apb_penable = 1'b1;
@@ -840,6 +861,7 @@ module bmt_tb;
       apb_rise();
       #1;
     end
+    memory_access_end(write, address, wdata, error, aborted);
     apb_psel = 1'b0;
     apb_penable = 1'b0;
     apb_pwrite = 1'b0;
@@ -1629,9 +1651,110 @@ module bmt_tb;
     lose_sync_words(DESC_LOST_SATURATION + 40);
     lose_sync_words(LOST_SATURATION + 40);
     check_counters();
+    saturate_lost_register();
   endtask
 
   // Stall the record port until the descriptor handshake is blocked, then replay one sync word count times
+  // Give the lost count of a trigger in the free stream. Its peaks inside the
+  // previous burst window can't qualify, so a trigger right after that window
+  // carries 0, and one whose handshake was held carries every peak after it.
+  function automatic void free_stream_strobe();
+    int peaks = free_peaks - free_peaks_at_strobe;
+    free_peaks_at_strobe = free_peaks;
+    if (peaks <= WINDOW_PEAKS + 4) begin
+      lost_pending = 0;
+    end else if (peaks >= WINDOW_PEAKS + LOST_SATURATION + 5) begin
+      lost_pending = peaks - WINDOW_PEAKS - 4;
+      saturated_strobes++;
+    end else begin
+      fail($sformatf("trigger %0d after %0d free peaks, neither right after the burst window nor after %0d lost peaks", strobe_total, peaks,
+                     LOST_SATURATION));
+      lost_pending = 0;
+    end
+  endfunction
+
+  // Drive zero on even samples and a random sample on odd ones, so that
+  // every odd sample is a local peak of Pc and qualifies at a threshold of 0.
+  task automatic drive_free_stream();
+    bit odd = 1'b0;
+    while (free_stream_on) begin
+      @(negedge smp_clk);
+      ddc_tvalid = 1'b1;
+      ddc_tdata = odd && !free_stream_quiet ? (random_word() | 32'h0100_0100) : 32'h0;
+      drive_line = -1;
+      drive_valid = 1'b1;
+      drive_forbidden = 1'b0;
+      if (odd && !free_stream_quiet) free_peaks++;
+      odd = !odd;
+    end
+    @(negedge smp_clk);
+    drive_idle();
+  endtask
+
+  // Stall the record port and let one descriptor in for every 300 or more lost peaks
+  task automatic lose_free_peaks(input int descriptors);
+    int target = saturated_strobes + descriptors;
+    int strobes;
+    int waited;
+    overrun_allowed = 1'b1;
+    free_stream = 1'b1;
+    free_stream_on = 1'b1;
+    free_peaks_at_strobe = free_peaks;
+    ready_mode = 1;
+    fork
+      drive_free_stream();
+    join_none
+    while (saturated_strobes < target) begin
+      wait (free_peaks - free_peaks_at_strobe >= WINDOW_PEAKS + FREE_LOST_PEAKS);
+      strobes = strobe_total;
+      ready_budget = 1;
+      ready_mode = 3;
+      waited = 0;
+      while (strobe_total == strobes && waited < 8000) begin
+        @(negedge smp_clk);
+        waited++;
+      end
+      ready_mode = 1;
+      if (strobe_total == strobes) begin
+        fail("no trigger after a record was taken from the stalled port");
+        break;
+      end
+    end
+
+    // Finish the last burst with silent samples, because est waits for its sample 1,023
+    free_stream_quiet = 1'b1;
+    repeat (1100) @(negedge smp_clk);
+    free_stream_on = 1'b0;
+    free_stream_quiet = 1'b0;
+    repeat (2 * TRIGGER_LATENCY) @(negedge smp_clk);
+    ready_mode = 0;
+    drain();
+    free_stream = 1'b0;
+    overrun_allowed = 1'b0;
+    $display("%0d triggers with saturated lost counts, lost sum %0d", saturated_strobes, lost_sum);
+  endtask
+
+  // Bring LOST to its saturation with descriptors of 255 lost peaks each
+  task automatic saturate_lost_register();
+    logic [31:0] data;
+    int below;
+    watchdog_ns = LONG_WATCHDOG_NS;
+    apply_config(config_entry(0), 0);
+    below = (65535 - LOST_SATURATION - lost_sum + LOST_SATURATION - 1) / LOST_SATURATION;
+    $display("free stream at threshold 0: %0d descriptors take the lost sum from %0d to just below 65535", below, lost_sum);
+    lose_free_peaks(below);
+    if (lost_sum >= 65535 || lost_sum < 65535 - LOST_SATURATION) fail($sformatf("lost sum %0d is not just below saturation", lost_sum));
+    apb_read(ADDR_LOST, data);
+    $display("LOST reads %0d with the bench's sum at %0d", data[15:0], lost_sum);
+    check_counters();
+    lose_free_peaks(2);
+    apb_read(ADDR_LOST, data);
+    $display("LOST reads %0d after two more saturated descriptors", data[15:0]);
+    if (lost_sum != 65535) fail($sformatf("the bench's lost sum %0d did not saturate", lost_sum));
+    check_counters();
+    apply_config(config_entry(0), config_threshold(0));
+  endtask
+
   task automatic lose_sync_words(input int count);
     int first = first_line(0) - 2 * N_TAPS - 8;
     int last = trigger_line(0) + 4;
@@ -2146,8 +2269,24 @@ module bmt_tb;
   endtask
 
 `ifdef MEMORY_CHECKS
-  // SRAM enables at the wrappers, on the RTL only
+  // SRAM pins, filled by the probes bound into the macro models
   localparam int WRITE_EDGES = 2;
+  localparam realtime PIN_CHECK_DELAY = 0.5;
+
+  logic [43:0] capture_write_pins [4];
+  logic [11:0] capture_read_pins [4];
+  logic [43:0] reference_pins [2];
+  logic [43:0] symbol_pins [2];
+  int probes_bound = 0;
+
+  bind RM_IHPSG13_2P_512x32_c2_bm_bist bmt_capture_probe capture_probe (.*);
+  bind RM_IHPSG13_1P_256x32_c2_bm_bist bmt_single_port_probe #(.ADDRESS_BITS(8), .SYMBOL_STORE(1'b0)) reference_probe (.*);
+  bind RM_IHPSG13_1P_512x32_c2_bm_bist bmt_single_port_probe #(.ADDRESS_BITS(9), .SYMBOL_STORE(1'b1)) symbol_probe (.*);
+
+  function automatic void probe_bound(input string path, input string stem, input int number);
+    probes_bound++;
+    if (number < 0) fail($sformatf("SRAM probe %s: no %s number in its path", path, stem));
+  endfunction
 
   logic [9:0] capture_address [2];
   int capture_writes = 0;
@@ -2159,16 +2298,30 @@ module bmt_tb;
 
   always @(posedge smp_clk) if (smp_rst_n !== 1'b1) capture_address = '{10'd0, 10'd0};
 
-  // Check port A of the capture banks against the accepted samples
-  always @(negedge smp_clk) if (monitors_on && smp_rst_n === 1'b1 && scan_mode === 1'b0) check_capture_writes();
+  // Bursts that est owns, one a bank
+  bit bank_owned [2] = '{1'b0, 1'b0};
+  bit bank_draining [2] = '{1'b0, 1'b0};
+  int bank_slot [2] = '{-1, -1};
+  logic [9:0] bank_start [2];
+  int bank_written [2] = '{0, 0};
+  bit bank_read [2][1024];
+  bit slot_symbols_read [MAX_STROBES];
+
+  // Check port A of the capture macros against the accepted samples
+  always @(negedge smp_clk) begin
+    #(PIN_CHECK_DELAY);
+    if (monitors_on && smp_rst_n === 1'b1 && scan_mode === 1'b0) check_capture_writes();
+  end
 
   function automatic void check_capture_writes();
-    logic [3:0] enable = {dut.u_capture.u_cb3.A_MEN, dut.u_capture.u_cb2.A_MEN, dut.u_capture.u_cb1.A_MEN, dut.u_capture.u_cb0.A_MEN};
-    logic [3:0] write = {dut.u_capture.u_cb3.A_WEN, dut.u_capture.u_cb2.A_WEN, dut.u_capture.u_cb1.A_WEN, dut.u_capture.u_cb0.A_WEN};
-    logic [3:0] read = {dut.u_capture.u_cb3.A_REN, dut.u_capture.u_cb2.A_REN, dut.u_capture.u_cb1.A_REN, dut.u_capture.u_cb0.A_REN};
+    logic [3:0] enable;
+    logic [3:0] write;
+    logic [3:0] read;
     int sample_edge = smp_edge - WRITE_EDGES + 1;
+    int macro;
     int bank;
     bit accepted;
+    for (int k = 0; k < 4; k++) {enable[k], write[k], read[k]} = capture_write_pins[k][43:41];
     if (sample_edge <= smp_release_edge + SAMPLE_DROP_EDGES) return;
     accepted = edge_valid[sample_edge % HISTORY];
     if (read !== 4'b0000) fail($sformatf("capture port A reads (A_REN %b)", read));
@@ -2186,15 +2339,17 @@ module bmt_tb;
       return;
     end
     capture_writes++;
-    bank = enable[3] || enable[2];
-    if (dut.u_capture.u_cb0.A_DIN !== accepted_data[sample_edge % HISTORY])
-      fail($sformatf("capture write of %h, sample accepted at smp edge %0d is %h", dut.u_capture.u_cb0.A_DIN, sample_edge,
+    macro = enable[3] ? 3 : enable[2] ? 2 : enable[1] ? 1 : 0;
+    bank = macro / 2;
+    if (capture_write_pins[macro][31:0] !== accepted_data[sample_edge % HISTORY])
+      fail($sformatf("cb%0d written with %h, sample accepted at smp edge %0d is %h", macro, capture_write_pins[macro][31:0], sample_edge,
                      accepted_data[sample_edge % HISTORY]));
-    if ((enable[1] || enable[3]) !== capture_address[bank][0] || dut.u_capture.u_cb0.A_ADDR !== capture_address[bank][9:1])
-      fail($sformatf("bank %0d written at word %0d of macro %b, its next address is %0d", bank, dut.u_capture.u_cb0.A_ADDR,
-                     enable, capture_address[bank]));
+    if (macro % 2 != int'(capture_address[bank][0]) || capture_write_pins[macro][40:32] !== capture_address[bank][9:1])
+      fail($sformatf("bank %0d written at word %0d of cb%0d, its next address is %0d", bank, capture_write_pins[macro][40:32],
+                     macro, capture_address[bank]));
     written_at[sample_edge % HISTORY] = {1'(bank), capture_address[bank]};
     capture_address[bank]++;
+    if (bank_owned[bank] && bank_written[bank] < 1024) bank_written[bank]++;
   endfunction
 
   // Check that the strobe's start address holds the burst's first sample
@@ -2212,193 +2367,266 @@ module bmt_tb;
       fail($sformatf("trigger index %h, but the peak sample was written to bank %0d address %0d", acq_index, location[10], location[9:0]));
   endfunction
 
-  // Check port B of the capture banks against the reads issued
-  always @(negedge est_clk) if (monitors_on && est_rst_n === 1'b1 && scan_mode === 1'b0) check_capture_reads();
+  // Hand a captured burst's bank to est
+  function automatic void memory_strobe(input int slot);
+    int bank = int'(acq_index[10]);
+    slot_applied[slot] = 1'b0;
+    if (acq_desc[15] === 1'b1) return;
+    if (bank_owned[bank]) close_bank(bank);
+    bank_owned[bank] = 1'b1;
+    bank_draining[bank] = 1'b0;
+    bank_slot[bank] = slot;
+    bank_start[bank] = acq_index[9:0];
+    bank_written[bank] = int'(10'(capture_address[bank] - acq_index[9:0]));
+    for (int n = 0; n < 1024; n++) bank_read[bank][n] = 1'b0;
+    slot_symbols_read[slot] = 1'b0;
+  endfunction
+
+  function automatic void close_bank(input int bank);
+    bit every = 1'b1;
+    for (int k = 0; k < BURST_SYMBOLS; k++) every &= bank_read[bank][2 * k];
+    slot_symbols_read[bank_slot[bank]] = every;
+    bank_owned[bank] = 1'b0;
+    bank_draining[bank] = 1'b0;
+  endfunction
+
+  // Check port B of the capture macros against the bursts that est owns
+  always @(negedge est_clk) begin
+    #(PIN_CHECK_DELAY);
+    if (monitors_on && est_rst_n === 1'b1 && scan_mode === 1'b0) check_capture_reads();
+  end
 
   function automatic void check_capture_reads();
-    logic [3:0] enable = {dut.u_capture.u_cb3.B_MEN, dut.u_capture.u_cb2.B_MEN, dut.u_capture.u_cb1.B_MEN, dut.u_capture.u_cb0.B_MEN};
-    logic [3:0] read = {dut.u_capture.u_cb3.B_REN, dut.u_capture.u_cb2.B_REN, dut.u_capture.u_cb1.B_REN, dut.u_capture.u_cb0.B_REN};
-    logic [3:0] write = {dut.u_capture.u_cb3.B_WEN, dut.u_capture.u_cb2.B_WEN, dut.u_capture.u_cb1.B_WEN, dut.u_capture.u_cb0.B_WEN};
-    logic [8:0] address [4] = '{dut.u_capture.u_cb0.B_ADDR, dut.u_capture.u_cb1.B_ADDR, dut.u_capture.u_cb2.B_ADDR, dut.u_capture.u_cb3.B_ADDR};
-    logic [3:0] issued = '0;
-    logic [9:0] sample [2];
-    for (int b = 0; b < 2; b++) begin
-      sample[b] = 10'(dut.u_capture.read_start[b] + dut.u_capture.read_offset[b]);
-      if (dut.u_capture.read_enable[b] === 1'b1) issued[2 * b + int'(sample[b][0])] = 1'b1;
-    end
-    if (write !== 4'b0000) fail($sformatf("capture port B writes (B_WEN %b)", write));
-    if (read !== enable) fail($sformatf("capture port B enabled without a read or the reverse (B_MEN %b, B_REN %b)", enable, read));
-    if (enable !== issued) fail($sformatf("capture port B enabled in %b, reads issued to %b", enable, issued));
+    logic enable;
+    logic write;
+    logic read;
+    int bank;
+    int sample;
+    int offset;
     for (int k = 0; k < 4; k++) begin
-      if (issued[k] && address[k] !== sample[k / 2][9:1])
-        fail($sformatf("cb%0d read at word %0d, sample %0d of bank %0d was issued", k, address[k], sample[k / 2], k / 2));
+      {enable, write, read} = capture_read_pins[k][11:9];
+      bank = k / 2;
+      if (write !== 1'b0) fail($sformatf("capture port B of cb%0d writes", k));
+      if (read !== enable) fail($sformatf("capture port B of cb%0d with B_MEN %b and B_REN %b", k, enable, read));
+      if (enable !== 1'b1) continue;
+      capture_reads++;
+      sample = 2 * int'(capture_read_pins[k][8:0]) + k % 2;
+      if (k % 2 == 1 && capture_read_pins[k - 1][11] === 1'b1) fail($sformatf("both macros of bank %0d read in one cycle", bank));
+      if (!bank_owned[bank]) begin
+        fail($sformatf("cb%0d read at sample %0d of bank %0d, which holds no burst of est", k, sample, bank));
+        continue;
+      end
+      offset = int'(10'(sample - bank_start[bank]));
+      bank_read[bank][offset] = 1'b1;
+      if (!bank_draining[bank] && bank_written[bank] < 1024 && offset + 2 > bank_written[bank])
+        fail($sformatf("cb%0d read at sample %0d of the burst in bank %0d, of which %0d samples are written", k, offset, bank,
+                       bank_written[bank]));
     end
-    capture_reads += $countones(issued);
   endfunction
 
-  // Check the reference SRAMs against the accesses issued
-  logic [1:0] reference_enable_q [3];
-  bit reference_pipeline_q [3];
-  bit reference_apply_q [3];
-  logic [8:0] reference_address_q [3];
-  bit reference_write_q [3];
-  logic [31:0] reference_data_q [3];
-  bit reference_host_write = 1'b0;
-  logic [8:0] reference_host_address = '0;
-  logic [31:0] reference_host_data = '0;
-  int apply_reads = 0;
-  bit apply_seen = 1'b0;
-  int apply_entry_seen = 0;
+  // Host accesses to the shared SRAMs, from the setup phase to the end of the transfer
+  bit host_open = 1'b0;
+  bit host_write = 1'b0;
+  int host_memory = 0;
+  int host_word = 0;
+  logic [31:0] host_data = '0;
+  int host_hits = 0;
+  logic [31:0] memory_control = '0;
+  bit freeze_used = 1'b0;
+  bit host_late = 1'b0;
 
-  always @(negedge est_clk) if (monitors_on && scan_mode === 1'b0) check_reference_port();
+  // Apply reads expected after a write of APPLY
+  bit apply_open = 1'b0;
+  int apply_entry = 0;
+  int apply_reads = 0;
+  int apply_expected = 4;
+  logic [31:0] reference_seen [512];
+
+  bit apply_opened_here = 1'b0;
+
+  function automatic void memory_access_begin(input bit write, input logic [12:0] address, input logic [31:0] data);
+    host_open = 1'b0;
+    host_hits = 0;
+    apply_opened_here = 1'b0;
+    if (address[1:0] != 2'b00) return;
+    if (address >= ADDR_REFERENCE && address < ADDR_SYMBOLS0) host_memory = 1;
+    else if (address >= ADDR_SYMBOLS0 && !write) host_memory = 2;
+    else host_memory = 0;
+    host_open = host_memory != 0;
+    host_write = write;
+    host_word = host_memory == 2 ? int'(address[11:2]) : int'(address[10:2]);
+    host_data = data;
+    if (write && address == ADDR_APPLY && data[0] && !apply_open) begin
+      open_apply(int'(memory_control[2:0]));
+      apply_opened_here = 1'b1;
+    end
+  endfunction
+
+  function automatic void memory_access_end(input bit write, input logic [12:0] address, input logic [31:0] data, input bit error,
+                                            input bit aborted);
+    if (host_open && !error && !aborted) begin
+      if (host_write && host_hits != 1)
+        fail($sformatf("host write of reference word %0d made %0d SRAM writes", host_word, host_hits));
+      if (!host_write && host_hits == 0)
+        fail($sformatf("host read of %s word %0d made no SRAM read", host_memory == 1 ? "reference" : "symbol", host_word));
+    end
+    // An access cut by the APB reset may still reach the SRAM, so its window stays open until the next access
+    if (!aborted) host_open = 1'b0;
+    if (write && address == ADDR_CONTROL && !error && !aborted) memory_control = data;
+    if (apply_opened_here && error && apply_reads == 0) apply_open = 1'b0;
+    if (memory_control[9:8] != 2'b00) freeze_used = 1'b1;
+  endfunction
+
+  function automatic void open_apply(input int entry);
+    logic [5:0] length = reference_seen[64 * entry + 63][13:8];
+    apply_open = 1'b1;
+    apply_entry = entry;
+    apply_reads = 0;
+    if ($isunknown(length)) apply_expected = 4;
+    else if (length == 0 || length > N_TAPS) apply_expected = 1;
+    else apply_expected = 2 + (length / 16 > 2 ? 2 : length / 16);
+  endfunction
+
+  function automatic bit pipeline_uses(input int entry);
+    foreach (outstanding[i]) if (int'(strobe_desc[outstanding[i]][14:12]) == entry) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  always @(negedge apb_rst_n) memory_control = '0;
+
+  // Check the reference SRAMs against the host accesses, the applies and the bursts in est
+  always @(negedge est_clk) begin
+    #(PIN_CHECK_DELAY);
+    if (monitors_on && est_rst_n === 1'b1 && scan_mode === 1'b0) check_reference_port();
+  end
 
   function automatic void check_reference_port();
-    logic [1:0] enable = {dut.u_reference.u_ref1.A_MEN, dut.u_reference.u_ref0.A_MEN};
-    logic [1:0] write = {dut.u_reference.u_ref1.A_WEN, dut.u_reference.u_ref0.A_WEN};
-    logic [1:0] read = {dut.u_reference.u_ref1.A_REN, dut.u_reference.u_ref0.A_REN};
-    logic [8:0] address = {enable[1], enable[1] ? dut.u_reference.u_ref1.A_ADDR : dut.u_reference.u_ref0.A_ADDR};
-    bit pipeline = dut.u_reference.ref_read_enable === 1'b1;
-    bit busy = dut.u_reference.apply_busy === 1'b1;
-    int length;
-    if (est_rst_n !== 1'b1) begin
-      for (int i = 0; i < 3; i++) reference_enable_q[i] = '0;
-      apply_seen = 1'b0;
-      return;
-    end
+    logic [1:0] enable;
+    logic [1:0] write;
+    logic [1:0] read;
+    int macro;
+    int word;
+    logic [31:0] data;
+    for (int k = 0; k < 2; k++) {enable[k], write[k], read[k]} = reference_pins[k][43:41];
     if (!$onehot0(enable)) fail($sformatf("both reference SRAMs enabled (%b)", enable));
     if (((write ^ read) & enable) !== enable) fail($sformatf("reference SRAM enabled (%b) with A_WEN %b and A_REN %b", enable, write, read));
-    if (pipeline && (enable !== (dut.u_reference.ref_read_address[8] ? 2'b10 : 2'b01) || write !== 2'b00
-        || address !== dut.u_reference.ref_read_address))
-      fail($sformatf("pipeline read of reference word %0d, SRAMs enabled %b write %b word %0d", dut.u_reference.ref_read_address, enable, write, address));
+    if (enable[0] !== 1'b1 && enable[1] !== 1'b1) return;
+    reference_accesses++;
+    macro = enable[1] === 1'b1;
+    word = 256 * macro + int'(reference_pins[macro][39:32]);
+    data = reference_pins[macro][31:0];
 
-    // Keep two cycles, so that a host access is known by its done pulse
-    for (int i = 2; i > 0; i--) begin
-      reference_enable_q[i] = reference_enable_q[i - 1];
-      reference_pipeline_q[i] = reference_pipeline_q[i - 1];
-      reference_apply_q[i] = reference_apply_q[i - 1];
-      reference_address_q[i] = reference_address_q[i - 1];
-      reference_write_q[i] = reference_write_q[i - 1];
-      reference_data_q[i] = reference_data_q[i - 1];
-    end
-    reference_enable_q[0] = enable;
-    reference_pipeline_q[0] = pipeline;
-    reference_apply_q[0] = busy;
-    reference_address_q[0] = address;
-    reference_write_q[0] = write != 2'b00;
-    reference_data_q[0] = dut.u_reference.u_ref0.A_DIN;
-    if (dut.u_reference.host_start === 1'b1) begin
-      reference_host_write = dut.u_reference.host_write;
-      reference_host_address = dut.u_reference.host_address;
-      reference_host_data = dut.u_reference.host_write_data;
-    end
-
-    // Sort the access of two cycles ago
-    if (reference_enable_q[2] != 2'b00) reference_accesses++;
-    if (dut.u_reference.host_done === 1'b1) begin
-      if (reference_enable_q[2] == 2'b00 || reference_pipeline_q[2] || reference_address_q[2] !== reference_host_address
-          || reference_write_q[2] != reference_host_write || (reference_host_write && reference_data_q[2] !== reference_host_data))
-        fail($sformatf("host %s of reference word %0d answered, but the SRAM access two cycles before was %b word %0d write %0d",
-                       reference_host_write ? "write" : "read", reference_host_address, reference_enable_q[2], reference_address_q[2],
-                       reference_write_q[2]));
-    end else if (reference_enable_q[2] != 2'b00 && !reference_pipeline_q[2]) begin
-      if (!reference_apply_q[2] || reference_write_q[2]) begin
-        fail($sformatf("reference SRAM enabled (%b, word %0d) with no access issued", reference_enable_q[2], reference_address_q[2]));
-      end else begin
-        if (!apply_seen || reference_address_q[2][8:6] != 3'(apply_entry_seen)) begin
-          apply_seen = 1'b1;
-          apply_reads = 0;
-          apply_entry_seen = reference_address_q[2][8:6];
-        end
-        if (reference_address_q[2][5:0] !== (apply_reads == 0 ? 6'd63 : 6'(59 + apply_reads)))
-          fail($sformatf("apply read %0d of entry %0d at word %0d", apply_reads, apply_entry_seen, reference_address_q[2][5:0]));
-        apply_reads++;
-      end
-    end
-
-    // Count the apply reads once the apply is over
-    if (!busy && !reference_apply_q[0] && !reference_apply_q[1] && !reference_apply_q[2] && apply_seen) begin
-      length = sync_length(apply_entry_seen) > N_TAPS ? 0 : sync_length(apply_entry_seen);
-      if (apply_reads != (length == 0 ? 1 : 2 + (length / 16 > 2 ? 2 : length / 16)))
-        fail($sformatf("apply of entry %0d (L = %0d) read %0d reference words", apply_entry_seen, length, apply_reads));
-      apply_seen = 1'b0;
-    end
-  endfunction
-
-  // Check the symbol SRAMs against the writes and host reads issued
-  logic [1:0] symbol_enable_q [3];
-  bit symbol_read_q [3];
-  logic [8:0] symbol_address_q [3];
-  bit symbol_host_store = 1'b0;
-  logic [8:0] symbol_host_address = '0;
-  int pass_store = -1;
-  int pass_writes = 0;
-  bit pass_open = 1'b0;
-
-  always @(negedge est_clk) if (monitors_on && scan_mode === 1'b0) check_symbol_port();
-
-  function automatic void check_symbol_port();
-    logic [1:0] enable = {dut.u_symbol_store.u_sym1.A_MEN, dut.u_symbol_store.u_sym0.A_MEN};
-    logic [1:0] write = {dut.u_symbol_store.u_sym1.A_WEN, dut.u_symbol_store.u_sym0.A_WEN};
-    logic [1:0] read = {dut.u_symbol_store.u_sym1.A_REN, dut.u_symbol_store.u_sym0.A_REN};
-    logic [8:0] address = write[1] ? dut.u_symbol_store.u_sym1.A_ADDR : dut.u_symbol_store.u_sym0.A_ADDR;
-    logic [31:0] data = write[1] ? dut.u_symbol_store.u_sym1.A_DIN : dut.u_symbol_store.u_sym0.A_DIN;
-    logic [8:0] read_address = read[1] ? dut.u_symbol_store.u_sym1.A_ADDR : dut.u_symbol_store.u_sym0.A_ADDR;
-    bit pipeline = dut.u_symbol_store.store_write_enable === 1'b1;
-    if (est_rst_n !== 1'b1) begin
-      for (int i = 0; i < 3; i++) symbol_enable_q[i] = '0;
-      pass_open = 1'b0;
+    // A write belongs to the host write in flight
+    if (write[macro]) begin
+      if (host_open && host_memory == 1 && host_write && host_word == word && host_data === data) host_hits++;
+      else fail($sformatf("reference word %0d written with %h, the host write in flight is %0s word %0d %h", word, data,
+                          host_open && host_memory == 1 && host_write ? "to" : "none,", host_word, host_data));
+      reference_seen[word] = data;
       return;
     end
-    if ((write | read) !== enable || (write & read) !== 2'b00) fail($sformatf("symbol SRAM enables %b with A_WEN %b and A_REN %b", enable, write, read));
 
-    // Follow the apply pass's writes
-    if (dut.u_symbol_store.store_begin === 1'b1) begin
-      if (pass_open && pass_store >= 0 && pass_writes != BURST_SYMBOLS) fail($sformatf("apply pass wrote %0d symbols", pass_writes));
-      pass_open = 1'b1;
-      pass_store = -1;
-      pass_writes = 0;
-    end
-    if (pipeline) begin
-      if (write != 2'b00) begin
-        if (pass_store < 0 && pass_writes == 0) pass_store = write[1];
-        if (write !== (pass_store == 1 ? 2'b10 : 2'b01) || !pass_open) fail($sformatf("symbol write to %b inside a pass that writes store %0d", write, pass_store));
-        if (address !== dut.u_symbol_store.store_write_address || data !== dut.u_symbol_store.store_write_data)
-          fail($sformatf("symbol %0d written at word %0d with %h, issued %h", dut.u_symbol_store.store_write_address, address, data,
-                         dut.u_symbol_store.store_write_data));
-        pass_writes++;
-      end else if (pass_store >= 0) begin
-        fail($sformatf("symbol %0d of the pass that writes store %0d was not written", dut.u_symbol_store.store_write_address, pass_store));
-      end
-    end else if (write != 2'b00) begin
-      fail($sformatf("symbol SRAM written (%b, word %0d) with no write issued", write, address));
-    end
-    if (dut.u_symbol_store.store_end === 1'b1 && pass_open) begin
-      if (pass_store >= 0 && pass_writes != BURST_SYMBOLS) fail($sformatf("apply pass wrote %0d symbols", pass_writes));
-      pass_open = 1'b0;
-    end
-
-    // Match host reads with their done pulse two cycles later
-    for (int i = 2; i > 0; i--) begin
-      symbol_enable_q[i] = symbol_enable_q[i - 1];
-      symbol_read_q[i] = symbol_read_q[i - 1];
-      symbol_address_q[i] = symbol_address_q[i - 1];
-    end
-    symbol_enable_q[0] = read;
-    symbol_read_q[0] = read != 2'b00;
-    symbol_address_q[0] = read_address;
-    if (dut.u_symbol_store.host_start === 1'b1) begin
-      symbol_host_store = dut.u_symbol_store.host_store;
-      symbol_host_address = dut.u_symbol_store.host_address;
-    end
-    symbol_accesses += $countones(enable);
-    if (dut.u_symbol_store.host_done === 1'b1) begin
-      if (!symbol_read_q[2] || symbol_enable_q[2] !== (symbol_host_store ? 2'b10 : 2'b01) || symbol_address_q[2] !== symbol_host_address)
-        fail($sformatf("host read of store %0d word %0d answered, but the SRAM access two cycles before was %b word %0d read %0d",
-                       symbol_host_store, symbol_host_address, symbol_enable_q[2], symbol_address_q[2], symbol_read_q[2]));
-    end else if (symbol_read_q[2]) begin
-      fail($sformatf("symbol SRAM read (%b, word %0d) with no host read issued", symbol_enable_q[2], symbol_address_q[2]));
+    // A read belongs to the host, to an apply or to a burst in est
+    if (host_open && host_memory == 1 && !host_write && host_word == word) begin
+      host_hits++;
+    end else if (apply_open && word == 64 * apply_entry + (apply_reads == 0 ? 63 : 59 + apply_reads)) begin
+      apply_reads++;
+      if (apply_reads >= apply_expected) apply_open = 1'b0;
+    end else if (!pipeline_uses(word / 64)) begin
+      fail($sformatf("reference word %0d read with no host access, apply or burst of entry %0d in flight", word, word / 64));
     end
   endfunction
+
+  // Apply passes into the symbol SRAMs
+  bit pass_open = 1'b0;
+  bit pass_excused = 1'b0;
+  int pass_store = 0;
+  int pass_next = 0;
+  int pass_slot = -1;
+  int passes_since_est_reset = 0;
+  bit slot_applied [MAX_STROBES];
+
+  function automatic int next_apply_slot();
+    foreach (outstanding[i]) begin
+      if (strobe_desc[outstanding[i]][15] === 1'b0 && !slot_applied[outstanding[i]]) return outstanding[i];
+    end
+    return -1;
+  endfunction
+
+  // Check the symbol SRAMs against the apply passes and the host reads
+  always @(negedge est_clk) begin
+    #(PIN_CHECK_DELAY);
+    if (monitors_on && est_rst_n === 1'b1 && scan_mode === 1'b0) check_symbol_port();
+  end
+
+  function automatic void check_symbol_port();
+    logic enable;
+    logic write;
+    logic read;
+    int word;
+    int burst;
+    logic [31:0] data;
+    for (int k = 0; k < 2; k++) begin
+      {enable, write, read} = symbol_pins[k][43:41];
+      if ((write | read) !== enable || (write & read) !== 1'b0) fail($sformatf("sym%0d enabled %b with A_WEN %b and A_REN %b", k, enable, write, read));
+      if (enable !== 1'b1) continue;
+      symbol_accesses++;
+      word = int'(symbol_pins[k][40:32]);
+      data = symbol_pins[k][31:0];
+      if (read === 1'b1) begin
+        if (host_open && host_memory == 2 && host_word == 512 * k + word) host_hits++;
+        else fail($sformatf("sym%0d read at word %0d with no host read of it in flight", k, word));
+        continue;
+      end
+
+      // Follow the pass: word 0 starts one, and the words follow in order into one store
+      if (word == 0) begin
+        if (pass_open && !pass_excused) fail($sformatf("apply pass into sym%0d ended after %0d words", pass_store, pass_next));
+        pass_open = 1'b1;
+        pass_excused = 1'b0;
+        pass_store = k;
+        pass_next = 0;
+        pass_slot = next_apply_slot();
+        if (pass_slot < 0) fail($sformatf("sym%0d written with no captured burst in est", k));
+        else slot_applied[pass_slot] = 1'b1;
+        if (!freeze_used && k != passes_since_est_reset % 2)
+          fail($sformatf("apply pass %0d since the est reset writes sym%0d with no store frozen", passes_since_est_reset, k));
+        passes_since_est_reset++;
+      end
+      if (!pass_open || k != pass_store || word != pass_next) begin
+        fail($sformatf("sym%0d written at word %0d, the pass in flight writes sym%0d word %0d", k, word, pass_store, pass_next));
+        continue;
+      end
+      burst = pass_slot >= 0 ? strobe_burst[pass_slot] : -1;
+      if (exact && burst >= 0 && symbol_block[burst] >= 0 && data !== symbol_word(burst, word))
+        fail($sformatf("burst %0d symbol %0d written as %h, model %h", burst, word, data, symbol_word(burst, word)));
+      pass_next++;
+      if (pass_next == BURST_SYMBOLS) pass_open = 1'b0;
+    end
+  endfunction
+
+  // Check at each record that its burst was read and stored in full
+  function automatic void memory_record(input int slot, input logic [1:0] status);
+    int bank = int'(strobe_index[slot][10]);
+    if (strobe_desc[slot][15] === 1'b1) return;
+    if (bank_owned[bank] && bank_slot[bank] == slot) close_bank(bank);
+    if (status != 2'd0) return;
+    if (!slot_symbols_read[slot]) fail($sformatf("processed record of trigger %0d, but not every symbol of its burst was read", slot + 1));
+    if (!freeze_used && !slot_applied[slot]) fail($sformatf("processed record of trigger %0d with no apply pass into a symbol SRAM", slot + 1));
+  endfunction
+
+  always @(negedge est_rst_n) begin
+    for (int b = 0; b < 2; b++) bank_owned[b] = 1'b0;
+    apply_open = 1'b0;
+    pass_open = 1'b0;
+    passes_since_est_reset = 0;
+    freeze_used = memory_control[9:8] != 2'b00;
+  end
+
+  // An smp reset aborts the bursts in est, whose reads and passes may stop anywhere
+  always @(negedge smp_rst_n) begin
+    for (int b = 0; b < 2; b++) bank_draining[b] = bank_owned[b];
+    pass_excused = 1'b1;
+  end
 
   // Follow writes that the checks could not see
   function automatic void skip_capture_writes(input int bank, input int count);
@@ -2406,11 +2634,25 @@ module bmt_tb;
   endfunction
 
   function automatic void report_memory_checks();
-    $display("memory checks: %0d capture writes, %0d samples not written, %0d trigger locations, %0d capture reads, %0d reference and %0d symbol accesses",
-             capture_writes, capture_skips, memory_strobe_checks, capture_reads, reference_accesses, symbol_accesses);
-    if (capture_writes == 0 || capture_reads == 0 || reference_accesses == 0) fail("the memory checks saw no access");
+    $display("memory checks: %0d SRAM probes, %0d capture writes, %0d samples not written, %0d trigger locations, %0d capture reads, %0d reference and %0d symbol accesses",
+             probes_bound, capture_writes, capture_skips, memory_strobe_checks, capture_reads, reference_accesses, symbol_accesses);
+    if (probes_bound != 8) fail($sformatf("%0d SRAM probes bound, expected 8", probes_bound));
+    if (capture_writes == 0 || capture_reads == 0 || reference_accesses == 0 || symbol_accesses == 0) fail("the memory checks saw no access");
   endfunction
 `else
+  function automatic void memory_strobe(input int slot);
+  endfunction
+
+  function automatic void memory_record(input int slot, input logic [1:0] status);
+  endfunction
+
+  function automatic void memory_access_begin(input bit write, input logic [12:0] address, input logic [31:0] data);
+  endfunction
+
+  function automatic void memory_access_end(input bit write, input logic [12:0] address, input logic [31:0] data, input bit error,
+                                            input bit aborted);
+  endfunction
+
   function automatic void skip_capture_writes(input int bank, input int count);
   endfunction
 
@@ -2419,8 +2661,10 @@ module bmt_tb;
 `endif
 
   // Watchdog
+  realtime watchdog_ns = WATCHDOG_NS;
+
   initial begin
-    #(WATCHDOG_NS);
+    while ($realtime < watchdog_ns) #(watchdog_ns - $realtime);
     $display("ERROR %t watchdog: the run did not finish", $realtime);
     $display("BENCH FAIL");
     $finish;

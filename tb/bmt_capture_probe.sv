@@ -1,0 +1,38 @@
+// Capture SRAM probe
+
+module bmt_capture_probe (
+  input logic A_MEN,
+  input logic A_WEN,
+  input logic A_REN,
+  input logic [8:0] A_ADDR,
+  input logic [31:0] A_DIN,
+  input logic B_MEN,
+  input logic B_WEN,
+  input logic B_REN,
+  input logic [8:0] B_ADDR
+);
+
+  int number = -1;
+
+  // Take the macro's number from its instance name, which flattening keeps
+  function automatic int macro_number(input string path, input string stem);
+    byte digit;
+    for (int i = path.len() - stem.len() - 1; i >= 0; i--) begin
+      digit = path.getc(i + stem.len());
+      if (path.substr(i, i + stem.len() - 1) == stem && digit >= "0" && digit <= "9") return digit - "0";
+    end
+    return -1;
+  endfunction
+
+  initial begin
+    number = macro_number($sformatf("%m"), "u_cb");
+    if (number > 3) number = -1;
+    bmt_tb.probe_bound($sformatf("%m"), "u_cb", number);
+  end
+
+  // Sample the pins in the middle of each cycle
+  always @(negedge bmt_tb.smp_clk) if (number >= 0) bmt_tb.capture_write_pins[number] = {A_MEN, A_WEN, A_REN, A_ADDR, A_DIN};
+
+  always @(negedge bmt_tb.est_clk) if (number >= 0) bmt_tb.capture_read_pins[number] = {B_MEN, B_WEN, B_REN, B_ADDR};
+
+endmodule

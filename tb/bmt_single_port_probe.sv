@@ -1,0 +1,40 @@
+// Single-port SRAM probe
+
+module bmt_single_port_probe #(
+  parameter int ADDRESS_BITS = 8,
+  parameter bit SYMBOL_STORE = 1'b0
+) (
+  input logic A_MEN,
+  input logic A_WEN,
+  input logic A_REN,
+  input logic [ADDRESS_BITS-1:0] A_ADDR,
+  input logic [31:0] A_DIN
+);
+
+  int number = -1;
+  string stem;
+
+  // Take the macro's number from its instance name, which flattening keeps
+  function automatic int macro_number(input string path, input string stem);
+    byte digit;
+    for (int i = path.len() - stem.len() - 1; i >= 0; i--) begin
+      digit = path.getc(i + stem.len());
+      if (path.substr(i, i + stem.len() - 1) == stem && digit >= "0" && digit <= "9") return digit - "0";
+    end
+    return -1;
+  endfunction
+
+  initial begin
+    stem = SYMBOL_STORE ? "u_sym" : "u_ref";
+    number = macro_number($sformatf("%m"), stem);
+    if (number > 1) number = -1;
+    bmt_tb.probe_bound($sformatf("%m"), stem, number);
+  end
+
+  // Sample the pins in the middle of each est_clk cycle
+  always @(negedge bmt_tb.est_clk) begin
+    if (number >= 0 && !SYMBOL_STORE) bmt_tb.reference_pins[number] = {A_MEN, A_WEN, A_REN, 9'(A_ADDR), A_DIN};
+    if (number >= 0 && SYMBOL_STORE) bmt_tb.symbol_pins[number] = {A_MEN, A_WEN, A_REN, 9'(A_ADDR), A_DIN};
+  end
+
+endmodule
