@@ -64,11 +64,14 @@ reaches the write address minus two, and it is checked in every run. Every
 run also checks that ``apb_pslverr`` is low in each cycle in which
 ``apb_pready`` is low.
 
-Built with the define MEMORY_CHECKS, seven of the runs also check every
-SRAM's enables against the accesses that its wrapper issues (the Memories
-section of the specification). They reach into the design, so they are not
-run on netlists, and the sign-off bench is built without them because its
-mutant runs flatten the hierarchy. No CI run runs them.
+The sign-off command's extra bench is built with the define MEMORY_CHECKS,
+so its seven runs also check the pins of every SRAM against the ports (the
+Memories section of the specification): each sample written once at its
+address, reads only of owned and written samples, reference writes only by
+the host, reads only for a host access, an apply or a burst in est, and whole
+apply passes into the symbol stores. Probes bound into the macro models take
+the pins, so the checks also run in the mutant runs on the flattened design.
+They do not run on netlists.
 
 Project scripts
 ---------------
