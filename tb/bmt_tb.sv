@@ -2467,8 +2467,8 @@ module bmt_tb;
     if (host_open && !error && !aborted) begin
       if (host_write && host_hits != 1)
         fail($sformatf("host write of reference word %0d made %0d SRAM writes", host_word, host_hits));
-      if (!host_write && host_hits == 0)
-        fail($sformatf("host read of %s word %0d made no SRAM read", host_memory == 1 ? "reference" : "symbol", host_word));
+      if (!host_write && host_hits == 0 && host_memory == 1) fail($sformatf("host read of reference word %0d made no SRAM read", host_word));
+      if (!host_write && host_hits == 0 && host_memory == 2) fail($sformatf("host read of symbol word %0d made no SRAM read", host_word));
     end
     // An access cut by the APB reset may still reach the SRAM, so its window stays open until the next access
     if (!aborted) host_open = 1'b0;
