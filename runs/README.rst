@@ -29,6 +29,7 @@ views_check                     4482462  views      n/a         n/a      n/a    
 reset_trees (dropped)           n/a      g. route   -0.225 cap  -0.337   +0.157   not run   not run 1,893,750
 closure_no_band (failed)        8b5f6f4  g. route   +0.351 est  0.000    +0.103   3 edges   not run not read
 closure                         dfa1975  routed     +0.261      0.000    +0.077   0 edges   0       1,896,905
+clean_signoff (PASS)            1a38a27  sign-off   +0.261      0.000    +0.077   0 edges   0       1,896,905
 integration_checks              1af2705  checks     n/a         n/a      n/a      n/a       n/a     n/a
 =============================== ======== ========== =========== ======== ======== ========= ======= ============
 
@@ -46,7 +47,10 @@ integration notes, with the sign-off command's power and drop checks, and its
 OCC check fails at the slow corner. Its record is Integration checks on the
 layout of commit 1af2705.
 
-The record Closure of the revised RTL holds the last three rows. The
+The record Closure of the revised RTL holds the reset_trees,
+closure_no_band and closure rows. The clean_signoff row is the release run
+of the same layout, rebuilt from a clean checkout; its record is
+Clean-checkout sign-off. The
 reset_trees variant was a flow change that was not kept, so it has no
 commit, and it stopped after the tree's repair, which its slack and area come
 from. The closure row gives the sign-off command's slack and electrical

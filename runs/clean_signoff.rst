@@ -48,12 +48,23 @@ its record in a release run.
    (4 minutes, all passed) renewed those figures (commit 1a38a27).
 
 5. ``git pull`` to commit 1a38a27 and ``make signoff SIGNOFF_FLAGS=--release``
-   again, with every stage of the flow up to date.
+   again, with every stage of the flow up to date. It started at 19:16 and
+   the sign-off command ended after 33 minutes with::
 
-Results of the release run of step 3
-------------------------------------
+       PASS  record       23 of 23 items passed, 0 s
+       SIGNOFF PASS bmt: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-All checks but the record passed. The release skips the kit's extra DRC
+   Every figure equals that of step 3. This is the sign-off of release 1.0.
+
+The wall time from the empty folder to the GDS was 7 minutes 49 seconds, and
+each release run of the sign-off command took 33 to 38 minutes on this
+machine with the other work beside it. The figures agree with the README.
+
+Results of the release runs
+---------------------------
+
+Steps 3 and 5 gave the same figures, and in step 3 all checks but the
+record passed. The release skips the kit's extra DRC
 rules on a design of over 10,000 cells, and density was not checked.
 
 ============= ========= =====================================================
