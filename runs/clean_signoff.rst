@@ -54,7 +54,10 @@ its record in a release run.
        PASS  record       23 of 23 items passed, 0 s
        SIGNOFF PASS bmt: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-   Every figure equals that of step 3. This is the sign-off of release 1.0.
+   The project's checks that follow in the same make passed as well, and
+   the make ended with ``sign-off and the project's checks passed`` after
+   34 minutes 40 seconds. Every figure equals that of step 3. This is the
+   sign-off of release 1.0.
 
 The wall time from the empty folder to the GDS was 7 minutes 49 seconds, and
 each release run of the sign-off command took 33 to 38 minutes on this
