@@ -518,6 +518,7 @@ def estimate(memory, start, entry, estimator=frequency_estimate):
         "evm": evm,
         "verdict": verdict,
         "shifts": (trace.get("coarse_shift"), trace.get("fine_shift"), shift),
+        "residual_sum": (mean_i, mean_q),
         "turns": trace.get("turns"),
     }
     return details, store

@@ -37,6 +37,11 @@ OFFSET_PLAN = [
     (-1 / 120, {"rms": WEAK_RMS}),
 ]
 
+# Strong quadrature case: on-time RMS, carrier phase in degrees and offset in rad a symbol
+STRONG_RMS = 26000.0
+STRONG_PLAN = [(0, 88.0, 0.004), (0, -91.0, -0.006), (2, 93.0, 0.0)]
+RESIDUAL_BITS = 20
+
 # Short entries and frequency offsets in rad a symbol
 SHORT_PLAN = [(0, 0.0), (1, 0.012), (1, -0.017), (2, 0.012), (2, -0.017)]
 
@@ -372,6 +377,30 @@ def case_short_preamble(stream, entries, n_taps):
     stream.noise(TAIL, 0.0)
 
 
+def case_strong_quadrature(stream, entries, n_taps):
+    # Send strong bursts at a carrier phase near +-90 degrees, so that the residual sum
+    # of the phase pass leaves 20 bits in Q alone.
+    sigma = None
+    previous = None
+    for entry_number, degrees, omega in STRONG_PLAN:
+        entry = entries[entry_number]
+        channel = random_channel(stream.rng, entry["modulation"], rms=STRONG_RMS, snr=32.0,
+                                 phase=math.radians(degrees), omega=omega)
+        if previous is None:
+            stream.config(entry_number, entry["threshold"])
+            sigma = noise_sigma(channel)
+            stream.noise(LEAD_IN, sigma)
+        elif entry_number != previous:
+            stream.noise(GUARD, sigma)
+            stream.config(entry_number, entry["threshold"])
+            stream.noise(APPLY_CLEARANCE + 40, sigma)
+        else:
+            stream.noise(GUARD, sigma)
+        sigma = stream.burst(entry_number, entry, entry["modulation"], channel)
+        previous = entry_number
+    stream.noise(TAIL, sigma)
+
+
 CASES = {
     "workload": (101, case_workload),
     "reconfig": (102, case_reconfig),
@@ -380,6 +409,7 @@ CASES = {
     "frequency_offset": (105, case_frequency_offset),
     "short_preamble": (106, case_short_preamble),
     "long_run": (107, case_long_run),
+    "strong_quadrature": (108, case_strong_quadrature),
 }
 
 PURPOSES = {
@@ -388,6 +418,8 @@ PURPOSES = {
                         f"(RMS {WEAK_RMS:.0f}) whose lag sums and residual sum need no normalizing shift",
     "short_preamble": "preambles of P = 1, 2 and 3 symbols (L = P) in a silent stream: delta 0 for P = 1, "
                       "the lag-1 angle for P = 2, the fine lag D = 2 for P = 3",
+    "strong_quadrature": f"bursts of P = 60 at RMS {STRONG_RMS:.0f} near +-90 degrees, whose residual sum "
+                         f"leaves {RESIDUAL_BITS} bits in Q while I fits",
     "long_run": f"{10 * LONG_RUN_REPEATS} back-to-back bursts of entry 5 with {GUARD}-sample guards, "
                 "every burst captured, banks alternating, for the latency growth check",
 }
@@ -469,6 +501,21 @@ def check_short_preambles(stream, result, entries):
               f"shifts {details['shifts']}")
         if abs(delta - expected) > SHORT_TOLERANCE or (length == 1 and delta != 0):
             problems.append(f"short_preamble: P={length} delta {delta}, the rule of P gives {expected:.1f}")
+    return problems
+
+
+def check_strong_quadrature(stream, result):
+    problems = []
+    for burst, details in zip(stream.bursts, result["details"]):
+        sum_i, sum_q = details["residual_sum"]
+        in_phase_fits = model.fits(sum_i, RESIDUAL_BITS)
+        quadrature_fits = model.fits(sum_q, RESIDUAL_BITS)
+        print(f"  residual sum I {sum_i:+9d} ({'fits' if in_phase_fits else 'wide'}), Q {sum_q:+9d} "
+              f"({'fits' if quadrature_fits else 'wide'}) of {RESIDUAL_BITS} bits, shift {details['shifts'][2]}, "
+              f"gain {details['gain']}")
+        if not in_phase_fits or quadrature_fits:
+            problems.append(f"strong_quadrature: burst at line {burst['peak']} has residual sum ({sum_i}, {sum_q}), "
+                            f"expected I within {RESIDUAL_BITS} bits and Q beyond")
     return problems
 
 
@@ -595,6 +642,8 @@ def main():
             problems += check_short_preambles(stream, result, case_entries)
         if name == "long_run":
             problems += check_long_run(stream, result)
+        if name == "strong_quadrature":
+            problems += check_strong_quadrature(stream, result)
 
         write_case(os.path.join(arguments.out, name), stream, case_reference, result)
         if name == "short":

@@ -1355,7 +1355,7 @@ module bmt_tb;
 
   // Several cases, each after an est and smp reset
   task automatic run_cases();
-    string names [4] = '{"reconfig", "full_length", "frequency_offset", "short_preamble"};
+    string names [5] = '{"reconfig", "full_length", "frequency_offset", "short_preamble", "strong_quadrature"};
     int strobes;
     int equal;
     foreach (names[i]) begin
