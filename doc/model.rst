@@ -102,8 +102,8 @@ wrapping. It asserts that D·c and the unwrapped angle fit 22 bits and that
 the turn index lies within ±20, so a case that breaks these widths stops the
 generator. The division by D rounds halves away from zero. P = 1 gives Δ = 0
 and P = 2 the lag-1 angle, without a fine sum. Each burst's details carry the
-normalizing shifts of the coarse sum, the fine sum and the residual sum, and
-the turn index, which the generator prints. ``estimate`` accepts another
+normalizing shifts of the coarse sum, the fine sum and the residual sum, the
+residual sum itself and the turn index, which the generator prints. ``estimate`` accepts another
 estimator in place of this one, which the figure script uses to run the same
 pass chain with other estimates.
 
@@ -121,7 +121,7 @@ level.
 Cases for the estimate
 ----------------------
 
-Three cases cover the estimate and its deadline. frequency_offset sends
+Four cases cover the estimate and its deadline. frequency_offset sends
 bursts of entry 5 at ±1/60, ±1/49 and ±1/48 cycle a symbol, where the turn
 index is ±1, and a weak burst at an on-time RMS of 320. That level is just
 above about 313, below which the gain c0 stays at 131,071, and it leaves
@@ -131,8 +131,11 @@ normalized 0.57 at 1/60 and 0.40 at 1/48. short_preamble has its own
 reference with entries of P = 1, 2 and 3, each all sync word, in a stream that
 is silent outside the bursts, since a sync word that short can't tell noise
 from a burst. long_run holds 100 back-to-back bursts with 16-sample guards
-for the check that neither latency grows from burst to burst. The document
-Test cases gives the contents of each folder.
+for the check that neither latency grows from burst to burst.
+strong_quadrature sends P = 60 bursts at an on-time RMS of 26,000 near ±90
+degrees, so that the residual sum is wider than 20 bits in Q while I fits,
+and the generator checks that condition on every burst. The document Test
+cases gives the contents of each folder.
 
 Test signals
 ------------

@@ -45,13 +45,14 @@ backpressure ``rec_tready`` held low for long stretches: record order, the FIFO
              lost peaks while the descriptor handshake is busy, and the lost
              counts held at their saturation values (127 at the trigger, 255 in
              the record) after 295 lost peaks.
-cases        Four cases in turn, each after a reset. Changes of L and of the
+cases        Five cases in turn, each after a reset. Changes of L and of the
              reference entry between bursts, an APPLY during a burst, and a
              reconfiguration directly after a full-power burst. A sync word of
              L = N_TAPS symbols, which uses every tap and the last word of the
              delay line. Frequency offsets of ±1/60, ±1/49 and ±1/48 cycle a
-             symbol, a burst at the weakest level before the gain saturates, and
-             preambles of one to three symbols.
+             symbol, a burst at the weakest level before the gain saturates,
+             preambles of one to three symbols, and strong bursts near ±90
+             degrees whose residual sum is wider than 20 bits in Q alone.
 freeze       A store frozen during sustained bursts, all 512 words read over APB
              and compared with the model's burst, and the STOREn status.
 long_run     One hundred back-to-back bursts. Checks every record exactly and that
