@@ -14,18 +14,8 @@ module bmt_capture_probe (
 
   int number = -1;
 
-  // Take the macro's number from its instance name, which flattening keeps
-  function automatic int macro_number(input string path, input string stem);
-    byte digit;
-    for (int i = path.len() - stem.len() - 1; i >= 0; i--) begin
-      digit = path.getc(i + stem.len());
-      if (path.substr(i, i + stem.len() - 1) == stem && digit >= "0" && digit <= "9") return digit - "0";
-    end
-    return -1;
-  endfunction
-
   initial begin
-    number = macro_number($sformatf("%m"), "u_cb");
+    number = bmt_tb.macro_number($sformatf("%m"), "u_cb");
     if (number > 3) number = -1;
     bmt_tb.probe_bound($sformatf("%m"), "u_cb", number);
   end

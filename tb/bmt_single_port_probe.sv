@@ -14,19 +14,9 @@ module bmt_single_port_probe #(
   int number = -1;
   string stem;
 
-  // Take the macro's number from its instance name, which flattening keeps
-  function automatic int macro_number(input string path, input string stem);
-    byte digit;
-    for (int i = path.len() - stem.len() - 1; i >= 0; i--) begin
-      digit = path.getc(i + stem.len());
-      if (path.substr(i, i + stem.len() - 1) == stem && digit >= "0" && digit <= "9") return digit - "0";
-    end
-    return -1;
-  endfunction
-
   initial begin
     stem = SYMBOL_STORE ? "u_sym" : "u_ref";
-    number = macro_number($sformatf("%m"), stem);
+    number = bmt_tb.macro_number($sformatf("%m"), stem);
     if (number > 1) number = -1;
     bmt_tb.probe_bound($sformatf("%m"), stem, number);
   end

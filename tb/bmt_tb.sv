@@ -2283,6 +2283,16 @@ module bmt_tb;
   bind RM_IHPSG13_1P_256x32_c2_bm_bist bmt_single_port_probe #(.ADDRESS_BITS(8), .SYMBOL_STORE(1'b0)) reference_probe (.*);
   bind RM_IHPSG13_1P_512x32_c2_bm_bist bmt_single_port_probe #(.ADDRESS_BITS(9), .SYMBOL_STORE(1'b1)) symbol_probe (.*);
 
+  // Take a macro's number from its probe's instance path, which flattening keeps
+  function automatic int macro_number(input string path, input string stem);
+    byte digit;
+    for (int i = path.len() - stem.len() - 1; i >= 0; i--) begin
+      digit = path.getc(i + stem.len());
+      if (path.substr(i, i + stem.len() - 1) == stem && digit >= "0" && digit <= "9") return digit - "0";
+    end
+    return -1;
+  endfunction
+
   function automatic void probe_bound(input string path, input string stem, input int number);
     probes_bound++;
     if (number < 0) fail($sformatf("SRAM probe %s: no %s number in its path", path, stem));
