@@ -97,7 +97,7 @@ $(STAMP_DIR)/final.sha: $(FLOW_DIR)/4_5_eco.odb
 ROUTE_STAGES := 4_1_cts 4_2_repair 4_3_groute 4_4_route 4_5_eco 5_final
 $(foreach stage,$(ROUTE_STAGES),$(FLOW_DIR)/$(stage).odb): private THREADS = $(ROUTE_THREADS)
 
-.PHONY: cts groute route eco final gds views views-check views-check-bad sdf runs-picture check-clocks check-clocks-bad lockup-timing signoff
+.PHONY: cts groute route eco final gds views views-check views-check-bad sdf runs-picture check-clocks check-clocks-bad lockup-timing scan-enable-timing signoff
 
 # Clock tree and the timing repair behind it
 cts: $(FLOW_DIR)/4_2_repair.odb
@@ -210,6 +210,13 @@ lockup-timing: $(CLOCK_DB) flow/lockup_timing.tcl
 	    $(PNR_RUN) flow/lockup_timing.tcl > $(FLOW_DIR)/logs/lockup_timing.log 2>&1; status=$$?; \
 	    grep "^shift_\|^FAIL\|^Error" $(FLOW_DIR)/logs/lockup_timing.log; exit $$status
 
+# Setup and hold of scan_en in shift, on the routed layout at both corners, and its window at the pin
+scan-enable-timing: private THREADS = $(ROUTE_THREADS)
+scan-enable-timing: $(CLOCK_DB) scripts/scan_enable_timing.tcl
+	CHECK_DB=$(CLOCK_DB) SCAN_ENABLE_REPORT=$(FLOW_DIR)/reports/5_scan_enable_timing.txt \
+	    $(PNR_RUN) scripts/scan_enable_timing.tcl > $(FLOW_DIR)/logs/scan_enable_timing.log 2>&1; status=$$?; \
+	    grep "^shift_\|^FAIL\|^Error" $(FLOW_DIR)/logs/scan_enable_timing.log; exit $$status
+
 # Full sign-off: the layout to GDS, the sign-off command and the project's own checks
 # Each step has a line of its own and notes its failure, so that every step runs and
 # make -n runs none of them.
@@ -224,6 +231,7 @@ signoff: final
 	$(MAKE) check-floorplan CHECK_DB=$(FLOW_DIR)/5_final.odb || echo "check-floorplan" >> $(SIGNOFF_FAILED)
 	$(MAKE) occ-check scan-check xcheck latency-check OCC_NETLIST=$(FINAL_NETLIST) SCAN_NETLIST=$(FINAL_NETLIST) \
 	    XCHECK_NETLIST=$(FINAL_NETLIST) LATENCY_NETLIST=$(FINAL_NETLIST) || echo "netlist checks" >> $(SIGNOFF_FAILED)
+	$(MAKE) scan-enable-timing || echo "scan-enable-timing" >> $(SIGNOFF_FAILED)
 	$(MAKE) occ-timed || echo "occ-timed" >> $(SIGNOFF_FAILED)
 	$(MAKE) views-check || echo "views-check" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "sign-off failed in:"; cat $(SIGNOFF_FAILED); exit 1; fi

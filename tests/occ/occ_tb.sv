@@ -147,11 +147,9 @@ module occ_tb;
     end
   endtask
 
-  // Fall of scan_en from the scan_clk rise at the pin, over its window of 5 to 20 ns and on
-  // to the end of the period
-  // A change within the tree's insertion delay of the rise reaches the flop that records
-  // the fall at its clock edge, so the window starts clear of it.
-  realtime offsets[12] = '{5.0, 6.5, 8.0, 10.0, 12.0, 14.0, 16.0, 18.0, 20.0, 24.5, 31.0, 39.5};
+  // Fall and rise of scan_en from the scan_clk rise at the pin, over its window of 1.5 to
+  // 20.5 ns, closely in its first ns
+  realtime offsets[12] = '{1.5, 1.75, 2.0, 2.25, 2.5, 4.0, 6.0, 8.5, 11.0, 14.0, 17.0, 20.5};
   int cases = 0;
 
   // Annotate the routed layout's delays
