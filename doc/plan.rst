@@ -438,11 +438,9 @@ a counter then opens the fast gate for exactly two cycles (a launch and a
 capture pulse). The fast pulses can't merge with a shift pulse, because they
 begin only after a scan_clk rise that the scan gate did not pass. The tester
 must hold scan_en low for at least three scan_clk periods, and change it
-between 5 and 20 ns after a rising edge of scan_clk at the block's pin. Every
-mode holds scan_en constant, so no timing check covers its changes, and a
-change within the insertion delay of scan_clk (about 1.7 ns at the slow
-corner) would reach the flop that records the fall at its own clock edge. The OCC's control
-flops run on the ungated clocks and are on no chain.
+between 1.5 and 20.5 ns after a rising edge of scan_clk at the block's pin
+(see Timing modes). The OCC's control flops run on the ungated clocks and are
+on no chain.
 
 Eight chains of mux-D scan flops are stitched by location after placement
 (see Scan chains). The synchronizers' first stages and the OCC's flops stay
@@ -549,6 +547,48 @@ within 1.2 ns (3% of 40 ns) of the mean arrival of all port registers. The est
 and smp trees reach their sinks through the scan gate of their OCC and the
 APB tree through the clock mux, so the three trees are balanced in shift to
 about 1 ns.
+
+Timing modes
+------------
+
+Each mode has its own constraints, with the port budgets of the Interface
+section counted from the mean clock arrival of the layout.
+
+======== ========================== ============================================
+mode     case analysis              timed
+======== ========================== ============================================
+func     scan_mode 0, scan_en 0     est_clk, smp_clk and apb_clk, crossings
+capture  scan_mode 1, scan_en 0     est_clk and smp_clk at full rate, the APB
+                                    domain on scan_clk, crossings
+shift    scan_mode 1, both fast     every register on scan_clk, scan_en with
+         gates held off             its budget of 0 to 20 ns
+======== ========================== ============================================
+
+scan_en changes only at the boundaries between shift and capture, and it is
+timed in shift. There every scan flop, both OCC scan gates, the two OCC flops
+that record its fall and the test enables of the four functional clock gates
+run on scan_clk, so each change is checked for hold against the scan_clk rise
+before it and for setup against the rise after it, at both corners. The fall
+must also reach every scan flop before the first capture pulse. That pulse
+comes at least three fast-clock cycles after the scan_clk rise at which the
+OCC records the fall, so the setup check at that rise is the stricter one.
+func and capture hold scan_en low, because it stays low in capture from that
+rise until after the last pulse. A free scan_en in capture would put scan_clk
+and the fast clock on each OCC's OR gate at once, and its 20 ns budget would
+meet the one-period bound of the scan_clk to fast-clock requests, which
+describes no transfer of the design.
+
+The shift mode holds both OCCs' fast gates off at their enable pins. Their
+pulse counters run on the free fast clocks, which a constant on the ports
+does not reach, and they open the gates only after a recorded fall of
+scan_en, in capture.
+
+The budget of scan_en puts its window at the pin at the mean arrival of
+scan_clk in shift plus 0 to 20 ns. On the layout of commit dfa1975 this is
+1.378 to 21.523 ns after the scan_clk rise at the slow corner and 0.611 to
+20.675 ns at the fast corner (``make scan-enable-timing``). The tester
+changes scan_en between 1.5 and 20.5 ns after a rising edge of scan_clk at
+the pin, which lies inside both.
 
 Floorplan
 ---------
