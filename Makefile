@@ -61,6 +61,13 @@ floorplan: $(FLOW_DIR)/2_floorplan.odb
 $(FLOW_DIR)/2_floorplan.odb: $(STAMP_DIR)/floorplan.sha
 	$(PNR_RUN) flow/floorplan.tcl > $(FLOW_DIR)/logs/2_floorplan.log 2>&1 || (tail -30 $(FLOW_DIR)/logs/2_floorplan.log; exit 1)
 
+# Pin table from the pins of release 1.0, whose final DEF RELEASE_DEF names
+.PHONY: pin-table
+pin-table: scripts/pin_table.tcl
+	@test -n "$(RELEASE_DEF)" || { echo "pin-table needs RELEASE_DEF, the final DEF of release 1.0"; exit 1; }
+	tclsh scripts/pin_table.tcl $(RELEASE_DEF) > flow/pins.tsv.new
+	mv flow/pins.tsv.new flow/pins.tsv
+
 # Global placement
 place: $(FLOW_DIR)/3_1_place.odb
 $(FLOW_DIR)/3_1_place.odb: $(STAMP_DIR)/place.sha
