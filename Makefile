@@ -32,7 +32,7 @@ all: detail picture timing
 STAMP_DIR = $(FLOW_DIR)/stamps
 STAMP_synth = $(RTL) $(SDC) $(SETTINGS) $(SYNTH_SCRIPT)
 STAMP_floorplan = $(FLOW_DIR)/1_synth.v $(SETTINGS) $(LAYOUT_HOOKS) flow/load.tcl flow/floorplan.tcl \
-                  flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl flow/grid.tcl
+                  flow/macros.tcl flow/pins.tcl flow/pins.tsv flow/scan_swap.tcl flow/grid.tcl
 STAMP_place = $(FLOW_DIR)/2_floorplan.odb flow/global_place.tcl
 STAMP_stitch = $(FLOW_DIR)/3_1_place.odb flow/scan_stitch.tcl
 STAMP_detail = $(FLOW_DIR)/3_2_scan.odb flow/detail_place.tcl

@@ -34,3 +34,18 @@ proc microns {value} {
 proc dbu {value} {
     expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}
 }
+
+proc read_pin_table {} {
+    set handle [open flow/pins.tsv]
+    set table [dict create]
+    foreach line [split [read $handle] "\n"] {
+        set fields [split $line "\t"]
+        if {$line eq "" || [string index $line 0] eq "#" || [lindex $fields 0] eq "port"} {
+            continue
+        }
+        lassign $fields port side layer position
+        dict set table $port [list $side $layer $position]
+    }
+    close $handle
+    return $table
+}
