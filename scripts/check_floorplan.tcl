@@ -159,6 +159,49 @@ if {!$wrong_side} {
     pass "[llength [$block getBTerms]] pins on their sides"
 }
 
+# Pin positions and layers against the pin table
+set pin_table [read_pin_table]
+set misplaced 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {![dict exists $pin_table $name]} {
+        fail "pin $name has no row in the pin table"
+        incr misplaced
+        continue
+    }
+    lassign [dict get $pin_table $name] side layer position
+    set layers [lsort -unique [concat {*}[lmap bpin [$bterm getBPins] {
+        lmap box [$bpin getBoxes] { [$box getTechLayer] getName }
+    }]]]
+    if {$layers ne $layer} {
+        fail "pin $name is on '$layers', not $layer as in the pin table"
+        incr misplaced
+    }
+    set box [$bterm getBBox]
+    if {$side eq "bottom"} {
+        set axis x
+        set along [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    } else {
+        set axis y
+        set along [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    if {abs($along - [dbu $position]) > 1} {
+        fail [format "pin %s is at %s = %.3f um on the %s edge, not %.2f um as in the pin table" \
+            $name $axis [microns $along] $side $position]
+        incr misplaced
+    }
+}
+dict for {name row} $pin_table {
+    if {[$block findBTerm $name] eq "NULL"} {
+        fail "the pin table names $name, which is not a port"
+        incr misplaced
+    }
+}
+if {!$misplaced} {
+    pass "[dict size $pin_table] pins at their positions and layers of the pin table"
+}
+
 # Routing layers
 set top_layer [lindex $routing_layers end]
 set tech [ord::get_db_tech]

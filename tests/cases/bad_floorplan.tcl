@@ -29,6 +29,17 @@ odb::dbBox_destroy $box
 odb::dbBox_create $pin $layer $middle [expr {[$die yMax] - $height}] [expr {$middle + $width}] [$die yMax]
 puts "ddc_tdata\[0\] moved to the north edge"
 
+# Move the record ready pin four tracks north along its own edge
+set pin [lindex [[$block findBTerm rec_tready] getBPins] 0]
+set box [lindex [$pin getBoxes] 0]
+set layer [$box getTechLayer]
+set tracks [[$block findTrackGrid $layer] getGridY]
+set shift [expr {4 * ([lindex $tracks 1] - [lindex $tracks 0])}]
+set corners [list [$box xMin] [expr {[$box yMin] + $shift}] [$box xMax] [expr {[$box yMax] + $shift}]]
+odb::dbBox_destroy $box
+odb::dbBox_create $pin $layer {*}$corners
+puts "rec_tready moved four tracks north"
+
 # Take the scan input of chain 7 off its chain
 set port [$block findBTerm {scan_in[7]}]
 $port disconnect
