@@ -36,6 +36,14 @@ report_scenes groute_repair
 global_route -start_incremental
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
 detailed_placement
+
+# Drop the congestion markers of the earlier routes before the last one
+# The router copies every stored marker into a later congestion report, so a first route's
+# overflow that the repairs have since cleared would still stop the stage.
+set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+if {$markers ne "NULL"} {
+    odb::dbMarkerCategory_destroy $markers
+}
 file delete -force $congestion_report
 global_route -end_incremental
 
