@@ -68,6 +68,11 @@ pin-table: scripts/pin_table.tcl
 	tclsh scripts/pin_table.tcl $(RELEASE_DEF) > flow/pins.tsv.new
 	mv flow/pins.tsv.new flow/pins.tsv
 
+# Pin positions of the integration notes, from the pin table
+.PHONY: pin-doc
+pin-doc: flow/pins.tsv scripts/pin_doc.tcl
+	tclsh scripts/pin_doc.tcl doc/integration.rst
+
 # Global placement
 place: $(FLOW_DIR)/3_1_place.odb
 $(FLOW_DIR)/3_1_place.odb: $(STAMP_DIR)/place.sha

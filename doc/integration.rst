@@ -19,34 +19,311 @@ Pins
 ----
 
 All signal pins lie on the die's edge, and the supply pins are the TopMetal1
-stripes of the power grid. The flow's pin script fixes each port's edge and
-layer, and the pin placer chooses the position along the edge from the
-placement, so the positions move from one layout to the next. Read them from
-the LEF view of the final layout.
+stripes of the power grid. Every signal pin has a fixed position, which the
+floorplan takes from the pin table of the flow, so a rebuild of the block
+does not move it. On each edge the ports follow the order of the section
+Ports of the document Interface, from south to north on the west and east
+edges and from west to east on the south edge, and every bus rises with its
+bit index. Every pin shape is 0.20 µm wide along the edge and reaches 0.72 µm
+into the die, with its centre on a routing track of its layer.
 
-================ ====== ===================================================== =====
-edge             layer  ports                                                 count
-================ ====== ===================================================== =====
-west             Metal3 ``ddc_tdata[31:0]``, ``ddc_tvalid``                   33
-east             Metal3 ``acq_trigger``, ``acq_index[10:0]``,                 96
+================ ====== ===================================================== ===== ======================
+edge             layer  ports                                                 count span (µm)
+================ ====== ===================================================== ===== ======================
+west             Metal3 ``ddc_tdata[31:0]``, ``ddc_tvalid``                   33    y = 659.82 to 692.58
+east             Metal3 ``acq_trigger``, ``acq_index[10:0]``,                 96    y = 301.14 to 459.90
                         ``acq_desc[15:0]``, ``acq_arm``, ``acq_holdoff``,
                         ``rec_tdata[63:0]``, ``rec_tvalid``, ``rec_tready``
-south            Metal2 ``est_clk``, ``smp_clk``, ``apb_clk``, ``scan_clk``,  107
-                        ``est_rst_n``, ``smp_rst_n``, ``apb_rst_n``,
+south            Metal2 ``est_clk``, ``smp_clk``, ``apb_clk``, ``scan_clk``,  107   x = 1,753.44 to
+                        ``est_rst_n``, ``smp_rst_n``, ``apb_rst_n``,                2,044.32
                         ``apb_*``, ``scan_*``
-================ ====== ===================================================== =====
+================ ====== ===================================================== ===== ======================
 
-The LEF written from the layout of commit 1af2705 holds these 236 signal
-pins and the two supply pins, on the edges and layers of the table. On that
-layout the west pins lie between y = 247 and 1,071 µm, south of the capture
-SRAMs, and the east pins between y = 298 and 589 µm, south of the SRAM
-column in the north-east corner. The south pins spread from x = 21 to
-2,071 µm, with the four clocks and three resets close together between
-x = 1,748 and 1,774 µm. Every input drives one buffer or register next to
-its pin, and every output comes from one.
+The west pins lie south of the capture SRAMs, and the east pins south of the
+SRAM column in the north-east corner. On the south edge the four clocks and
+three resets lie together between x = 1,753.44 and 1,768.80 µm. Every input
+drives one buffer or register next to its pin, and every output comes from
+one.
 
 The LEF blocks Metal1 to TopMetal1 over the whole die, apart from the pins,
 so you can route over the block on TopMetal2 only.
+
+Pin positions
+-------------
+
+Release 1.0 had the positions that the pin placer chose from its placement.
+Only ``scan_in`` was in bit order, the acq and rec pins were mixed on the
+east edge, and the scan pins were spread over the whole south edge. The
+fixed positions keep those of release 1.0 for the most pins that the order
+allows, and move each of the others along its own edge as little as the
+order allows. The scan pins moved farthest, to the east end of the south
+edge, and ``ddc_tvalid`` moved 445.20 µm north to follow ``ddc_tdata[31]``.
+``make check-floorplan`` holds every pin to the table below within one
+database unit (1 nm).
+
+.. pin positions begin
+
+Since release 1.0, 190 of the 236 signal pins moved along their own edge, by
+1.68 to 2,009.28 µm, and the other 46 keep their place:
+
+====== ===== ==== ===== =================
+group  edge  pins moved largest move (µm)
+====== ===== ==== ===== =================
+ddc    west  33   28    445.20
+acq    east  30   20    100.80
+rec    east  66   59    223.44
+clocks south 4    2     20.16
+resets south 3    1     15.36
+apb    south 82   62    216.96
+scan   south 18   18    2,009.28
+====== ===== ==== ===== =================
+
+The position is the centre of the pin along its edge, y on the west and east
+edges and x on the south edge. The last column gives the position of release
+1.0 for every pin that moved.
+
+================== ===== ====== ============= ================
+port               edge  layer  position (µm) release 1.0 (µm)
+================== ===== ====== ============= ================
+``ddc_tdata[0]``   west  Metal3 659.82        1,070.58
+``ddc_tdata[1]``   west  Metal3 660.66        1,066.38
+``ddc_tdata[2]``   west  Metal3 661.50        1,065.54
+``ddc_tdata[3]``   west  Metal3 662.34        1,064.70
+``ddc_tdata[4]``   west  Metal3 663.18        700.98
+``ddc_tdata[5]``   west  Metal3 664.02        671.58
+``ddc_tdata[6]``   west  Metal3 664.86
+``ddc_tdata[7]``   west  Metal3 670.74        694.26
+``ddc_tdata[8]``   west  Metal3 671.58        689.22
+``ddc_tdata[9]``   west  Metal3 672.42        680.82
+``ddc_tdata[10]``  west  Metal3 673.26        688.38
+``ddc_tdata[11]``  west  Metal3 674.10        683.34
+``ddc_tdata[12]``  west  Metal3 674.94        676.62
+``ddc_tdata[13]``  west  Metal3 675.78        695.10
+``ddc_tdata[14]``  west  Metal3 676.62        681.66
+``ddc_tdata[15]``  west  Metal3 677.46
+``ddc_tdata[16]``  west  Metal3 678.30        1,069.74
+``ddc_tdata[17]``  west  Metal3 679.14        1,068.90
+``ddc_tdata[18]``  west  Metal3 679.98        1,068.06
+``ddc_tdata[19]``  west  Metal3 680.82        1,067.22
+``ddc_tdata[20]``  west  Metal3 681.66        686.70
+``ddc_tdata[21]``  west  Metal3 682.50
+``ddc_tdata[22]``  west  Metal3 683.34        679.98
+``ddc_tdata[23]``  west  Metal3 684.18
+``ddc_tdata[24]``  west  Metal3 685.02        660.66
+``ddc_tdata[25]``  west  Metal3 685.86        673.26
+``ddc_tdata[26]``  west  Metal3 686.70        679.14
+``ddc_tdata[27]``  west  Metal3 688.38        699.30
+``ddc_tdata[28]``  west  Metal3 689.22        696.78
+``ddc_tdata[29]``  west  Metal3 690.06
+``ddc_tdata[30]``  west  Metal3 690.90        687.54
+``ddc_tdata[31]``  west  Metal3 691.74        675.78
+``ddc_tvalid``     west  Metal3 692.58        247.38
+``acq_trigger``    east  Metal3 301.14        352.38
+``acq_index[0]``   east  Metal3 301.98        385.14
+``acq_index[1]``   east  Metal3 302.82        403.62
+``acq_index[2]``   east  Metal3 303.66        380.94
+``acq_index[3]``   east  Metal3 304.50        382.62
+``acq_index[4]``   east  Metal3 305.34        398.58
+``acq_index[5]``   east  Metal3 306.18        378.42
+``acq_index[6]``   east  Metal3 307.02        371.70
+``acq_index[7]``   east  Metal3 307.86        383.46
+``acq_index[8]``   east  Metal3 308.70        392.70
+``acq_index[9]``   east  Metal3 309.54        387.66
+``acq_index[10]``  east  Metal3 310.38        375.06
+``acq_desc[0]``    east  Metal3 311.22        302.82
+``acq_desc[1]``    east  Metal3 312.06
+``acq_desc[2]``    east  Metal3 312.90        297.78
+``acq_desc[3]``    east  Metal3 321.30
+``acq_desc[4]``    east  Metal3 322.14        328.02
+``acq_desc[5]``    east  Metal3 322.98        301.98
+``acq_desc[6]``    east  Metal3 323.82        309.54
+``acq_desc[7]``    east  Metal3 326.34
+``acq_desc[8]``    east  Metal3 327.18        322.14
+``acq_desc[9]``    east  Metal3 331.38
+``acq_desc[10]``   east  Metal3 339.78
+``acq_desc[11]``   east  Metal3 340.62        320.46
+``acq_desc[12]``   east  Metal3 349.86
+``acq_desc[13]``   east  Metal3 350.70
+``acq_desc[14]``   east  Metal3 354.06
+``acq_desc[15]``   east  Metal3 356.58        381.78
+``acq_arm``        east  Metal3 357.42
+``acq_holdoff``    east  Metal3 358.26
+``rec_tdata[0]``   east  Metal3 360.78        574.98
+``rec_tdata[1]``   east  Metal3 361.62        574.14
+``rec_tdata[2]``   east  Metal3 362.46        583.38
+``rec_tdata[3]``   east  Metal3 363.30        565.74
+``rec_tdata[4]``   east  Metal3 364.14        587.58
+``rec_tdata[5]``   east  Metal3 364.98        567.42
+``rec_tdata[6]``   east  Metal3 365.82        553.98
+``rec_tdata[7]``   east  Metal3 366.66        541.38
+``rec_tdata[8]``   east  Metal3 367.50        585.06
+``rec_tdata[9]``   east  Metal3 368.34        547.26
+``rec_tdata[10]``  east  Metal3 369.18        544.74
+``rec_tdata[11]``  east  Metal3 370.02        589.26
+``rec_tdata[12]``  east  Metal3 370.86        558.18
+``rec_tdata[13]``  east  Metal3 371.70        553.14
+``rec_tdata[14]``  east  Metal3 372.54        538.86
+``rec_tdata[15]``  east  Metal3 373.38        534.66
+``rec_tdata[16]``  east  Metal3 374.22
+``rec_tdata[17]``  east  Metal3 375.06        356.58
+``rec_tdata[18]``  east  Metal3 375.90        354.90
+``rec_tdata[19]``  east  Metal3 376.74        367.50
+``rec_tdata[20]``  east  Metal3 377.58        359.94
+``rec_tdata[21]``  east  Metal3 378.42        353.22
+``rec_tdata[22]``  east  Metal3 379.26        370.02
+``rec_tdata[23]``  east  Metal3 380.10        377.58
+``rec_tdata[24]``  east  Metal3 391.86        515.34
+``rec_tdata[25]``  east  Metal3 392.70        490.98
+``rec_tdata[26]``  east  Metal3 393.54        523.74
+``rec_tdata[27]``  east  Metal3 394.38        477.54
+``rec_tdata[28]``  east  Metal3 395.22        511.98
+``rec_tdata[29]``  east  Metal3 396.06        467.46
+``rec_tdata[30]``  east  Metal3 396.90        473.34
+``rec_tdata[31]``  east  Metal3 397.74        495.18
+``rec_tdata[32]``  east  Metal3 398.58        506.10
+``rec_tdata[33]``  east  Metal3 399.42        491.82
+``rec_tdata[34]``  east  Metal3 400.26        455.70
+``rec_tdata[35]``  east  Metal3 401.10        503.58
+``rec_tdata[36]``  east  Metal3 401.94        497.70
+``rec_tdata[37]``  east  Metal3 402.78        469.98
+``rec_tdata[38]``  east  Metal3 403.62        485.94
+``rec_tdata[39]``  east  Metal3 404.46        520.38
+``rec_tdata[40]``  east  Metal3 405.30        480.90
+``rec_tdata[41]``  east  Metal3 406.14        464.94
+``rec_tdata[42]``  east  Metal3 406.98
+``rec_tdata[43]``  east  Metal3 407.82        424.62
+``rec_tdata[44]``  east  Metal3 408.66        405.30
+``rec_tdata[45]``  east  Metal3 414.54
+``rec_tdata[46]``  east  Metal3 419.58        430.50
+``rec_tdata[47]``  east  Metal3 420.42
+``rec_tdata[48]``  east  Metal3 421.26        415.38
+``rec_tdata[49]``  east  Metal3 422.10        412.86
+``rec_tdata[50]``  east  Metal3 422.94        438.06
+``rec_tdata[51]``  east  Metal3 423.78        434.70
+``rec_tdata[52]``  east  Metal3 424.62        406.14
+``rec_tdata[53]``  east  Metal3 425.46        386.82
+``rec_tdata[54]``  east  Metal3 426.30        384.30
+``rec_tdata[55]``  east  Metal3 427.14        385.98
+``rec_tdata[56]``  east  Metal3 427.98        399.42
+``rec_tdata[57]``  east  Metal3 428.82        396.90
+``rec_tdata[58]``  east  Metal3 429.66
+``rec_tdata[59]``  east  Metal3 430.50        393.54
+``rec_tdata[60]``  east  Metal3 431.34        423.78
+``rec_tdata[61]``  east  Metal3 456.54        522.06
+``rec_tdata[62]``  east  Metal3 457.38
+``rec_tdata[63]``  east  Metal3 458.22
+``rec_tvalid``     east  Metal3 459.06        443.10
+``rec_tready``     east  Metal3 459.90        443.94
+``est_clk``        south Metal2 1,753.44      1,773.60
+``smp_clk``        south Metal2 1,754.40
+``apb_clk``        south Metal2 1,758.24
+``scan_clk``       south Metal2 1,759.20      1,755.36
+``est_rst_n``      south Metal2 1,763.04
+``smp_rst_n``      south Metal2 1,764.00      1,748.64
+``apb_rst_n``      south Metal2 1,768.80
+``apb_psel``       south Metal2 1,810.08
+``apb_penable``    south Metal2 1,811.04
+``apb_pwrite``     south Metal2 1,812.00
+``apb_paddr[0]``   south Metal2 1,812.96
+``apb_paddr[1]``   south Metal2 1,813.92
+``apb_paddr[2]``   south Metal2 1,823.52
+``apb_paddr[3]``   south Metal2 1,825.44
+``apb_paddr[4]``   south Metal2 1,827.36
+``apb_paddr[5]``   south Metal2 1,828.32
+``apb_paddr[6]``   south Metal2 1,829.28      1,819.68
+``apb_paddr[7]``   south Metal2 1,830.24      1,821.60
+``apb_paddr[8]``   south Metal2 1,831.20      1,818.72
+``apb_paddr[9]``   south Metal2 1,832.16      1,822.56
+``apb_paddr[10]``  south Metal2 1,833.12      1,826.40
+``apb_paddr[11]``  south Metal2 1,834.08      1,824.48
+``apb_paddr[12]``  south Metal2 1,835.04      1,820.64
+``apb_pwdata[0]``  south Metal2 1,836.00      1,790.88
+``apb_pwdata[1]``  south Metal2 1,836.96      1,789.92
+``apb_pwdata[2]``  south Metal2 1,837.92      1,797.60
+``apb_pwdata[3]``  south Metal2 1,838.88      1,799.52
+``apb_pwdata[4]``  south Metal2 1,839.84      1,794.72
+``apb_pwdata[5]``  south Metal2 1,840.80      1,781.28
+``apb_pwdata[6]``  south Metal2 1,841.76      1,787.04
+``apb_pwdata[7]``  south Metal2 1,842.72      1,808.16
+``apb_pwdata[8]``  south Metal2 1,843.68      1,793.76
+``apb_pwdata[9]``  south Metal2 1,844.64      1,784.16
+``apb_pwdata[10]`` south Metal2 1,845.60      1,796.64
+``apb_pwdata[11]`` south Metal2 1,846.56      1,804.32
+``apb_pwdata[12]`` south Metal2 1,847.52      1,814.88
+``apb_pwdata[13]`` south Metal2 1,848.48      1,829.28
+``apb_pwdata[14]`` south Metal2 1,849.44      1,832.16
+``apb_pwdata[15]`` south Metal2 1,850.40      1,833.12
+``apb_pwdata[16]`` south Metal2 1,901.28      1,906.08
+``apb_pwdata[17]`` south Metal2 1,902.24
+``apb_pwdata[18]`` south Metal2 1,929.12
+``apb_pwdata[19]`` south Metal2 1,939.68
+``apb_pwdata[20]`` south Metal2 1,951.20
+``apb_pwdata[21]`` south Metal2 1,962.72
+``apb_pwdata[22]`` south Metal2 1,972.32
+``apb_pwdata[23]`` south Metal2 1,980.00
+``apb_pwdata[24]`` south Metal2 1,980.96      1,985.76
+``apb_pwdata[25]`` south Metal2 1,981.92      1,889.76
+``apb_pwdata[26]`` south Metal2 1,984.80
+``apb_pwdata[27]`` south Metal2 1,986.72
+``apb_pwdata[28]`` south Metal2 1,987.68      1,981.92
+``apb_pwdata[29]`` south Metal2 1,988.64      1,949.28
+``apb_pwdata[30]`` south Metal2 1,993.44
+``apb_pwdata[31]`` south Metal2 1,994.40
+``apb_prdata[0]``  south Metal2 1,995.36      1,815.84
+``apb_prdata[1]``  south Metal2 1,996.32      1,800.48
+``apb_prdata[2]``  south Metal2 1,997.28      1,806.24
+``apb_prdata[3]``  south Metal2 1,998.24      1,798.56
+``apb_prdata[4]``  south Metal2 1,999.20      1,816.80
+``apb_prdata[5]``  south Metal2 2,000.16      1,805.28
+``apb_prdata[6]``  south Metal2 2,001.12      1,791.84
+``apb_prdata[7]``  south Metal2 2,002.08      1,830.24
+``apb_prdata[8]``  south Metal2 2,003.04      1,795.68
+``apb_prdata[9]``  south Metal2 2,004.00      1,792.80
+``apb_prdata[10]`` south Metal2 2,004.96      1,831.20
+``apb_prdata[11]`` south Metal2 2,005.92      1,834.08
+``apb_prdata[12]`` south Metal2 2,006.88      1,836.00
+``apb_prdata[13]`` south Metal2 2,007.84      1,842.72
+``apb_prdata[14]`` south Metal2 2,008.80      1,837.92
+``apb_prdata[15]`` south Metal2 2,009.76      1,840.80
+``apb_prdata[16]`` south Metal2 2,010.72      1,839.84
+``apb_prdata[17]`` south Metal2 2,011.68      1,845.60
+``apb_prdata[18]`` south Metal2 2,012.64      1,862.88
+``apb_prdata[19]`` south Metal2 2,013.60      1,860.00
+``apb_prdata[20]`` south Metal2 2,014.56      1,863.84
+``apb_prdata[21]`` south Metal2 2,015.52      1,843.68
+``apb_prdata[22]`` south Metal2 2,016.48      1,851.36
+``apb_prdata[23]`` south Metal2 2,017.44      1,867.68
+``apb_prdata[24]`` south Metal2 2,018.40      1,864.80
+``apb_prdata[25]`` south Metal2 2,019.36      1,849.44
+``apb_prdata[26]`` south Metal2 2,020.32      1,861.92
+``apb_prdata[27]`` south Metal2 2,021.28      1,866.72
+``apb_prdata[28]`` south Metal2 2,022.24      1,841.76
+``apb_prdata[29]`` south Metal2 2,023.20      1,847.52
+``apb_prdata[30]`` south Metal2 2,024.16      1,848.48
+``apb_prdata[31]`` south Metal2 2,025.12      1,865.76
+``apb_pready``     south Metal2 2,026.08      1,809.12
+``apb_pslverr``    south Metal2 2,027.04      1,817.76
+``scan_mode``      south Metal2 2,028.00      1,769.76
+``scan_en``        south Metal2 2,028.96      1,693.92
+``scan_in[0]``     south Metal2 2,029.92      20.64
+``scan_in[1]``     south Metal2 2,030.88      21.60
+``scan_in[2]``     south Metal2 2,031.84      22.56
+``scan_in[3]``     south Metal2 2,032.80      23.52
+``scan_in[4]``     south Metal2 2,033.76      24.48
+``scan_in[5]``     south Metal2 2,034.72      25.44
+``scan_in[6]``     south Metal2 2,035.68      2,070.24
+``scan_in[7]``     south Metal2 2,036.64      2,071.20
+``scan_out[0]``    south Metal2 2,037.60      1,026.72
+``scan_out[1]``    south Metal2 2,038.56      1,020.00
+``scan_out[2]``    south Metal2 2,039.52      1,021.92
+``scan_out[3]``    south Metal2 2,040.48      1,100.64
+``scan_out[4]``    south Metal2 2,041.44      1,097.76
+``scan_out[5]``    south Metal2 2,042.40      1,024.80
+``scan_out[6]``    south Metal2 2,043.36      1,094.88
+``scan_out[7]``    south Metal2 2,044.32      1,028.64
+================== ===== ====== ============= ================
+
+.. pin positions end
 
 Power
 -----
@@ -505,6 +782,6 @@ Known limits
   were written from. ``make signoff`` writes and reads back the views of its
   own layout; on the layout of commit dfa1975 the largest difference was
   4 ps (slow) and 3 ps (typical and fast), against 50 ps.
-* The pin placer chooses the positions along each edge. On the layout of
-  commit 1af2705 smp_clk and est_clk both lie near x = 1,760 µm, 19 µm
-  apart. Only the edges and layers are checked.
+* The pins moved since release 1.0 (Pin positions). The layout with the
+  fixed pins was routed by the flow, but the sign-off command has not been
+  run on it (run record Fixed pin positions).
