@@ -632,10 +632,19 @@ east   Metal3 ``acq_*`` and ``rec_*``, south of the SRAM    96
 south  Metal2 clocks, resets, ``apb_*`` and ``scan_*``      107
 ====== ====== ============================================= =====
 
-On the south edge the clock, reset, APB and scan pins are spread by the pin
-placer, which put smp_clk and est_clk next to each other near x = 1,760 µm on
-the final layout. The floorplan check holds only each pin's edge and layer. Every port has a buffer or a register next to its
-pin. The supply pins are the TopMetal1 stripes of the power grid.
+Every pin has a fixed position, given by the pin table of the flow, so that a
+rebuild does not move a pin that the chip routes to. On each edge the ports
+follow the order of the section Ports of the document Interface, south to
+north on the west and east edges and west to east on the south edge, and every
+bus rises with its bit index. The positions are those of release 1.0 for the
+most pins that this order allows, and the others moved along their edge as
+little as it allows. The clocks and resets stay together near x = 1,760 µm,
+and the scan pins sit at the east end of the south edge. Every pin lies on a
+routing track, at least two tracks from the next one, at least 20 µm from the
+die's corners and, on the west and east edges, below the keep-outs of the
+SRAMs. The floorplan check holds each pin's edge, layer and position. Every
+port has a buffer or a register next to its pin. The supply pins are the
+TopMetal1 stripes of the power grid.
 
 Power grid
 ----------
