@@ -40,6 +40,14 @@ odb::dbBox_destroy $box
 odb::dbBox_create $pin $layer {*}$corners
 puts "rec_tready moved four tracks north"
 
+# Put an APB pin on Metal4 in its own place
+set pin [lindex [[$block findBTerm apb_psel] getBPins] 0]
+set box [lindex [$pin getBoxes] 0]
+set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+odb::dbBox_destroy $box
+odb::dbBox_create $pin [[$block getTech] findLayer Metal4] {*}$corners
+puts "apb_psel put on Metal4"
+
 # Take the scan input of chain 7 off its chain
 set port [$block findBTerm {scan_in[7]}]
 $port disconnect
