@@ -110,8 +110,10 @@ smp_clk insertion and skew      1.512 ns, 0.316 ns           1.359 ns, 0.209 ns
 database (``236 pins at their positions and layers of the pin table``), and
 failed with 190 misplaced pins on the stitched placement of release 1.0.
 ``make check-floorplan-bad`` failed the bad floorplan on every known fault,
-the pin moved four tracks along its own edge included::
+the pin moved four tracks along its own edge and a pin put on another layer
+included::
 
+    FAIL pin apb_psel is on 'Metal4', not Metal2 as in the pin table
     FAIL pin rec_tready is at y = 461.580 um on the right edge, not 459.90 um as in the pin table
 
 The clock figures are those of ``make check-clocks``, which passed.
