@@ -32,7 +32,7 @@ all: detail picture timing
 STAMP_DIR = $(FLOW_DIR)/stamps
 STAMP_synth = $(RTL) $(SDC) $(SETTINGS) $(SYNTH_SCRIPT)
 STAMP_floorplan = $(FLOW_DIR)/1_synth.v $(SETTINGS) $(LAYOUT_HOOKS) flow/load.tcl flow/floorplan.tcl \
-                  flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl flow/grid.tcl
+                  flow/macros.tcl flow/pins.tcl flow/pins.tsv flow/scan_swap.tcl flow/grid.tcl
 STAMP_place = $(FLOW_DIR)/2_floorplan.odb flow/global_place.tcl
 STAMP_stitch = $(FLOW_DIR)/3_1_place.odb flow/scan_stitch.tcl
 STAMP_detail = $(FLOW_DIR)/3_2_scan.odb flow/detail_place.tcl
@@ -60,6 +60,18 @@ $(FLOW_DIR)/1_synth.v: $(STAMP_DIR)/synth.sha
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 $(FLOW_DIR)/2_floorplan.odb: $(STAMP_DIR)/floorplan.sha
 	$(PNR_RUN) flow/floorplan.tcl > $(FLOW_DIR)/logs/2_floorplan.log 2>&1 || (tail -30 $(FLOW_DIR)/logs/2_floorplan.log; exit 1)
+
+# Pin table from the pins of release 1.0, whose final DEF RELEASE_DEF names
+.PHONY: pin-table
+pin-table: scripts/pin_table.tcl
+	@test -n "$(RELEASE_DEF)" || { echo "pin-table needs RELEASE_DEF, the final DEF of release 1.0"; exit 1; }
+	tclsh scripts/pin_table.tcl $(RELEASE_DEF) > flow/pins.tsv.new
+	mv flow/pins.tsv.new flow/pins.tsv
+
+# Pin positions of the integration notes, from the pin table
+.PHONY: pin-doc
+pin-doc: flow/pins.tsv scripts/pin_doc.tcl
+	tclsh scripts/pin_doc.tcl doc/integration.rst
 
 # Global placement
 place: $(FLOW_DIR)/3_1_place.odb
