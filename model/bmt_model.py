@@ -18,6 +18,9 @@ ATAN = [8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0]
 
 MODULATIONS = {0: ("QPSK", 5793, 1), 1: ("16QAM", 2591, 2), 2: ("64QAM", 1264, 4)}
 
+# Rounding of the derotated z_k: "floor" (release 1.1) or "nearest" with halves up (release 1.2)
+DEROTATION_ROUNDING = "floor"
+
 STATUS_PROCESSED = 0
 STATUS_ABORTED = 1
 STATUS_OVERRUN = 2
@@ -432,20 +435,13 @@ def frequency_estimate(derotated, length, trace=None):
     return (-quotient if numerator < 0 else quotient) & 0xFFFF
 
 
-def estimate(memory, start, entry, estimator=frequency_estimate):
-    length = entry.preamble_length
-    assert 1 <= length <= MAX_PREAMBLE, f"entry {entry.number}: P={length}"
-    symbols = [split_word(memory[(start + 2 * k) % BURST_SAMPLES]) for k in range(BURST_SYMBOLS)]
-    preamble = entry.preamble[:length]
+def residual_gain(energy, magnitude, shift):
+    if magnitude == 0:
+        return 131071
+    return min(131071, ((energy * 26981) >> (shift + 16)) // magnitude)
 
-    # Frequency pass
-    derotated = []
-    for (y_i, y_q), (p_i, p_q) in zip(symbols, preamble):
-        derotated.append((sat((y_i * p_i + y_q * p_q) >> 15, 18), sat((y_q * p_i - y_i * p_q) >> 15, 18)))
-    trace = {}
-    frequency = estimator(derotated, length, trace)
 
-    # Phase pass
+def phase_estimate(derotated, frequency, preamble):
     mean_i = 0
     mean_q = 0
     for k, (z_i, z_q) in enumerate(derotated):
@@ -455,10 +451,29 @@ def estimate(memory, start, entry, estimator=frequency_estimate):
     assert fits(mean_i, 26) and fits(mean_q, 26), "residual sum overflow"
     phase0, magnitude, shift = vector(mean_i, mean_q)
     energy = sum(p_i * p_i + p_q * p_q for p_i, p_q in preamble)
-    if magnitude == 0:
-        gain = 131071
-    else:
-        gain = min(131071, ((energy * 26981) >> (shift + 16)) // magnitude)
+    return phase0, residual_gain(energy, magnitude, shift), shift, (mean_i, mean_q)
+
+
+def derotate(y_i, y_q, p_i, p_q, rounding=None):
+    rounding = rounding or DEROTATION_ROUNDING
+    assert rounding in ("floor", "nearest"), f"unknown rounding {rounding}"
+    half = 16384 if rounding == "nearest" else 0
+    return sat((y_i * p_i + y_q * p_q + half) >> 15, 18), sat((y_q * p_i - y_i * p_q + half) >> 15, 18)
+
+
+def estimate(memory, start, entry, estimator=frequency_estimate, rounding=None):
+    length = entry.preamble_length
+    assert 1 <= length <= MAX_PREAMBLE, f"entry {entry.number}: P={length}"
+    symbols = [split_word(memory[(start + 2 * k) % BURST_SAMPLES]) for k in range(BURST_SYMBOLS)]
+    preamble = entry.preamble[:length]
+
+    # Frequency pass
+    derotated = [derotate(*symbol, *reference, rounding) for symbol, reference in zip(symbols, preamble)]
+    trace = {}
+    frequency = estimator(derotated, length, trace)
+
+    # Phase pass
+    phase0, gain, shift, residual_sum = phase_estimate(derotated, frequency, preamble)
 
     # Rotated symbols
     rotated = []
@@ -518,7 +533,7 @@ def estimate(memory, start, entry, estimator=frequency_estimate):
         "evm": evm,
         "verdict": verdict,
         "shifts": (trace.get("coarse_shift"), trace.get("fine_shift"), shift),
-        "residual_sum": (mean_i, mean_q),
+        "residual_sum": residual_sum,
         "turns": trace.get("turns"),
     }
     return details, store
@@ -542,7 +557,7 @@ def record_word(strobe, details=None, modulation=0, status=None):
 
 # Whole case
 
-def run_case(samples, configs, reference, n_taps, release_delay=64, apply_delay=0, energy_rule="spec"):
+def run_case(samples, configs, reference, n_taps, release_delay=64, apply_delay=0, energy_rule="spec", rounding=None):
     """Run the model over sample lines and return strobes, records, symbols and details."""
     path = TriggerPath(n_taps, reference, release_delay, energy_rule=energy_rule)
     lines = []
@@ -579,7 +594,7 @@ def run_case(samples, configs, reference, n_taps, release_delay=64, apply_delay=
         assert strobe.memory is not None, f"burst at line {strobe.sample_line} runs past the end"
         assert strobe.memory == snapshot(samples, lines, strobe), "bank contents differ from the stream"
         entry = Entry(reference, strobe.entry)
-        details, store = estimate(strobe.memory, strobe.start, entry)
+        details, store = estimate(strobe.memory, strobe.start, entry, rounding=rounding)
         records.append(record_word(strobe, details, entry.modulation))
         symbols.append(store)
         details_list.append(details)
