@@ -25,6 +25,7 @@ command                                                 result
 ``python3 model/selfcheck.py --case DIR``               one case folder against the model only
 ``python3 model/bmt_model.py DIR [DIR ...]``             prints each record of a case and compares its files
 ``python3 model/estimate_figure.py``                    frequency error and EVM of three estimates (5 seconds)
+``python3 model/rounding_figure.py``                    frequency error and EVM with z_k floored and rounded (15 seconds)
 ======================================================= ==========================================================
 
 Every script reads ``N_TAPS`` from ``rtl/bmt_pkg.sv`` (``--package`` selects
@@ -118,6 +119,18 @@ make it fail. The figures and the command are in the run record Frequency
 estimate figure. ``--entry`` and ``--snr`` select another preamble or noise
 level.
 
+``estimate`` and ``run_case`` take the rounding of z_k as an option,
+``"floor"`` or ``"nearest"`` (halves up), and ``DEROTATION_ROUNDING`` sets
+the default, which is the floor of release 1.1. ``model/rounding_figure.py``
+runs 200 bursts of entry 5 at an on-time RMS of 320 and 200 at the reference
+level with both roundings, against the least-squares slope of the unquantized
+z_k, and tries each other floor of the frequency and phase passes at the weak
+level. It fails when the rounded estimate's error at RMS 320 exceeds 1.3 times
+the slope's, when the reference level gets worse by more than two standard
+errors, or when the weak burst of frequency_offset fails its verdict.
+``--new-rounding floor`` must make it fail. Its figures are in the run record
+Rounding of z_k for weak bursts.
+
 Cases for the estimate
 ----------------------
 
@@ -177,4 +190,6 @@ offset, and three of the four bursts with P = 2 or 3 fail. At the weakest
 level the derotated z_k are about 80 units, and the floor of the ``>>> 15``
 leaves a constant -0.5 a component in them, which the fine sum picks up. The
 weak burst of frequency_offset has Δ 4.9 units from its offset and fails at
-11.4% EVM.
+11.4% EVM. Rounding z_k to nearest brings the error at that level from 1.40
+to 1.01 times the slope's, and that burst then passes at 3.34% (run record
+Rounding of z_k for weak bursts).

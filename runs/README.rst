@@ -38,8 +38,8 @@ repair behind the clock tree, on placement estimates, because they stopped at
 global routing. The revised_rtl row gives the sign-off command's slack, with
 "cap" for capture mode, and its TNS is the sum over the recovery misses. Its
 record is Revised RTL on the frozen outline. The records Frequency estimate
-figure and OCC pulses on the routed layout hold runs that are not layout
-stages. The views_check row writes and reads back the hand-off views of the
+figure, Rounding of z_k for weak bursts and OCC pulses on the routed layout
+hold runs that are not layout stages. The views_check row writes and reads back the hand-off views of the
 revised_rtl layout and changes none of its figures. Its record is Read-back of
 the hand-off views. The integration_checks row measures the clock trees, pins,
 feed points, lock-up latch and OCCs of the layout of commit 1af2705 for the
