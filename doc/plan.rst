@@ -210,8 +210,17 @@ Arithmetic shifts round toward minus infinity. ``sat(v, w)`` clamps v to the
 w-bit two's complement range. Angles are 16-bit, 65,536 units a turn, and wrap.
 
 Frequency pass
-    For k = 0 to P-1: ``zI = sat((yI·pI + yQ·pQ) >>> 15, 18)``,
-    ``zQ = sat((yQ·pI - yI·pQ) >>> 15, 18)``. A lag sum at lag m is
+    For k = 0 to P-1, z_k is y_k times the conjugate of p_k, scaled by
+    2^-15. Release 1.1 floors it:
+    ``zI = sat((yI·pI + yQ·pQ) >>> 15, 18)``,
+    ``zQ = sat((yQ·pI - yI·pQ) >>> 15, 18)``.
+    Release 1.2, a functional ECO, rounds it to the nearest integer, with
+    halves rounded up:
+    ``zI = sat((yI·pI + yQ·pQ + 16384) >>> 15, 18)``,
+    ``zQ = sat((yQ·pI - yI·pQ + 16384) >>> 15, 18)``.
+    The floor leaves a mean of -0.5 unit in each component, which spreads Δ
+    when z_k is small (about 80 units at an on-time RMS of 320). The phase
+    pass uses the same z_k. A lag sum at lag m is
     ``A(m) = sum over k = m..P-1 of z_k·conj(z_(k-m))``, with
     ``AI += zI_k·zI_(k-m) + zQ_k·zQ_(k-m)`` and
     ``AQ += zQ_k·zI_(k-m) - zI_k·zQ_(k-m)``. Every z is at most 2^16 in
