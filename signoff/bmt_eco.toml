@@ -57,9 +57,9 @@ plusargs = ["+test=occ_pulses", "+test=workload", "+test=apb", "+test=freeze", "
 
 [[crossing]]
 scheme = "other"
-modes = ["capture"]
+modes = ["capture", "shift"]
 from = ["est_rst_n", "smp_rst_n", "apb_rst_n"]
-reason = "in scan mode the reset synchronizers are bypassed, so the tester drives every flop's reset directly and holds it high through the capture"
+reason = "in scan mode the reset synchronizers are bypassed, so the tester drives every flop's reset directly and holds it high through shift and capture"
 
 [[crossing]]
 scheme = "other"
