@@ -47,7 +47,7 @@ set capture_channel 80.0
 set capture_edge_gap 40.0
 set capture_gap 60.0
 set column_channel 60.0
-set column_west_band 10.0
+set column_west_band 15.0
 set capture_buffers {u_capture.u_cb0 u_capture.u_cb1 u_capture.u_cb2 u_capture.u_cb3}
 set column_pairs {
     {u_symbol_store.u_sym0 u_symbol_store.u_sym1}
