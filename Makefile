@@ -377,9 +377,34 @@ signoff-early: early-def
 	signoff run signoff/bmt.toml --early $(FLOW_DIR)/3_2_scan.def --out $(CI_DIR)/early
 
 # Continuous integration
+# The sign-off runs on the sources, the ECO's patched copy and the layout steps don't
+# depend on each other, so they run side by side, each with its output kept together.
+CI_JOBS ?= 6
+.PHONY: ci-jobs ci-bench ci-coverage ci-mutants ci-eco ci-layout
+ci:
+	$(MAKE) -j $(CI_JOBS) --output-sync=target ci-jobs
+
+ci-jobs: model-check model-check-bad ci-bench ci-coverage ci-mutants ci-eco ci-layout
+
+ci-bench:
+	signoff run signoff/bmt.toml --only lock,design,bench --out $(CI_DIR)/bench
+
+ci-coverage:
+	signoff run signoff/bmt.toml --only coverage --out $(CI_DIR)/coverage
+
+ci-mutants:
+	signoff run signoff/bmt.toml --only mutants --out $(CI_DIR)/mutants
+
+ci-eco:
+	$(MAKE) eco-source
+	$(MAKE) eco-model-check
+	signoff run signoff/bmt_eco.toml --only lock,design,bench --out $(CI_DIR)/eco_bench
+
 # CI stops at the stitched placement, so its workload runs on that netlist
-ci: LATENCY_NETLIST = $(FLOW_DIR)/3_2_scan.v
-ci: model-check model-check-bad signoff-function ci-flow check-floorplan-bad equivalence signoff-early netlist-checks
+ci-layout:
+	$(MAKE) ci-flow
+	$(MAKE) check-floorplan-bad equivalence signoff-early
+	$(MAKE) netlist-checks LATENCY_NETLIST=$(FLOW_DIR)/3_2_scan.v
 
 # Feed points of the static drop at the chip's assumed straps
 power-sources: $(FLOW_DIR)/5_final.def scripts/power_sources.py
