@@ -10,7 +10,8 @@ reading the specification against the requirements, row 14 by the
 reference model's case generator, and row 15 by the scan stitching of the
 first placement. Rows 16 to 20 come from a review of the revision that
 followed the first full pass: the two-lag frequency estimate, the frozen
-outline and the lock-up latch.
+outline and the lock-up latch. Row 22 comes from reading release 1.0 as a
+chip integrator would.
 
 .. list-table::
    :header-rows: 1
@@ -222,6 +223,22 @@ outline and the lock-up latch.
        widths their values can reach (40 and 39 bits), and synthesis runs at
        high effort, about 1% less cell area. The netlist starts at 52.31%.
      - floorplan and scan check (utilization against 52% within half a point)
+   * - 22
+     - Every mode held scan_en constant, so no timing check covered its two
+       changes around a capture. Its window rested on one gate simulation,
+       which failed at the slow corner for a fall 0.5 ns after the scan_clk
+       rise at the pin, where the change reached the flop that records the
+       fall at its own clock edge.
+     - medium
+     - scan_en is free in shift, where every scan flop, both OCC scan gates,
+       the recording flops and the clock gates' test enables run on
+       scan_clk, so its budget of 0 to 20 ns from the mean arrival is checked
+       for setup and hold at both corners. The window at the pin follows from
+       that budget and the clock arrivals: 1.5 to 20.5 ns after a rise.
+     - shift-mode setup and hold of the sign-off command at both corners
+       (``make scan-enable-timing`` names each group of pins), OCC
+       simulation with routed delays sweeping the window from 1.5 ns at both
+       corners (``make occ-timed``)
 
 The review also recomputed these figures without finding a fault: the trigger
 path takes 9 cycles against 10, a record follows its burst's last sample by

@@ -463,9 +463,10 @@ ports                                       clock        input (max)     output 
 
 The table holds for func mode. In capture the APB ports and ``apb_rst_n``
 take scan_clk with 20 ns, and the rest stays as in func. In shift every port
-takes scan_clk with 20 ns, ``scan_out`` and the resets included. The delays
-of ``scan_mode`` and ``scan_en`` time nothing, because every mode holds
-them constant.
+takes scan_clk with 20 ns, ``scan_out`` and the resets included. The delay
+of ``scan_mode`` times nothing, because every mode holds it constant. That of
+``scan_en`` is timed in shift, the mode in which it changes (see Test
+modes).
 
 The reference is the clock at the register of the domain whose arrival is
 nearest the domain's mean. In the SDC views it is named on every port delay
@@ -535,15 +536,30 @@ functional clock gates are open while ``scan_en`` is high.
 ``scan_in`` has an input budget of 20 ns on scan_clk, counted from the mean
 arrival, so you change it in the first half of the scan_clk period after a
 rising edge. The chain outputs change after a rising edge and are valid
-within half a period. ``scan_en`` is a constant in the constraints of every
-mode, so no timing check covers its changes, and its window comes from the
-OCC simulation with routed delays. On the layout of commit 1af2705 that
-simulation passed at both corners for every change of ``scan_en`` from 5 to
-39.5 ns after a rising edge of scan_clk at the block's pin, and failed at
-the slow corner for changes 0.5 and 2.5 ns after it (see OCC results).
-Change ``scan_en`` between 5 and 20 ns after a rising edge at the block's
-pin, which lies inside the window that passed and in the first half of the
-period like the other scan inputs.
+within half a period.
+
+``scan_en`` has the same budget, and it is timed in shift at every scan
+flop, at both OCC scan gates, at the two flops that record its fall and at
+the test enables of the four functional clock gates, because these all run
+on scan_clk in shift. Each change is checked for hold against the scan_clk
+rise before it and for setup against the rise after it. The capture pulses
+start at least three fast-clock cycles after the rise at which an OCC
+records the fall, so the setup check at that rise also covers the capture.
+The window at the pin is the mean arrival of scan_clk in shift plus 0 to
+20 ns. On the layout of commit 966f152 it is 1.428 to 21.578 ns after a
+rising edge of scan_clk at the block's pin at the slow corner and 0.641 to
+20.709 ns at the fast corner. Change ``scan_en`` between 1.5 and 20.5 ns
+after a rising edge at the pin, which lies inside both. ``make scan-enable-timing`` gave these worst slacks
+on that layout:
+
+========================== ===== ============ ============ ============ ============
+pins                       count setup, slow  hold, slow   setup, fast  hold, fast
+========================== ===== ============ ============ ============ ============
+scan flop enables (SCE)    6,537 14.875 ns    0.696 ns     17.136 ns    0.265 ns
+OCC scan gates (GATE)      2     15.211 ns    3.132 ns     17.265 ns    1.314 ns
+OCC recording flops (D)    2     16.833 ns    1.236 ns     17.954 ns    0.515 ns
+clock gate test enables    4     14.184 ns    2.008 ns     16.853 ns    0.819 ns
+========================== ===== ============ ============ ============ ============
 
 In shift, est_clk and smp_clk must keep running, because each OCC
 synchronizes the fall of ``scan_en`` to its fast clock and its request logic
@@ -597,11 +613,12 @@ OCC results
 
 ``make occ-timed`` simulates both OCCs on the final netlist with the routed
 delays of the slow and the fast corner. It runs functional mode, 20 shift
-pulses and 96 capture requests, with the fall of ``scan_en`` at 12 offsets
-from 5 to 39.5 ns after the scan_clk rise at the pin (the window of 5 to
-20 ns and on to the end of the period) and 8 phases of the fast clocks, and
-then functional mode again. Up to the layout of commit 1af2705 the offsets
-started at 0.5 ns after the rise. It passes when every request gives exactly two fast
+pulses and 96 capture requests, with the fall and the rise of ``scan_en``
+at 12 offsets from 1.5 to 20.5 ns after the scan_clk rise at the pin (the
+window of Test modes, five of the offsets in its first ns) and 8 phases of
+the fast clocks, and then functional mode again. Up to the layout of commit
+1af2705 the offsets ran from 0.5 to 39.5 ns, and up to release 1.0 from 5 to
+39.5 ns. It passes when every request gives exactly two fast
 pulses one period apart, shift gives no fast pulse, and no pulse is cut at
 either handover.
 
@@ -631,7 +648,8 @@ the rise of scan_clk at the pin failed in six of the eight phase steps, and
 every request from 5 ns on passed. A change of ``scan_en`` that early
 reaches the flop that records the fall (about 1.1 ns from the pin) just before
 scan_clk does (1.685 ns), so it lies outside any window that a synchronous
-input can have, and the window now starts at 5 ns. The layout of commit
+input can have. The window then started at 5 ns, and it now follows from the
+timed budget of ``scan_en``. The layout of commit
 dfa1975, which differs from that of 1af2705 only by the buffer on
 smp_rst_n, passes the sweep over the window at both corners. The flop that records the fall in each
 OCC missed its setup check 16 times, by 72 ps each, its output became
@@ -652,8 +670,8 @@ func     ``scan_mode`` 0, ``scan_en`` 0   est_clk, smp_clk and apb_clk with the 
                                           budgets of the table above, and the crossings
 capture  ``scan_mode`` 1, ``scan_en`` 0   est_clk and smp_clk at full rate, the APB
                                           domain and its ports on scan_clk
-shift    ``scan_mode`` 1, ``scan_en`` 1,  every chain on scan_clk, every port on
-         both fast clock gates held off   scan_clk with 20 ns
+shift    ``scan_mode`` 1, both fast clock every chain on scan_clk, every port on
+         gates held off                   scan_clk with 20 ns, ``scan_en`` included
 ======== ================================ =============================================
 
 Every mode sets the four clocks at their periods, a setup uncertainty of 3%
@@ -665,10 +683,13 @@ The crossings between asynchronous clocks have a maximum delay of one
 est_clk period (8.51 ns), ignoring the trees, and no hold check. The
 capture request of the smp OCC, from scan_clk to smp_clk, has one smp_clk
 period. In func and capture the scan input of every scan flop is not timed,
-because it is read only while ``scan_en`` is high. The shift mode holds both
-OCCs' fast gates off at their enable pins, because the pulse counters that
-drive them run on the free fast clocks, which a constant on the ports does
-not reach.
+because it is read only while ``scan_en`` is high. ``scan_en`` is free in
+shift, where it changes, and held low in func and capture, because it stays
+low in capture from the scan_clk rise that records its fall until after the
+last pulse. The shift mode holds both OCCs' fast gates off at their enable
+pins, because the pulse counters that drive them run on the free fast
+clocks, which a constant on the ports does not reach, and open the gates
+only after a recorded fall of ``scan_en``.
 
 Hand-off views
 --------------
@@ -774,10 +795,6 @@ Known limits
   Clean-checkout sign-off). The release run skips the kit's extra DRC rules
   on a design of this size, and density is not checked, since the block has
   no fill.
-* No timing check covers ``scan_en``, which is a constant in every mode's
-  constraints. Its window of 5 to 20 ns after a rising edge of scan_clk
-  rests on the OCC simulation with routed delays, which failed at the slow
-  corner for changes 0.5 ns after the edge (OCC results).
 * The SDC views and their reference pins hold only for the layout that they
   were written from. ``make signoff`` writes and reads back the views of its
   own layout; on the layout of commit dfa1975 the largest difference was

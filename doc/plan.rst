@@ -593,9 +593,9 @@ does not reach, and they open the gates only after a recorded fall of
 scan_en, in capture.
 
 The budget of scan_en puts its window at the pin at the mean arrival of
-scan_clk in shift plus 0 to 20 ns. On the layout of commit dfa1975 this is
-1.378 to 21.523 ns after the scan_clk rise at the slow corner and 0.611 to
-20.675 ns at the fast corner (``make scan-enable-timing``). The tester
+scan_clk in shift plus 0 to 20 ns. On the layout of commit 966f152 this is
+1.428 to 21.578 ns after the scan_clk rise at the slow corner and 0.641 to
+20.709 ns at the fast corner (``make scan-enable-timing``). The tester
 changes scan_en between 1.5 and 20.5 ns after a rising edge of scan_clk at
 the pin, which lies inside both.
 
