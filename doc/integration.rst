@@ -637,12 +637,17 @@ dfa1975      slow      pass, est and smp, window      4.301 ns  4.209 ns  8.510 
                        from 5 ns                      4.493 ns  4.395 ns  8.888 ns
 dfa1975      fast      pass, est and smp, window      4.272 ns  4.238 ns  8.510 ns
                        from 5 ns                      4.462 ns  4.426 ns  8.888 ns
+966f152      slow      pass, est and smp, window      4.300 ns  4.210 ns  8.510 ns
+                       from 1.5 ns                    4.492 ns  4.396 ns  8.888 ns
+966f152      fast      pass, est and smp, window      4.272 ns  4.238 ns  8.510 ns
+                       from 1.5 ns                    4.463 ns  4.425 ns  8.888 ns
 ============ ========= ============================== ========= ========= ==========
 
 The phases are the narrowest at the output of each OCC (est above smp). The
 results of commit f587dbd are those of the run record OCC pulses on the
-routed layout, and those of commit 1af2705 are in the run record Integration
-checks on the layout of commit 1af2705. On the layout of commit 1af2705 at
+routed layout, those of commit 1af2705 are in the run record Integration
+checks on the layout of commit 1af2705, and those of commit 966f152 in the
+run record Timing of scan_en. On the layout of commit 1af2705 at
 the slow corner, the requests with ``scan_en`` falling 0.5 or 2.5 ns after
 the rise of scan_clk at the pin failed in six of the eight phase steps, and
 every request from 5 ns on passed. A change of ``scan_en`` that early

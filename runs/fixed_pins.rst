@@ -118,10 +118,35 @@ included::
 
 The clock figures are those of ``make check-clocks``, which passed.
 
+Wider band west of the column
+-----------------------------
+
+The same pins with the free ``scan_en`` in shift (commit 9f6231f's
+constraints) gave other repairs, and the last global route stopped the stage
+on two edges beside the halo of ``u_reference.u_ref1``, 1 track over an
+adjusted capacity of 19 each::
+
+    violation type: Vertical congestion
+    	comment: capacity:19 usage:20 congestion:1
+    	bbox = (1648.8000, 950.4000) - (1656.0000, 957.6000) on Layer -
+    global route overflow: 2 gcell edges over their adjusted capacity
+
+These edges lie in the cell-free band west of the SRAM column, which was
+10 µm wide, where the nets into the column's channels run north and south.
+The band was tried at 15 and 20 µm, each from the floorplan to the global
+route. 15 µm routed with no overflow (func setup +0.285 ns, hold +0.098 ns
+at the fast corner at global route). 20 µm left 17 edges over, in the strip
+between the column and the east edge of the die (x = 2,080.8 to 2,091.8 µm,
+y = 842 to 965 µm, 31 tracks against 31), and was dropped. The band is now
+15 µm (commit 966f152), and the layout of that commit routed with no router
+violation and no antenna violation, setup +0.473 ns and hold +0.110 ns
+after the routed hold repair. The release of this layout is recorded in the
+README.
+
 Not run
 -------
 
-The sign-off command was not run on this layout, nor were the views, the
+The sign-off command was not run on the layout of commit dd45638, nor were the views, the
 OCC, scan, X and latency simulations, the equivalence check and the early
 sign-off. The release figures of the README and the integration notes
 (sign-off slack, port references, clock arrivals) belong to the layout of
