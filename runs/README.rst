@@ -32,6 +32,10 @@ closure                         dfa1975  routed     +0.261      0.000    +0.077 
 clean_signoff (PASS)            1a38a27  sign-off   +0.261      0.000    +0.077   0 edges   0       1,896,905
 integration_checks              1af2705  checks     n/a         n/a      n/a      n/a       n/a     n/a
 fixed_pins                      dd45638  routed     +0.752 cap  0.000    +0.108   0 edges   0       1,920,741
+scan_en_shift                   6843d40  timing     +0.261      0.000    +0.077   0 edges   0       1,896,905
+band_10 (failed)                0e877f4  g. route   +0.396 cap  0.000    +0.102   2 edges   not run not read
+band_20 (dropped)               966f152  g. route   +0.372 cap  0.000    +0.101   17 edges  not run not read
+band_15                         966f152  routed     +0.473 est  0.000    +0.110   0 edges   0       1,908,884
 =============================== ======== ========== =========== ======== ======== ========= ======= ============
 
 The three failed runs of the revised RTL give the slack after the timing
@@ -60,6 +64,15 @@ checks.
 The fixed_pins row is the layout rebuilt with every pin at its position of the
 pin table, with the flow's own figures after the routed hold repair. Its
 record is Fixed pin positions.
+
+The scan_en_shift row is the sign-off command's timing group on the layout of
+release 1.0 with scan_en free in shift; its record is Timing of scan_en. The
+band rows rebuild the fixed pins with that constraint and the cell-free band
+west of the SRAM column at 10, 20 and 15 µm. band_10 stopped at the global
+route, whose slack and hold are the flow's after the repairs there, and
+band_20 was run only to the global route. band_15 gives the flow's figures
+after the routed hold repair; the band_20 row runs on a copy of commit
+966f152 with the band set to 20 µm. Their record is Fixed pin positions.
 
 Synthesis slack is the synthesis tool's own estimate before any repair, so it
 reads worse than the placed figures.
