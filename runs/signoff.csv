@@ -5,18 +5,18 @@ bmt,bench_trigger_latency_max,9
 bmt,bench_trigger_latency_min,9
 bmt,bench_verdict_latency_max,253
 bmt,bench_verdicts_on_time,10
-bmt,cell_area_um2,1.03589e+06
+bmt,cell_area_um2,1.04787e+06
 bmt,core_area_um2,3.30619e+06
 bmt,die_area_um2,3.36845e+06
 bmt,excepted_endpoints,32008
-bmt,exceptions,25
-bmt,hold_slack_ns,0.076906
-bmt,max_delays_ns,141.463
+bmt,exceptions,24
+bmt,hold_slack_ns,0.082198
+bmt,max_delays_ns,141.52
 bmt,period_ns,8.51
-bmt,power_mw,43.5865
-bmt,setup_slack_ns,0.260798
+bmt,power_mw,43.6942
+bmt,setup_slack_ns,0.402266
 bmt,synth_cells,62865
-bmt,timed_endpoints,47619
+bmt,timed_endpoints,54164
 bmt,trigger_latency_spread,0
 bmt,verdicts_missed,0
-bmt,wire_length_um,3.23767e+06
+bmt,wire_length_um,3.28663e+06
