@@ -7,13 +7,17 @@ and TopMetal1 for its power grid, and leaves TopMetal2 to the chip. The core
 is 2,072.64 by 1,595.16 µm in a die of 2,091.84 by 1,610.28 µm, wide east
 to west. The outline in the LEF view of the hand-off is the one to use.
 
-Every measured figure below names the layout or run that made it. Most come
-from the layout built from commit 1af2705 (run record Integration checks on
-the layout of commit 1af2705). The signed-off layout of release 1.0 (commit
-dfa1975) differs from it only by the ECO buffer on the smp_rst_n port; its
-clock figures, chain lengths and OCC results were measured again and are
-equal, and its sign-off figures are in the run record Clean-checkout
-sign-off.
+Every measured figure below names the layout or run that made it. The
+layout of release 1.1 (commit 966f152) has fixed pins, ``scan_en`` timed in
+shift and a wider cell-free band beside the SRAM column. On it the pin
+table, the clock arrivals, the timing of ``scan_en``, the OCC results and
+the view read-back were measured again, and its sign-off figures are in the
+run record Release 1.1. The other figures come from the layout built from
+commit 1af2705 (run record Integration checks on the layout of commit
+1af2705), which release 1.0 (commit dfa1975) changed only by the buffer on
+the smp_rst_n port; they were not measured again on release 1.1, and the
+port reference registers, feed points and chain orders of that layout
+differ.
 
 Pins
 ----
@@ -392,28 +396,29 @@ For your balancing, the table gives the arrival of each clock at the
 registers of each tree, from the block's clock pin, at the slow (1.08 V,
 125 C) and fast (1.32 V, -40 C) corners. An arrival is the midpoint of the
 early and the late arrival, as the port budgets take it. The figures were
-measured by ``make check-clocks`` on the layout of commit 1af2705.
+measured by ``make check-clocks`` on the layout of release 1.1 (commit
+966f152), in its release run of ``make signoff``.
 
 ======== ============ ========= ========= ========================== ==========================
 mode     tree         clock     registers slow: min, mean, max (ns)  fast: min, mean, max (ns)
 ======== ============ ========= ========= ========================== ==========================
-func     est          est_clk   3,577     1.375, 1.467, 1.555        0.607, 0.649, 0.674
-func     smp          smp_clk   2,880     1.192, 1.268, 1.440        0.537, 0.566, 0.610
-func     APB          apb_clk   129       0.613, 0.617, 0.620        0.262, 0.264, 0.265
-capture  est          est_clk   3,577     1.375, 1.467, 1.555        0.607, 0.649, 0.674
-capture  smp          smp_clk   2,880     1.192, 1.268, 1.440        0.537, 0.566, 0.610
-capture  APB          scan_clk  129       1.561, 1.565, 1.568        0.665, 0.666, 0.668
-shift    est          scan_clk  3,572     1.386, 1.477, 1.531        0.611, 0.653, 0.678
-shift    smp          scan_clk  2,875     1.381, 1.457, 1.484        0.616, 0.645, 0.665
-shift    APB          scan_clk  129       1.561, 1.565, 1.568        0.665, 0.666, 0.668
+func     est          est_clk   3,577     1.372, 1.458, 1.568        0.624, 0.657, 0.675
+func     smp          smp_clk   2,880     1.276, 1.306, 1.438        0.572, 0.581, 0.605
+func     APB          apb_clk   129       0.602, 0.610, 0.616        0.263, 0.266, 0.269
+capture  est          est_clk   3,577     1.372, 1.458, 1.568        0.624, 0.657, 0.675
+capture  smp          smp_clk   2,880     1.276, 1.306, 1.438        0.572, 0.581, 0.605
+capture  APB          scan_clk  129       1.628, 1.636, 1.642        0.701, 0.704, 0.707
+shift    est          scan_clk  3,572     1.381, 1.467, 1.502        0.628, 0.661, 0.679
+shift    smp          scan_clk  2,875     1.302, 1.332, 1.349        0.582, 0.591, 0.599
+shift    APB          scan_clk  129       1.628, 1.636, 1.642        0.701, 0.704, 0.707
 ======== ============ ========= ========= ========================== ==========================
 
 In shift, scan_clk arrives at all 6,578 registers that it reaches with a
-mean of 1.470 ns at the slow corner and 0.650 ns at the fast one. The five
+mean of 1.411 ns at the slow corner and 0.631 ns at the fast one. The five
 control flops of each OCC stay on their fast clock in every mode, and the
-two flops that record the fall of ``scan_en`` take scan_clk at 1.685 ns
-(slow) and 0.713 ns (fast). In func at the slow corner, the SRAM clock pins
-arrive at 1.421 to 1.500 ns (est) and 1.139 to 1.189 ns (smp).
+two flops that record the fall of ``scan_en`` take scan_clk at 1.661 ns
+(slow) and 0.704 ns (fast). In func at the slow corner, the SRAM clock pins
+arrive at 1.373 to 1.545 ns (est) and 1.286 to 1.303 ns (smp).
 
 The same command checks the limits with the late arrivals, which carry the
 5% derate, at the slow corner, on the same layout:
@@ -421,12 +426,12 @@ The same command checks the limits with the late arrivals, which carry the
 ======== ========= ========== ============= ==========
 mode     domain    clock      insertion     skew
 ======== ========= ========== ============= ==========
-func     est       est_clk    1.632 ns      0.188 ns
-func     smp       smp_clk    1.512 ns      0.316 ns
-capture  est       est_clk    1.632 ns      0.188 ns
-capture  smp       smp_clk    1.512 ns      0.316 ns
-shift    est       scan_clk   1.608 ns      0.153 ns
-shift    smp       scan_clk   1.558 ns      0.164 ns
+func     est       est_clk    1.646 ns      0.206 ns
+func     smp       smp_clk    1.510 ns      0.169 ns
+capture  est       est_clk    1.646 ns      0.206 ns
+capture  smp       smp_clk    1.510 ns      0.169 ns
+shift    est       scan_clk   1.632 ns      0.182 ns
+shift    smp       scan_clk   1.416 ns      0.049 ns
 ======== ========= ========== ============= ==========
 
 Port budgets
@@ -796,14 +801,12 @@ differences and the figures before and after.
 Known limits
 ------------
 
-* Release 1.0 is signed off on the layout of commit dfa1975 (run record
-  Clean-checkout sign-off). The release run skips the kit's extra DRC rules
-  on a design of this size, and density is not checked, since the block has
-  no fill.
+* Release 1.1 is signed off on the layout of commit 966f152 (run record
+  Release 1.1). The release run skips the kit's extra DRC rules on a design
+  of this size. They ran on the same layout in a run of their own (same
+  record). Density is not checked, since the block has no fill.
 * The SDC views and their reference pins hold only for the layout that they
   were written from. ``make signoff`` writes and reads back the views of its
-  own layout; on the layout of commit dfa1975 the largest difference was
-  4 ps (slow) and 3 ps (typical and fast), against 50 ps.
-* The pins moved since release 1.0 (Pin positions). The layout with the
-  fixed pins was routed by the flow, but the sign-off command has not been
-  run on it (run record Fixed pin positions).
+  own layout; on the layout of release 1.1 the largest difference was 5 ps
+  (slow and typical) and 3 ps (fast), against 50 ps.
+* 190 pins moved since release 1.0 (Pin positions).
