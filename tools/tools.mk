@@ -53,3 +53,8 @@ define EQUIVALENCE_RUN
 	    status=$$?; tail -20 eqcheck.log; \
 	    echo "equivalence check ended with code $$status"; exit $$status
 endef
+
+# Register-by-register equivalence of two netlists for the functional ECO: the
+# patched copy's synthesis against the frozen one, and the patched final netlist
+# against the patched copy's synthesis
+ECO_PROVE = ECO_LIBS="$(SLOW_LIBS)" THREADS=$(THREADS) tools/eco_prove.sh

@@ -1,0 +1,50 @@
+#!/bin/bash
+# Register-by-register equivalence of two netlists with eqcheck
+#
+# Usage: eco_prove.sh FOLDER
+# The golden is FOLDER/in/changed.v (or the first file named in ECO_GOLDEN), the
+# candidate FOLDER/in/layout.v (or ECO_CANDIDATE). eqcheck refuses paths through
+# links and inputs in its working folder, so it runs in the real folder with the
+# inputs one level down. Exit 0: equal; 1: the points that differ are in
+# FOLDER/differ.txt; any other code: no answer.
+
+set -u
+folder=$(realpath "$1")
+golden=${ECO_GOLDEN:-in/changed.v}
+candidate=${ECO_CANDIDATE:-in/layout.v}
+libraries=$(printf "'%s', " $ECO_LIBS)
+
+# Write the job: registers paired by name, scan held off, every clock counted
+cat > "$folder/job.yaml" <<EOF
+input_paths: ['$golden', '$candidate']
+verilog_design1_top: 'bmt'
+verilog_design2_top: 'bmt'
+liberty_files: [${libraries%, }]
+registers: paired
+clock: ['est_clk', 'smp_clk', 'apb_clk', 'scan_clk']
+control_rule: off
+constants: {scan_en: 0}
+threads: ${THREADS:-4}
+max_reported_differences: 10000
+report_json: report.json
+budget_wall_s: ${ECO_BUDGET_S:-1200}
+EOF
+
+# Run the check and list the points that differ
+rm -f "$folder/differ.txt" "$folder/report.json"
+cd "$folder" && eqcheck --config job.yaml > eqcheck.log 2>&1
+status=$?
+grep "Verdict" eqcheck.log | tail -1
+if [ $status -eq 1 ]; then
+    python3 -c "
+import json, sys
+report = json.load(open('report.json'))
+comparison = report['comparison']
+if comparison.get('differences_truncated'):
+    sys.exit('the list of differences is cut short')
+for difference in comparison['differences']:
+    print(difference['golden'])
+" > differ.txt || exit 2
+    echo "$(wc -l < differ.txt) points differ, listed in $folder/differ.txt"
+fi
+exit $status
