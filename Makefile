@@ -97,7 +97,7 @@ $(STAMP_DIR)/final.sha: $(FLOW_DIR)/4_5_eco.odb
 ROUTE_STAGES := 4_1_cts 4_2_repair 4_3_groute 4_4_route 4_5_eco 5_final
 $(foreach stage,$(ROUTE_STAGES),$(FLOW_DIR)/$(stage).odb): private THREADS = $(ROUTE_THREADS)
 
-.PHONY: cts groute route eco final gds views views-check views-check-bad sdf runs-picture check-clocks check-clocks-bad lockup-timing scan-enable-timing signoff
+.PHONY: cts groute route routed-repair final gds views views-check views-check-bad sdf runs-picture check-clocks check-clocks-bad lockup-timing scan-enable-timing signoff
 
 # Clock tree and the timing repair behind it
 cts: $(FLOW_DIR)/4_2_repair.odb
@@ -121,7 +121,7 @@ $(FLOW_DIR)/4_4_route.odb: $(STAMP_DIR)/route.sha
 	grep -h "^router violations\|^route " $(FLOW_DIR)/logs/4_4_route.log
 
 # Last hold and slew repair on the routed database
-eco: $(FLOW_DIR)/4_5_eco.odb
+routed-repair: $(FLOW_DIR)/4_5_eco.odb
 $(FLOW_DIR)/4_5_eco.odb: $(STAMP_DIR)/eco.sha
 	$(PNR_RUN) flow/eco.tcl > $(FLOW_DIR)/logs/4_5_eco.log 2>&1 || (tail -30 $(FLOW_DIR)/logs/4_5_eco.log; exit 1)
 	grep -h "^router violations\|^antenna nets\|^eco " $(FLOW_DIR)/logs/4_5_eco.log
@@ -354,6 +354,66 @@ eco-cases:
 	  cd $(ECO_CASE_WORK) && git diff --no-color --stat=100 -- '*symbols.hex' && echo && \
 	  git diff --no-color -- '*symbols.hex'; } > eco/05_case_symbols.patch
 	@for patch in $(ECO_CASE_PATCHES); do echo "wrote $$patch: $$(grep -c '^diff --git' $$patch) files"; done
+
+# Functional ECO on the routed database
+# The patched copy is synthesized by the frozen script into build/eco/flow, its registers
+# are compared with the frozen netlist's, and the new logic of those that differ is
+# patched into the frozen design's final database, which stays as it is.
+ECO_FLOW := $(ECO_DIR)/flow
+ECO_RTL = $(ECO_SRC)/rtl/bmt_pkg.sv $(filter-out %/bmt_pkg.sv,$(sort $(wildcard $(ECO_SRC)/rtl/*.sv)))
+ECO_START := $(FLOW_DIR)/5_final.odb
+ECO_FROZEN_SUMS := $(ECO_FLOW)/frozen.sha256
+
+.PHONY: eco eco-layout
+eco:
+	$(MAKE) eco-source
+	mkdir -p $(ECO_FLOW)
+	sha256sum $(FLOW_DIR)/5_final* > $(ECO_FROZEN_SUMS)
+	$(MAKE) eco-layout
+	sha256sum --quiet -c $(ECO_FROZEN_SUMS) || { echo "FAIL eco: the frozen build changed"; exit 1; }
+	@echo "the frozen build is unchanged: $$(wc -l < $(ECO_FROZEN_SUMS)) files of $(FLOW_DIR) checked"
+	grep -h "^eco: [0-9]" $(ECO_FLOW)/logs/4_5_eco.log
+
+eco-layout: $(ECO_FLOW)/5_final.gds
+
+# Synthesis of the patched copy, the reference of the ECO's equivalence
+$(ECO_FLOW)/1_synth.v: private FLOW_DIR = $(ECO_FLOW)
+$(ECO_FLOW)/1_synth.v: private RTL_FILES = $(ECO_RTL)
+$(ECO_FLOW)/1_synth.v: $(ECO_SRC)/rtl/bmt_estimator.sv $(SDC) $(SETTINGS) $(SYNTH_SCRIPT)
+	mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	$(SYNTH_RUN) > $(FLOW_DIR)/logs/1_synth.log 2>&1 || (tail -30 $(FLOW_DIR)/logs/1_synth.log; exit 1)
+	grep -h "^cells\|^registers\|^area\|^worst" $(FLOW_DIR)/reports/1_synth_results.txt
+
+# Registers whose next state differs between the frozen and the patched netlist
+ECO_COMPARE := $(ECO_FLOW)/compare
+$(ECO_COMPARE)/differ.txt: $(ECO_FLOW)/1_synth.v $(FLOW_DIR)/1_synth.v
+	rm -rf $(ECO_COMPARE) && mkdir -p $(ECO_COMPARE)/in
+	cp $(FLOW_DIR)/1_synth.v $(ECO_COMPARE)/in/frozen.v
+	cp $(ECO_FLOW)/1_synth.v $(ECO_COMPARE)/in/changed.v
+	ECO_GOLDEN=in/frozen.v ECO_CANDIDATE=in/changed.v $(ECO_PROVE) $(ECO_COMPARE); status=$$?; \
+	    if [ $$status -eq 0 ]; then echo "FAIL eco: the patched netlist equals the frozen one"; exit 1; fi; \
+	    [ $$status -eq 1 ] || exit 1
+
+# Patch of the new cones against the final netlist, proved before any layout step
+$(ECO_FLOW)/eco.patch: $(ECO_COMPARE)/differ.txt $(FLOW_DIR)/5_final.v flow/eco_cones.py
+	python3 flow/eco_cones.py --liberty $(SLOW_LIBS) --layout $(FLOW_DIR)/5_final.v \
+	    --changed $(ECO_FLOW)/1_synth.v --points $(ECO_COMPARE)/differ.txt --proof-ports $(SCAN_OUTPUTS) \
+	    --patch $@ --proof-dir $(ECO_FLOW)/proof --prove '$(ECO_PROVE)'
+
+# New cells placed and routed on the frozen database, then the final views as make final writes them
+$(ECO_FLOW)/4_5_eco.odb $(ECO_FLOW)/5_final.odb: private THREADS = $(ROUTE_THREADS)
+$(ECO_FLOW)/4_5_eco.odb $(ECO_FLOW)/5_final.odb: private FLOW_DIR = $(ECO_FLOW)
+$(ECO_FLOW)/4_5_eco.odb: $(ECO_FLOW)/eco.patch $(ECO_START) flow/eco_functional.tcl $(ROUTE_SETTINGS)
+	mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	ECO_SOURCE=$(ECO_START) ECO_PATCH=$(ECO_FLOW)/eco.patch \
+	    $(PNR_RUN) flow/eco_functional.tcl > $(FLOW_DIR)/logs/4_5_eco.log 2>&1 || (tail -30 $(FLOW_DIR)/logs/4_5_eco.log; exit 1)
+	grep -h "^eco: \|^eco \|^frozen " $(FLOW_DIR)/logs/4_5_eco.log | grep -v "^eco: placed\|^eco: removed\|changed"
+$(ECO_FLOW)/5_final.odb: $(ECO_FLOW)/4_5_eco.odb flow/final.tcl $(ROUTE_SETTINGS)
+	$(PNR_RUN) flow/final.tcl > $(FLOW_DIR)/logs/5_final.log 2>&1 || (tail -30 $(FLOW_DIR)/logs/5_final.log; exit 1)
+$(ECO_FLOW)/5_final.def $(ECO_FLOW)/5_final.v $(ECO_FLOW)/5_final.spef: $(ECO_FLOW)/5_final.odb ;
+$(ECO_FLOW)/5_final.gds: $(ECO_FLOW)/5_final.odb flow/gds_merge.py
+	GDS_DEF=$(ECO_FLOW)/5_final.def GDS_OUT=$@ GDS_LAYER_MAP="$(GDS_LAYER_MAP)" GDS_LEFS="$(GDS_LEFS)" \
+	    GDS_CELLS="$(GDS_CELLS)" $(KLAYOUT_PYTHON) flow/gds_merge.py
 
 # Sign-off on the sources and on the placed layout
 CI_DIR := build/ci
