@@ -8,8 +8,8 @@ design = "eco/design.json"
 patience = 4
 
 # ECO layout
-# The netlist and layout of the ECO, and the [frozen] table that compares them
-# with the signed-off layout, come with the ECO's layout script.
+# make eco writes the synthesis of the patched copy and the layout that the ECO's
+# script patched from the frozen design's final database.
 [files]
 synth = "build/eco/flow/1_synth.v"
 def = "build/eco/flow/5_final.def"
@@ -103,3 +103,35 @@ reason = "the est answer is held until the request falls, and the APB side reads
 figure = "core_area_um2"
 max = 3306200
 
+# Frozen layout
+# The ECO starts from the final DEF of the frozen design. The script removes the
+# gates of the old cones that drive nothing once the registers take their new
+# logic, and it sizes a driver where the new loads break a limit, so placement
+# lists the removed cells. The new cells lie in free sites, and no start cell moves.
+[frozen]
+start = "build/flow/5_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+
+# Size of the change
+# Two 18-bit increments of the product sums feed 72 registers of the estimator. A
+# copy of their whole new cones from synthesis takes about 250 cells, and each
+# added or removed cell touches about two nets.
+[[goal]]
+figure = "cells_added"
+max = 300
+
+[[goal]]
+figure = "cells_removed"
+max = 300
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 20
+
+[[goal]]
+figure = "nets_rerouted"
+max = 600
