@@ -216,6 +216,17 @@ foreach item $removed {
     puts "eco: removed $item"
 }
 
+# Name the removed cells for the frozen placement check of sign-off
+set except_file $flow_dir/frozen_except.toml
+set except [open $except_file w]
+puts $except "# Cells of the frozen layout that flow/eco_functional.tcl removed"
+puts $except "\[frozen\]"
+puts $except "except = \[[join [lmap item $removed { format {"%s"} [plain [lindex $item 0]] }] {, }]\]"
+puts $except "reason = \"gates of the old cones of the registers with new logic, which drive nothing once\
+    these registers read the new cells\""
+close $except
+puts "eco: removed cells listed in $except_file"
+
 # Place each new cell at the middle of the cells and pins that its nets reach
 proc net_points {net skip} {
     set points {}

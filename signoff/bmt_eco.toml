@@ -1,7 +1,8 @@
 # Sign-off of the bmt ECO, release 1.2
 
 # The design and bench files are the patched copy that make eco-source writes.
-include = ["signoff/bmt.limits.toml", "signoff/power_sources.toml"]
+# make eco writes the list of the frozen cells that the ECO removed.
+include = ["signoff/bmt.limits.toml", "signoff/power_sources.toml", "build/eco/flow/frozen_except.toml"]
 design = "eco/design.json"
 # The extra IHP rule decks run flat on one thread and took over 77 minutes
 # each on this die: allow every tool four times its usual time.
@@ -106,8 +107,8 @@ max = 3306200
 # Frozen layout
 # The ECO starts from the final DEF of the frozen design. The script removes the
 # gates of the old cones that drive nothing once the registers take their new
-# logic, and it sizes a driver where the new loads break a limit, so placement
-# lists the removed cells. The new cells lie in free sites, and no start cell moves.
+# logic, and lists them as the exceptions of placement in the file that it writes
+# beside the layout. The new cells lie in free sites, and no start cell moves.
 [frozen]
 start = "build/flow/5_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
