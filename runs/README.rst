@@ -31,6 +31,7 @@ closure_no_band (failed)        8b5f6f4  g. route   +0.351 est  0.000    +0.103 
 closure                         dfa1975  routed     +0.261      0.000    +0.077   0 edges   0       1,896,905
 clean_signoff (PASS)            1a38a27  sign-off   +0.261      0.000    +0.077   0 edges   0       1,896,905
 integration_checks              1af2705  checks     n/a         n/a      n/a      n/a       n/a     n/a
+eco_rounding                    b9f2514  ECO        +0.162      0.000    +0.076   n/a       0       1,898,618
 =============================== ======== ========== =========== ======== ======== ========= ======= ============
 
 The three failed runs of the revised RTL give the slack after the timing
@@ -55,6 +56,10 @@ reset_trees variant was a flow change that was not kept, so it has no
 commit, and it stopped after the tree's repair, which its slack and area come
 from. The closure row gives the sign-off command's slack and electrical
 checks.
+
+The eco_rounding row is the functional ECO of release 1.2 on the layout of
+commit dfa1975, with the sign-off command's slack and the router's count. Its
+record is Functional ECO of the z_k rounding.
 
 Synthesis slack is the synthesis tool's own estimate before any repair, so it
 reads worse than the placed figures.
