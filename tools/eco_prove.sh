@@ -6,7 +6,8 @@
 # candidate FOLDER/in/layout.v (or ECO_CANDIDATE). eqcheck refuses paths through
 # links and inputs in its working folder, so it runs in the real folder with the
 # inputs one level down. Exit 0: equal; 1: the points that differ are in
-# FOLDER/differ.txt; any other code: no answer.
+# FOLDER/differ.txt, and the leaf values of each counterexample in
+# FOLDER/witness.txt; any other code: no answer.
 
 set -u
 folder=$(realpath "$1")
@@ -46,5 +47,12 @@ for difference in comparison['differences']:
     print(difference['golden'])
 " > differ.txt || exit 2
     echo "$(wc -l < differ.txt) points differ, listed in $folder/differ.txt"
+    python3 -c "
+import json
+for failing in json.load(open('report.json'))['diagnosis'].get('failing', []):
+    for leaf, value in sorted(failing.get('leaves', {}).items()):
+        print(leaf, value)
+    print()
+" > witness.txt || exit 2
 fi
 exit $status
