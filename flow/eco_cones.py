@@ -24,6 +24,9 @@ BLOCK_BITS = 512
 WIDTH = BLOCK_BITS * len(WORD_BLOCKS)
 MASK = (1 << WIDTH) - 1
 
+# Patterns of each counterexample of the proof: its leaves as it gives them, the rest at random
+WITNESS_BITS = 64
+
 
 def log(text):
     print(f"eco_cones: {text}", flush=True)
@@ -338,7 +341,8 @@ def connect(text, instance, pin, net):
     if not start:
         raise SystemExit(f"eco_cones: instance {instance} is not in the netlist's text")
     end = text.index(");", start.end())
-    block, count = re.subn(rf"\.{pin}\((?:\\\S+\s|[^()])*\)", f".{pin}({verilog_name(net)})", text[start.end():end])
+    block, count = re.subn(rf"\.{pin}\((?:\\\S+\s|[^()])*\)", f".{pin}({verilog_name(net)})",
+                           text[start.end():end])
     if count != 1:
         raise SystemExit(f"eco_cones: pin {pin} of {instance} is not in the netlist's text")
     return text[:start.end()] + block + text[end:]
@@ -366,40 +370,6 @@ def main():
     changed = Netlist(args.changed, library, table)
     log(f"layout netlist {len(layout.instances)} cells, changed netlist {len(changed.instances)}")
 
-    # Simulate both from the same random words at equally named leaves
-    generator = random.Random(args.seed)
-    leaf_words = {}
-
-    def word(leaf):
-        if leaf not in leaf_words:
-            value = 0
-            for block, density in enumerate(WORD_BLOCKS):
-                bits = sum(1 << bit for bit in range(BLOCK_BITS) if generator.random() < density)
-                value |= bits << (block * BLOCK_BITS)
-            leaf_words[leaf] = value
-        return leaf_words[leaf]
-
-    layout_words = layout.simulate(word)
-    changed_words = changed.simulate(word)
-    log(f"simulated {WIDTH} random patterns on {len(layout.order)} and {len(changed.order)} nets")
-
-    # Index the nets of the layout by structure and by signature
-    by_key = {}
-    by_word = {}
-    for net in layout.order:
-        if net in layout.driver:
-            name, pin = layout.driver[net]
-            if layout.instances[name][0] in TIE_CELLS:
-                continue
-            place = ("pin", name, pin)
-        elif net in layout.inputs:
-            place = ("port", net)
-        else:
-            continue
-        by_key.setdefault(layout.keys[net], place)
-        if layout_words[net] not in (0, MASK):
-            by_word.setdefault(layout_words[net], place)
-
     # Read the registers whose next state differs
     registers = []
     for line in open(args.points):
@@ -414,71 +384,7 @@ def main():
     groups = sorted({re.sub(r"\[\d+\]\$.*", "", plain_name(name)) for name in registers})
     log(f"{len(registers)} registers with a new next state: {' '.join(groups)}")
 
-    # Cost of a new net: the gates that the patch needs for it
-    def new_gates(net, known):
-        count = 0
-        seen = set(known)
-        stack = [net]
-        while stack:
-            current = stack.pop()
-            if current in seen:
-                continue
-            seen.add(current)
-            if changed.keys[current] in by_key or changed_words[current] in by_word or changed.is_leaf(current):
-                continue
-            count += 1
-            stack.extend(changed.gate_inputs(changed.driver[current][0]).values())
-        return count
-
-    # Look for leaves of each old cone that a new net can stand in for, among the nets of all
-    # new cones. Where a leaf keeps its value the cone keeps its old one, so the leaf must
-    # change wherever the new next state differs from the old.
-    candidates = {}
-    for register in registers:
-        gates, _ = changed.cone(changed.instances[register][1]["D"])
-        for name in sorted(gates):
-            for pin, net in changed.instances[name][1].items():
-                if changed.is_output(changed.instances[name][0], pin):
-                    candidates.setdefault(changed_words[net], net)
-    options = {}
-    nets_of = {}
-    for register in registers:
-        old_data = layout.instances[register][1]["D"]
-        target = changed_words[changed.instances[register][1]["D"]]
-        differs = layout_words[old_data] ^ target
-        _, leaves = layout.cone(old_data)
-        options[register] = set()
-        for leaf in sorted(leaves):
-            if leaf not in layout.driver and leaf not in layout.inputs:
-                continue
-            for value, net in candidates.items():
-                if differs & ~(value ^ layout_words[leaf]) & MASK:
-                    continue
-                if layout.evaluate(old_data, layout_words, {leaf: value}) == target:
-                    options[register].add((leaf, value))
-                    nets_of.setdefault((leaf, value), net)
-
-    # Take first the substitutions that serve the most registers, then the cheapest
-    substitutions = {}
-    chosen = {}
-    while True:
-        counts = defaultdict(int)
-        for register, found in options.items():
-            if register not in substitutions:
-                for option in sorted(found):
-                    counts[option] += 1
-        if not counts:
-            break
-        best = max(counts, key=lambda option: (counts[option], -new_gates(nets_of[option], chosen.values())))
-        chosen[best] = nets_of[best]
-        for register, found in options.items():
-            if register not in substitutions and best in found:
-                substitutions[register] = best
-    log(f"{len(substitutions)} registers take a new net in place of one leaf of their old cone, "
-        f"{len(chosen)} new nets in all")
-
-    # Find the pins that read each replaced leaf, and keep a substitution only where
-    # those gates feed no register but the ones that want the same net
+    # Buffered copies of a leaf, and the registers and ports that a gate feeds
     readers = layout.readers()
 
     def copies(leaf):
@@ -515,40 +421,131 @@ def main():
                                  if layout.is_output(cell, output_pin))
         return found
 
-    while True:
-        rewires = {}
-        owners = defaultdict(set)
-        refused = set()
-        for register, (leaf, value) in substitutions.items():
-            gates, _ = layout.cone(layout.instances[register][1]["D"])
-            leaf_copies = copies(leaf)
-            for name in sorted(gates):
-                if layout.is_buffer(name):
-                    continue
-                for pin, net in layout.gate_inputs(name).items():
-                    if net not in leaf_copies:
-                        continue
-                    for fed, fed_pin in fed_registers(name):
-                        same = substitutions.get(fed) == (leaf, value) and fed_pin == "D"
-                        if not same and (fed not in registers or fed in substitutions or fed_pin != "D"):
-                            refused.add(register)
-                    rewires[(name, pin)] = chosen[(leaf, value)]
-                    owners[(name, pin)].add(register)
-        if not refused:
-            break
-        log(f"refused, since a moved pin also feeds other registers: {' '.join(sorted(plain_name(r) for r in refused))}")
-        for register in refused:
-            del substitutions[register]
-    log(f"{len(rewires)} gate pins move to new nets; {len(registers) - len(substitutions)} registers "
-        "take a copy of their new cone")
-
-    # Build the patch, prove it and build it again without guesses for the registers
-    # that the proof finds wrong. Nets that are equal by structure need no proof.
+    # Build the patch, prove it and build it again until the proof holds. Where the proof
+    # finds a register wrong, its counterexample joins the random patterns, so that the
+    # guess by signature that failed is not made again; a register that fails once more
+    # takes a copy of its cone that meets the layout by structure alone.
+    witnesses = []
+    witnessed = set()
     strict = set()
-    for attempt in range(1, 4):
-        if strict:
-            log(f"attempt {attempt}: {len(strict)} registers take a copy of their cone, "
-                "joined to the layout by structure alone")
+    for attempt in range(1, 6):
+        if attempt > 1:
+            log(f"attempt {attempt}: {len(witnesses)} counterexamples among the patterns, "
+                f"{len(strict)} registers joined by structure alone")
+        layout_words, changed_words = simulate(layout, changed, args.seed, witnesses)
+
+        # Index the nets of the layout by structure and by signature
+        by_key = {}
+        by_word = {}
+        for net in layout.order:
+            if net in layout.driver:
+                name, pin = layout.driver[net]
+                if layout.instances[name][0] in TIE_CELLS:
+                    continue
+                place = ("pin", name, pin)
+            elif net in layout.inputs:
+                place = ("port", net)
+            else:
+                continue
+            by_key.setdefault(layout.keys[net], place)
+            if layout_words[net] not in (0, MASK):
+                by_word.setdefault(layout_words[net], place)
+
+        # Cost of a new net: the gates that the patch needs for it
+        def new_gates(net, known):
+            count = 0
+            seen = set(known)
+            stack = [net]
+            while stack:
+                current = stack.pop()
+                if current in seen:
+                    continue
+                seen.add(current)
+                if changed.is_leaf(current) or changed.keys[current] in by_key:
+                    continue
+                if changed_words[current] in by_word:
+                    continue
+                count += 1
+                stack.extend(changed.gate_inputs(changed.driver[current][0]).values())
+            return count
+
+        # Look for leaves of each old cone that a new net can stand in for, among the nets of all
+        # new cones. Where a leaf keeps its value the cone keeps its old one, so the leaf must
+        # change wherever the new next state differs from the old.
+        candidates = {}
+        for register in registers:
+            gates, _ = changed.cone(changed.instances[register][1]["D"])
+            for name in sorted(gates):
+                for pin, net in changed.instances[name][1].items():
+                    if changed.is_output(changed.instances[name][0], pin):
+                        candidates.setdefault(changed_words[net], net)
+        options = {}
+        nets_of = {}
+        for register in registers:
+            old_data = layout.instances[register][1]["D"]
+            target = changed_words[changed.instances[register][1]["D"]]
+            differs = layout_words[old_data] ^ target
+            _, leaves = layout.cone(old_data)
+            options[register] = set()
+            for leaf in sorted(leaves):
+                if leaf not in layout.driver and leaf not in layout.inputs:
+                    continue
+                for value, net in candidates.items():
+                    if differs & ~(value ^ layout_words[leaf]) & MASK:
+                        continue
+                    if layout.evaluate(old_data, layout_words, {leaf: value}) == target:
+                        options[register].add((leaf, value))
+                        nets_of.setdefault((leaf, value), net)
+
+        # Take first the substitutions that serve the most registers, then the cheapest
+        substitutions = {}
+        chosen = {}
+        while True:
+            counts = defaultdict(int)
+            for register, found in options.items():
+                if register not in substitutions:
+                    for option in sorted(found):
+                        counts[option] += 1
+            if not counts:
+                break
+            best = max(counts, key=lambda option: (counts[option], -new_gates(nets_of[option], chosen.values())))
+            chosen[best] = nets_of[best]
+            for register, found in options.items():
+                if register not in substitutions and best in found:
+                    substitutions[register] = best
+        log(f"{len(substitutions)} registers take a new net in place of one leaf of their old cone, "
+            f"{len(chosen)} new nets in all")
+
+        # Move the pins that read each replaced leaf, where those gates feed no register but
+        # the ones that want the same net
+        while True:
+            rewires = {}
+            owners = defaultdict(set)
+            refused = set()
+            for register, (leaf, value) in substitutions.items():
+                gates, _ = layout.cone(layout.instances[register][1]["D"])
+                leaf_copies = copies(leaf)
+                for name in sorted(gates):
+                    if layout.is_buffer(name):
+                        continue
+                    for pin, net in layout.gate_inputs(name).items():
+                        if net not in leaf_copies:
+                            continue
+                        for fed, fed_pin in fed_registers(name):
+                            same = substitutions.get(fed) == (leaf, value) and fed_pin == "D"
+                            if not same and (fed not in registers or fed in substitutions or fed_pin != "D"):
+                                refused.add(register)
+                        rewires[(name, pin)] = chosen[(leaf, value)]
+                        owners[(name, pin)].add(register)
+            if not refused:
+                break
+            names = " ".join(sorted(plain_name(register) for register in refused))
+            log(f"refused, since a moved pin also feeds other registers: {names}")
+            for register in refused:
+                del substitutions[register]
+        log(f"{len(rewires)} gate pins move to new nets; {len(registers) - len(substitutions)} registers "
+            "take a copy of their new cone")
+
         # A register whose moved pins serve others takes those others with it
         grown = True
         while grown:
@@ -562,7 +559,7 @@ def main():
                             registers, strict)
         if not args.prove:
             return 0
-        log(f"proving the patched layout netlist: {args.prove}")
+        log("proving the patched layout netlist")
         status = subprocess.run(f"{args.prove} {args.proof_dir}", shell=True).returncode
         if status == 0:
             log(f"the patched layout netlist equals the changed netlist; {patch}")
@@ -577,8 +574,61 @@ def main():
         if not wrong or wrong <= strict:
             raise SystemExit("eco_cones: the proof fails where the patch holds no guess")
         log(f"the proof fails at {len(wrong)} registers: {' '.join(sorted(plain_name(r) for r in wrong))}")
-        strict |= wrong
+        found = read_witnesses(f"{args.proof_dir}/witness.txt")
+        if found and not wrong & witnessed:
+            witnesses += found
+            witnessed |= wrong
+        else:
+            strict |= wrong
     raise SystemExit("eco_cones: no patch was proved")
+
+
+def simulate(layout, changed, seed, witnesses):
+    """Signatures of both netlists from the same words at equally named leaves."""
+    global WIDTH, MASK
+    random_bits = BLOCK_BITS * len(WORD_BLOCKS)
+    WIDTH = random_bits + WITNESS_BITS * len(witnesses)
+    MASK = (1 << WIDTH) - 1
+    generator = random.Random(seed)
+    leaf_words = {}
+
+    def word(leaf):
+        if leaf not in leaf_words:
+            value = 0
+            for block, density in enumerate(WORD_BLOCKS):
+                bits = sum(1 << bit for bit in range(BLOCK_BITS) if generator.random() < density)
+                value |= bits << (block * BLOCK_BITS)
+            name = f"{plain_name(leaf[1])}:{leaf[2].lower()}" if leaf[0] == "state" else plain_name(leaf[1])
+            for index, witness in enumerate(witnesses):
+                if name in witness:
+                    bits = (1 << WITNESS_BITS) - 1 if witness[name] else 0
+                else:
+                    bits = generator.getrandbits(WITNESS_BITS)
+                value |= bits << (random_bits + index * WITNESS_BITS)
+            leaf_words[leaf] = value
+        return leaf_words[leaf]
+
+    layout_words = layout.simulate(word)
+    changed_words = changed.simulate(word)
+    log(f"simulated {WIDTH} patterns on {len(layout.order)} and {len(changed.order)} nets")
+    return layout_words, changed_words
+
+
+def read_witnesses(path):
+    """Leaf values under which the proof found the netlists apart, one block each."""
+    if not os.path.exists(path):
+        return []
+    witnesses = [{}]
+    for line in open(path):
+        if not line.strip():
+            witnesses.append({})
+            continue
+        leaf, value = line.split()
+        if ":" in leaf:
+            name, pin = leaf.rsplit(":", 1)
+            leaf = f"{name}:{pin.lower()}"
+        witnesses[-1][leaf] = int(value)
+    return [witness for witness in witnesses if witness]
 
 
 def build_patch(args, layout, changed, by_key, by_word, changed_words, substitutions, rewires, registers, strict):
