@@ -292,9 +292,27 @@ proc name_new_cells {} {
     }
 }
 
+# Keep the repairs off the start cells, which may then only gain buffers on their nets
+# A start cell sized up in place can overlap its neighbour, and the legalizer then moves it.
+proc hold_start_cells {hold} {
+    foreach inst [$::block getInsts] {
+        if {[dict exists $::start_states [$inst getName]] && ![dict exists $::already_held [$inst getName]]} {
+            $inst setDoNotTouch $hold
+        }
+    }
+}
+set already_held {}
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+        dict set already_held [$inst getName] 1
+    }
+}
+
 # Buffer the nets that the new loads take past their limits, then legalize what is new
 set repair_states [cell_states]
-repair_design -match_cell_footprint {*}$repair_design_options
+hold_start_cells 1
+repair_design {*}$repair_design_options
+hold_start_cells 0
 dict for {name inst} [changed_cells $repair_states] {
     puts "eco: repair_design changed $name [[$inst getMaster] getName]"
     foreach iterm [$inst getITerms] {
@@ -341,12 +359,14 @@ if {$worst_setup < 0 || $worst_hold < 0} {
     puts "eco: repair, worst setup $worst_setup ns and hold $worst_hold ns"
     set repair_states [cell_states]
     global_route -start_incremental
+    hold_start_cells 1
     if {$worst_setup < 0} {
-        repair_timing -setup -skip_cell_moves -match_cell_footprint
+        repair_timing -setup -skip_cell_moves
     }
     if {$worst_hold < 0} {
-        repair_timing -hold -hold_margin $eco_hold_margin -match_cell_footprint
+        repair_timing -hold -hold_margin $eco_hold_margin
     }
+    hold_start_cells 0
     set changed [changed_cells $repair_states]
     place_new_cells [changed_cells $start_states]
     name_new_cells
