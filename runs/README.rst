@@ -31,7 +31,7 @@ closure_no_band (failed)        8b5f6f4  g. route   +0.351 est  0.000    +0.103 
 closure                         dfa1975  routed     +0.261      0.000    +0.077   0 edges   0       1,896,905
 clean_signoff (PASS)            1a38a27  sign-off   +0.261      0.000    +0.077   0 edges   0       1,896,905
 integration_checks              1af2705  checks     n/a         n/a      n/a      n/a       n/a     n/a
-eco_rounding                    b9f2514  ECO        +0.162      0.000    +0.076   n/a       0       1,898,618
+eco_rounding                    c40ce0a  ECO        +0.176      0.000    +0.076   n/a       0       1,898,304
 =============================== ======== ========== =========== ======== ======== ========= ======= ============
 
 The three failed runs of the revised RTL give the slack after the timing
