@@ -1,14 +1,8 @@
 #!/bin/bash
-# Register-by-register equivalence of two netlists with eqcheck
-#
-# Usage: eco_prove.sh FOLDER
-# The golden is FOLDER/in/changed.v (or the first file named in ECO_GOLDEN), the
-# candidate FOLDER/in/layout.v (or ECO_CANDIDATE). eqcheck refuses paths through
-# links and inputs in its working folder, so it runs in the real folder with the
-# inputs one level down. Exit 0: equal; 1: the points that differ are in
-# FOLDER/differ.txt, and the leaf values of each counterexample in
-# FOLDER/witness.txt; any other code: no answer.
+# Register-by-register equivalence of two netlists
 
+# eqcheck refuses paths through links and inputs in its working folder, so it runs
+# in the real folder given as the argument, with the inputs one level down
 set -u
 folder=$(realpath "$1")
 golden=${ECO_GOLDEN:-in/changed.v}
@@ -31,7 +25,7 @@ report_json: report.json
 budget_wall_s: ${ECO_BUDGET_S:-1200}
 EOF
 
-# Run the check and list the points that differ
+# Run the check; on exit 1 list the points that differ and the leaf values of each counterexample
 rm -f "$folder/differ.txt" "$folder/report.json"
 cd "$folder" && eqcheck --config job.yaml > eqcheck.log 2>&1
 status=$?
