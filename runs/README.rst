@@ -36,6 +36,7 @@ scan_en_shift                   6843d40  timing     +0.261      0.000    +0.077 
 band_10 (failed)                0e877f4  g. route   +0.396 cap  0.000    +0.102   2 edges   not run not read
 band_20 (dropped)               966f152  g. route   +0.372 cap  0.000    +0.101   17 edges  not run not read
 band_15                         966f152  routed     +0.473 est  0.000    +0.110   0 edges   0       1,908,884
+eco_rounding                    c40ce0a  ECO        +0.176      0.000    +0.076   n/a       0       1,898,304
 =============================== ======== ========== =========== ======== ======== ========= ======= ============
 
 The three failed runs of the revised RTL give the slack after the timing
@@ -74,11 +75,15 @@ band_20 was run only to the global route. band_15 gives the flow's figures
 after the routed hold repair; the band_20 row runs on a copy of commit
 966f152 with the band set to 20 µm. Their record is Fixed pin positions.
 
+The eco_rounding row is the functional ECO of release 1.2 on the layout of
+commit dfa1975, with the sign-off command's slack and the router's count. Its
+record is Functional ECO of the z_k rounding.
+
 Synthesis slack is the synthesis tool's own estimate before any repair, so it
 reads worse than the placed figures.
 
 runs/signoff.csv holds the main figures against which the sign-off command's
 record check compares each run. It is written by the command itself, with
-``signoff run signoff/bmt.toml --only size,placement,routing,slack,clocks,electrical,power,ir,bench,coverage,mutants,sdc,exceptions,constrained --record``,
-and was last written on the layout of commit dfa1975, rebuilt by make signoff
-from a clean checkout (run record Clean-checkout sign-off).
+``signoff run signoff/bmt.toml --only`` (every check but drc) ``--record``,
+and was last written on the layout of release 1.1 (commit 966f152), rebuilt
+by ``make final`` from a clean checkout (run record Release 1.1).
