@@ -36,6 +36,9 @@ scan_en_shift                   6843d40  timing     +0.261      0.000    +0.077 
 band_10 (failed)                0e877f4  g. route   +0.396 cap  0.000    +0.102   2 edges   not run not read
 band_20 (dropped)               966f152  g. route   +0.372 cap  0.000    +0.101   17 edges  not run not read
 band_15                         966f152  routed     +0.473 est  0.000    +0.110   0 edges   0       1,908,884
+release_1_1_record              ef3de7e  sign-off   +0.402      0.000    +0.082   0 edges   n/a     1,908,884
+release_1_1_drc (PASS)          ef3de7e  drc        n/a         n/a      n/a      n/a       0       n/a
+release_1_1 (PASS)              ef3de7e  sign-off   +0.402      0.000    +0.082   0 edges   0       1,908,884
 eco_rounding                    c40ce0a  ECO        +0.176      0.000    +0.076   n/a       0       1,898,304
 =============================== ======== ========== =========== ======== ======== ========= ======= ============
 
@@ -74,6 +77,11 @@ route, whose slack and hold are the flow's after the repairs there, and
 band_20 was run only to the global route. band_15 gives the flow's figures
 after the routed hold repair; the band_20 row runs on a copy of commit
 966f152 with the band set to 20 µm. Their record is Fixed pin positions.
+
+The release_1_1 rows are the three sign-off runs of the layout of commit
+966f152 rebuilt from a clean checkout: the record run, the drc run with the
+kit's extra rules and the release run of ``make signoff``. Their record is
+Release 1.1.
 
 The eco_rounding row is the functional ECO of release 1.2 on the layout of
 commit dfa1975, with the sign-off command's slack and the router's count. Its
