@@ -458,7 +458,7 @@ ci-mutants:
 ci-eco:
 	$(MAKE) eco-source
 	$(MAKE) eco-model-check
-	signoff run signoff/bmt_eco.toml --only lock,design,bench --out $(CI_DIR)/eco_bench
+	signoff run signoff/bmt_eco.toml -D frozen_except=eco/no_layout.toml --only lock,design,bench --out $(CI_DIR)/eco_bench
 
 # CI stops at the stitched placement, so its workload runs on that netlist
 ci-layout:

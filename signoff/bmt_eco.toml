@@ -1,12 +1,17 @@
 # Sign-off of the bmt ECO, release 1.2
 
 # The design and bench files are the patched copy that make eco-source writes.
-# make eco writes the list of the frozen cells that the ECO removed.
-include = ["signoff/bmt.limits.toml", "signoff/power_sources.toml", "build/eco/flow/frozen_except.toml"]
+# make eco writes the list of the frozen cells that the ECO removed. A run that
+# builds no ECO layout, and so runs no frozen check, names eco/no_layout.toml
+# instead (-D frozen_except=eco/no_layout.toml).
+include = ["signoff/bmt.limits.toml", "signoff/power_sources.toml", "$frozen_except"]
 design = "eco/design.json"
 # The extra IHP rule decks run flat on one thread and took over 77 minutes
 # each on this die: allow every tool four times its usual time.
 patience = 4
+
+[vars]
+frozen_except = "build/eco/flow/frozen_except.toml"
 
 # ECO layout
 # make eco writes the synthesis of the patched copy and the layout that the ECO's
