@@ -161,11 +161,51 @@ Two runs of the same inputs gave 171 and 155 new cells, since the cone script
 walked sets in an order that changes with each Python process. It now walks
 them in name order.
 
+On release 1.1's routed database
+--------------------------------
+
+``make eco`` ran on commit d47b8e6 in the clean clone whose build is
+release 1.1 (layout inputs of commit 966f152, run record Release 1.1). It
+took 5 minutes 30 seconds beside a CI rehearsal. The frozen synthesis is
+the same netlist as release 1.0's, the comparison again found the 72
+registers, and the patch again proved with 155 cells after the
+counterexamples of the first attempt::
+
+    eco: 170 cells added, 12 removed, 0 resized, 72 pins moved, 289 nets rerouted, 0 router violations, 0 antenna nets
+    the frozen build is unchanged: 6 files of build/flow checked
+
+The flow's own figures after the ECO were setup +0.453 ns and hold
++0.110 ns (fast), as on the frozen layout. ``signoff run
+signoff/bmt_eco.toml -j 6 --only
+frozen,equiv,slack,electrical,placement,routing,antenna,structure,size,macros,grid,parasitics,corners,clocks,crossings,sdc,constrained,exceptions``
+passed all 18 checks in 11 minutes 48 seconds::
+
+    PASS  frozen       7 of 7 items passed, 150 s
+            note: placement: frozen.except allows 12 changes
+    PASS  equiv        6 of 6 items passed, 110 s
+    PASS  slack        57 of 57 items passed, 313 s
+
+with no change to ports, pins, pin order, outline, clock tree or the
+placement of any start cell, and these figures:
+
+================================ =============== ===============
+figure                           release 1.1     ECO on 1.1
+================================ =============== ===============
+setup, slow corner               +0.402 ns       +0.365 ns
+hold, every corner               +0.082 ns       +0.082 ns
+cells added, removed, moved      n/a             170, 12, 0
+cells resized                    n/a             0
+nets rerouted (sign-off's count) n/a             374
+synthesized cells                62,865          63,211
+cell area                        1,047,870 µm²   1,049,300 µm²
+================================ =============== ===============
+
 Not run
 -------
 
-The ECO has not been built on release 1.1's database, which does not exist
-yet. DRC and LVS are in the record below when they end. The bench, the gate
-simulation, the rtl check, power and drop have not run on the ECO layout;
-the bench passed on the patched RTL (run record Rounding of z_k for weak
-bursts).
+On release 1.1's ECO layout the drc, lvs, bench, gatesim, rtl, power, ir,
+coverage and mutants checks were not run, and neither were the project's
+own checks (clock trees, floorplan and scan, OCC with routed delays, scan
+shift, X, latency, view read-back). ``make signoff`` does not yet build
+and sign off the ECO, so release 1.2 is not made. The bench passed on the
+patched RTL (run record Rounding of z_k for weak bursts).
