@@ -11,7 +11,8 @@ reference model's case generator, and row 15 by the scan stitching of the
 first placement. Rows 16 to 20 come from a review of the revision that
 followed the first full pass: the two-lag frequency estimate, the frozen
 outline and the lock-up latch. Row 22 comes from reading release 1.0 as a
-chip integrator would.
+chip integrator would, and row 23 from the reference model's figure at the
+weakest burst level.
 
 .. list-table::
    :header-rows: 1
@@ -239,6 +240,18 @@ chip integrator would.
        (``make scan-enable-timing`` names each group of pins), OCC
        simulation with routed delays sweeping the window from 1.5 ns at both
        corners (``make occ-timed``)
+   * - 23
+     - The frequency pass floors both components of z_k, a mean bias of
+       -0.5 unit each. At the weakest level that the specification admits
+       (on-time RMS 320) the fine lag sum picks it up, the estimate's error
+       is 1.40 times the least-squares slope's, and the weak burst of the
+       frequency_offset case is 4.9 units off and fails at 11.4% EVM.
+     - medium
+     - Release 1.2 rounds z_k to nearest with halves up, as a functional ECO
+       on the routed database of release 1.1 (1.01 times the slope's error,
+       the weak burst at 3.34% EVM). Release 1.1 keeps the floor.
+     - frequency_offset case on the ECO's patched copy (bench of
+       signoff/bmt_eco.toml), run record Rounding of z_k for weak bursts
 
 The review also recomputed these figures without finding a fault: the trigger
 path takes 9 cycles against 10, a record follows its burst's last sample by
