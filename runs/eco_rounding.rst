@@ -116,6 +116,24 @@ The proof is seen to fail on a bad input: with ``previous_q_q[17]`` left out
 of the list of registers that differ, it found that register wrong and the
 script stopped with exit code 1.
 
+On a release 1.1 layout
+-----------------------
+
+The same steps ran by hand on a copy of a release 1.1 build with fixed pins
+(final DEF sha256 c9d2558a, the layout of the release 1.1 record run), with
+the ECO's synthesis of this run. Its frozen synthesis is byte for byte the
+one of release 1.0, and the comparison again found the 72 registers. The
+patch again proved in three attempts with 155 cells, and the layout script
+reported::
+
+    eco: 170 cells added, 12 removed, 0 resized, 72 pins moved, 289 nets rerouted, 0 router violations, 0 antenna nets
+
+A copy of ``signoff/bmt_eco.toml`` with the paths of that build ran
+``--only frozen,equiv,slack,electrical,placement,routing,antenna,goals``. All
+passed but goals (no bench figures): 170 cells added, 12 removed, none
+moved or sized, 374 nets rerouted. Setup came to +0.365 ns against the
+release 1.1 record's +0.402 ns, and hold stayed at +0.082 ns.
+
 Attempts on the way
 -------------------
 
@@ -161,11 +179,34 @@ Two runs of the same inputs gave 171 and 155 new cells, since the cone script
 walked sets in an order that changes with each Python process. It now walks
 them in name order.
 
+Decks, netlist runs and the rest
+--------------------------------
+
+Three more runs of the sign-off command on commit c40ce0a judged the same ECO layout, each with
+its own folder:
+
+=============================== ============================================= ===========
+checks                          result                                        time
+=============================== ============================================= ===========
+drc, lvs                        PASS, 862 KLayout rules with no marker; LVS   131 minutes
+                                compared 437,455 instances, 72,352 nets and
+                                238 ports with no fault
+rtl, gatesim                    PASS; the bench passes on the synthesized and 13 minutes
+                                the final netlist from three random starts
+                                and from all ones, the ``cases`` run with
+                                the expected results of release 1.2 included
+power, ir                       PASS, 43.6 mW on the workload as on release   18 minutes
+                                1.0; drop 0.085% on VDD and 0.125% on VSS
+=============================== ============================================= ===========
+
+The rtl check proves 6,116 of 6,595 next states, and 479 rest on 64 random
+runs of 20,000 cycles without a difference, as on release 1.0. DRC did not
+check density, since the block has no metal fill.
+
 Not run
 -------
 
-The ECO has not been built on release 1.1's database, which does not exist
-yet. DRC and LVS are in the record below when they end. The bench, the gate
-simulation, the rtl check, power and drop have not run on the ECO layout;
-the bench passed on the patched RTL (run record Rounding of z_k for weak
-bursts).
+``make eco`` has not run on release 1.1's database, whose branch this one
+does not hold, and that trial had no DRC, LVS or netlist runs. The bench
+on the patched RTL belongs to the run record Rounding of z_k for
+weak bursts.
