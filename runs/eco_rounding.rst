@@ -182,8 +182,8 @@ them in name order.
 Decks, netlist runs and the rest
 --------------------------------
 
-Three more runs of the sign-off command on commit c40ce0a judged the same ECO layout, each with
-its own folder:
+Three more runs of the sign-off command on commit c40ce0a judged the same ECO
+layout, each with its own folder:
 
 =============================== ============================================= ===========
 checks                          result                                        time
