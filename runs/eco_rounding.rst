@@ -241,7 +241,18 @@ passed all 18 checks in 11 minutes 48 seconds::
 with no change to ports, pins, pin order, outline, clock tree or the
 placement of any start cell, and these figures:
 
-================================ =============== ========
+================================ =============== ===============
+figure                           release 1.1     ECO on 1.1
+================================ =============== ===============
+setup, slow corner               +0.402 ns       +0.365 ns
+hold, every corner               +0.082 ns       +0.082 ns
+cells added, removed, moved      n/a             170, 12, 0
+cells resized                    n/a             0
+nets rerouted (sign-off's count) n/a             374
+synthesized cells                62,865          63,211
+cell area                        1,047,870 µm²   1,049,300 µm²
+================================ =============== ===============
+
 Not run
 -------
 
