@@ -179,17 +179,6 @@ Two runs of the same inputs gave 171 and 155 new cells, since the cone script
 walked sets in an order that changes with each Python process. It now walks
 them in name order.
 
-figure                           release 1.1     ECO on 1.1
-================================ =============== ===============
-setup, slow corner               +0.402 ns       +0.365 ns
-hold, every corner               +0.082 ns       +0.082 ns
-cells added, removed, moved      n/a             170, 12, 0
-cells resized                    n/a             0
-nets rerouted (sign-off's count) n/a             374
-synthesized cells                62,865          63,211
-cell area                        1,047,870 µm²   1,049,300 µm²
-================================ =============== ===============
-
 Decks, netlist runs and the rest
 --------------------------------
 
