@@ -40,6 +40,7 @@ release_1_1_record              ef3de7e  sign-off   +0.402      0.000    +0.082 
 release_1_1_drc (PASS)          ef3de7e  drc        n/a         n/a      n/a      n/a       0       n/a
 release_1_1 (PASS)              ef3de7e  sign-off   +0.402      0.000    +0.082   0 edges   0       1,908,884
 eco_rounding                    c40ce0a  ECO        +0.176      0.000    +0.076   n/a       0       1,898,304
+eco_rounding_1_1                d47b8e6  ECO        +0.365      0.000    +0.082   n/a       not run not read
 =============================== ======== ========== =========== ======== ======== ========= ======= ============
 
 The three failed runs of the revised RTL give the slack after the timing
@@ -83,7 +84,8 @@ The release_1_1 rows are the three sign-off runs of the layout of commit
 kit's extra rules and the release run of ``make signoff``. Their record is
 Release 1.1.
 
-The eco_rounding row is the functional ECO of release 1.2 on the layout of
+The eco_rounding_1_1 row is ``make eco`` on the routed database of release
+1.1, with 18 checks of the sign-off command and no decks. The eco_rounding row is the functional ECO of release 1.2 on the layout of
 commit dfa1975, with the sign-off command's slack and the router's count. Its
 record is Functional ECO of the z_k rounding.
 
