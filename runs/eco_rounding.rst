@@ -245,9 +245,18 @@ cell area                        1,047,870 µm²   1,049,300 µm²
 Not run
 -------
 
+Some of the project's checks were run by hand on release 1.1's ECO layout,
+with the make targets given the ECO's netlist and database
+(``OCC_NETLIST``, ``SCAN_NETLIST``, ``XCHECK_NETLIST``, ``CHECK_DB``,
+``CLOCK_DB``). The OCC simulation without delays, the scan shift through
+all eight chains and the X check passed, the floorplan and scan check
+passed (236 pins at their positions, 8 chains, one latched crossing), and
+the clock check passed with est_clk at 1.646 ns insertion and 0.205 ns skew
+and smp_clk at 1.510 and 0.169 ns, in func at the slow corner.
+
 On release 1.1's ECO layout the drc, lvs, bench, gatesim, rtl, power, ir,
-coverage and mutants checks were not run, and neither were the project's
-own checks (clock trees, floorplan and scan, OCC with routed delays, scan
-shift, X, latency, view read-back). ``make signoff`` does not yet build
-and sign off the ECO, so release 1.2 is not made. The bench passed on the
+coverage and mutants checks were not run, and neither were the OCC
+simulation with routed delays, the latency simulation, the timing of
+``scan_en`` or the view read-back. ``make signoff`` does not yet build and
+sign off the ECO, so release 1.2 is not made. The bench passed on the
 patched RTL (run record Rounding of z_k for weak bursts).
