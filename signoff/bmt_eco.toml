@@ -141,3 +141,16 @@ max = 20
 [[goal]]
 figure = "nets_rerouted"
 max = 600
+
+# Weak burst
+# The bench prints the EVM field (1/8192 units) and the verdict bit of the weak burst of
+# the frequency_offset case from the record that the block sent. Release 1.1 fails it at
+# 11.41% (EVM field 935); the ECO's target is a passing verdict under entry 5's limit of
+# 10.0% (819), and the model gives 3.34% (run record Rounding of z_k for weak bursts).
+[[goal]]
+figure = "bench_weak_burst_evm"
+max = 819
+
+[[goal]]
+figure = "bench_weak_burst_verdict"
+min = 1
