@@ -49,6 +49,9 @@ $(STAMP_DIR)/%.sha: FORCE
 	@sha256sum $(STAMP_$*) > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "inputs of $* changed"; fi
 
+# The layout's stages are left out when LAYOUT_BUILT is set, so that the checks below
+# can run on a finished layout in another folder (make signoff runs them so on the ECO's).
+ifndef LAYOUT_BUILT
 # Synthesis
 synth: $(FLOW_DIR)/1_synth.v
 $(FLOW_DIR)/1_synth.v: $(STAMP_DIR)/synth.sha
@@ -87,6 +90,7 @@ $(FLOW_DIR)/3_2_scan.odb: $(STAMP_DIR)/stitch.sha
 detail: $(FLOW_DIR)/3_3_detail.odb
 $(FLOW_DIR)/3_3_detail.odb: $(STAMP_DIR)/detail.sha
 	$(PNR_RUN) flow/detail_place.tcl > $(FLOW_DIR)/logs/3_3_detail.log 2>&1 || (tail -30 $(FLOW_DIR)/logs/3_3_detail.log; exit 1)
+endif
 
 # Clock tree, routing and final views
 # These stages run on ROUTE_THREADS, and the earlier stages keep THREADS.
@@ -111,6 +115,7 @@ $(foreach stage,$(ROUTE_STAGES),$(FLOW_DIR)/$(stage).odb): private THREADS = $(R
 
 .PHONY: cts groute route routed-repair final gds views views-check views-check-bad sdf runs-picture check-clocks check-clocks-bad lockup-timing scan-enable-timing signoff
 
+ifndef LAYOUT_BUILT
 # Clock tree and the timing repair behind it
 cts: $(FLOW_DIR)/4_2_repair.odb
 $(FLOW_DIR)/4_1_cts.odb: $(STAMP_DIR)/cts.sha
@@ -142,16 +147,19 @@ $(FLOW_DIR)/4_5_eco.odb: $(STAMP_DIR)/eco.sha
 $(FLOW_DIR)/5_final.odb: $(STAMP_DIR)/final.sha
 	$(PNR_RUN) flow/final.tcl > $(FLOW_DIR)/logs/5_final.log 2>&1 || (tail -30 $(FLOW_DIR)/logs/5_final.log; exit 1)
 $(FLOW_DIR)/5_final.def $(FLOW_DIR)/5_final.v $(FLOW_DIR)/5_final.spef: $(FLOW_DIR)/5_final.odb ;
+endif
 
 # GDS merged by KLayout from the final DEF and the layouts of the cells and SRAMs
 KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 GDS_LEFS = $(shell echo 'source $(SETTINGS); puts [concat $$tech_lef $$cell_lef $$sram_lefs]' | tclsh)
 GDS_CELLS = $(shell echo 'set env(THREADS) 1; source flow/route_settings.tcl; puts [concat $$cell_gds $$sram_gds]' | tclsh)
 GDS_LAYER_MAP = $(shell echo 'set env(THREADS) 1; source flow/route_settings.tcl; puts $$layer_map' | tclsh)
+ifndef LAYOUT_BUILT
 gds: $(FLOW_DIR)/5_final.gds
 $(FLOW_DIR)/5_final.gds: $(FLOW_DIR)/5_final.odb flow/gds_merge.py
 	GDS_DEF=$(FLOW_DIR)/5_final.def GDS_OUT=$@ GDS_LAYER_MAP="$(GDS_LAYER_MAP)" GDS_LEFS="$(GDS_LEFS)" \
 	    GDS_CELLS="$(GDS_CELLS)" $(KLAYOUT_PYTHON) flow/gds_merge.py
+endif
 
 # Picture of the final layout
 $(FLOW_DIR)/bmt_final.png: $(FLOW_DIR)/5_final.odb flow/picture.tcl
@@ -229,25 +237,60 @@ scan-enable-timing: $(CLOCK_DB) scripts/scan_enable_timing.tcl
 	    $(PNR_RUN) scripts/scan_enable_timing.tcl > $(FLOW_DIR)/logs/scan_enable_timing.log 2>&1; status=$$?; \
 	    grep "^shift_\|^FAIL\|^Error" $(FLOW_DIR)/logs/scan_enable_timing.log; exit $$status
 
-# Full sign-off: the layout to GDS, the sign-off command and the project's own checks
+# Full sign-off of the frozen design and of the ECO: the frozen layout to GDS, the
+# sign-off command and the project's own checks on it, then the ECO on that layout,
+# the sign-off command on the ECO's configuration and the same checks on the ECO's layout.
 # Each step has a line of its own and notes its failure, so that every step runs and
 # make -n runs none of them.
 # SIGNOFF_FLAGS passes --record, which renews runs/signoff.csv, or --release.
-FINAL_NETLIST := $(FLOW_DIR)/5_final.v
 SIGNOFF_FAILED := build/signoff_full.failed
 SIGNOFF_FLAGS ?=
+ECO_CHECK_VARS = FLOW_DIR=$(ECO_FLOW) LAYOUT_BUILT=1 CHECK_DIR=$(ECO_DIR)/checks TESTS_DIR=$(ECO_SRC)/tests \
+    FLOORPLAN_DEF=$(FLOW_DIR)/2_1_floorplan.def LATENCY_FLAGS="--limits signoff/bmt.limits.toml --cases-at $(ECO_SRC)/tests" \
+    CHECK_LABEL=ECO
 signoff: final
 	rm -f $(SIGNOFF_FAILED)
 	signoff run signoff/bmt.toml --out build/signoff_full $(SIGNOFF_FLAGS) || echo "signoff" >> $(SIGNOFF_FAILED)
-	$(MAKE) check-clocks || echo "check-clocks" >> $(SIGNOFF_FAILED)
-	$(MAKE) check-floorplan CHECK_DB=$(FLOW_DIR)/5_final.odb || echo "check-floorplan" >> $(SIGNOFF_FAILED)
-	$(MAKE) occ-check scan-check xcheck latency-check OCC_NETLIST=$(FINAL_NETLIST) SCAN_NETLIST=$(FINAL_NETLIST) \
-	    XCHECK_NETLIST=$(FINAL_NETLIST) LATENCY_NETLIST=$(FINAL_NETLIST) || echo "netlist checks" >> $(SIGNOFF_FAILED)
-	$(MAKE) scan-enable-timing || echo "scan-enable-timing" >> $(SIGNOFF_FAILED)
-	$(MAKE) occ-timed || echo "occ-timed" >> $(SIGNOFF_FAILED)
-	$(MAKE) views-check || echo "views-check" >> $(SIGNOFF_FAILED)
+	$(MAKE) project-checks || echo "project checks" >> $(SIGNOFF_FAILED)
+	$(MAKE) eco || echo "eco" >> $(SIGNOFF_FAILED)
+	signoff run signoff/bmt_eco.toml --out build/signoff_eco $(SIGNOFF_FLAGS) || echo "signoff (ECO)" >> $(SIGNOFF_FAILED)
+	$(MAKE) eco-checks || echo "project checks (ECO)" >> $(SIGNOFF_FAILED)
+	$(MAKE) eco-views-compare || echo "eco-views-compare" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "sign-off failed in:"; cat $(SIGNOFF_FAILED); exit 1; fi
-	@echo "sign-off and the project's checks passed"
+	@echo "sign-off and the project's checks passed, frozen design and ECO"
+
+# The project's checks on the ECO's layout, with the patched copy's scripts, bench and cases
+.PHONY: eco-checks
+eco-checks:
+	$(MAKE) project-checks $(ECO_CHECK_VARS)
+
+# Port figures of the ECO's Liberty models against the frozen design's, corner by corner,
+# from the work folders of both read-backs (a report for the integration notes)
+.PHONY: eco-views-compare
+eco-views-compare: scripts/compare_views.py
+	$(PYTHON) scripts/compare_views.py --base $(CHECK_DIR)/views --other $(ECO_DIR)/checks/views
+
+# The project's own checks on the final layout in FLOW_DIR; each notes its failure and
+# the rest still run
+FINAL_NETLIST = $(FLOW_DIR)/5_final.v
+FLOORPLAN_DEF ?= $(FLOW_DIR)/2_1_floorplan.def
+CHECK_LABEL ?=
+CHECK_SUFFIX = $(if $(CHECK_LABEL), ($(CHECK_LABEL)))
+CHECKS_FAILED = $(CHECK_DIR)/project_checks.failed
+.PHONY: project-checks
+project-checks:
+	@echo "project checks on $(FLOW_DIR)$(CHECK_SUFFIX)"
+	mkdir -p $(CHECK_DIR)
+	rm -f $(CHECKS_FAILED)
+	$(MAKE) check-clocks || echo "check-clocks$(CHECK_SUFFIX)" >> $(CHECKS_FAILED)
+	$(MAKE) check-floorplan CHECK_DB=$(FLOW_DIR)/5_final.odb || echo "check-floorplan$(CHECK_SUFFIX)" >> $(CHECKS_FAILED)
+	$(MAKE) occ-check scan-check xcheck latency-check OCC_NETLIST=$(FINAL_NETLIST) SCAN_NETLIST=$(FINAL_NETLIST) \
+	    XCHECK_NETLIST=$(FINAL_NETLIST) LATENCY_NETLIST=$(FINAL_NETLIST) || echo "netlist checks$(CHECK_SUFFIX)" >> $(CHECKS_FAILED)
+	$(MAKE) scan-enable-timing || echo "scan-enable-timing$(CHECK_SUFFIX)" >> $(CHECKS_FAILED)
+	$(MAKE) occ-timed || echo "occ-timed$(CHECK_SUFFIX)" >> $(CHECKS_FAILED)
+	$(MAKE) views-check || echo "views-check$(CHECK_SUFFIX)" >> $(CHECKS_FAILED)
+	@if [ -s $(CHECKS_FAILED) ]; then echo "project checks failed in:"; cat $(CHECKS_FAILED); exit 1; fi
+	@echo "project checks on $(FLOW_DIR)$(CHECK_SUFFIX) passed"
 
 # Layout picture, drawn from the DEF
 picture: $(FLOW_DIR)/bmt_placed.png
@@ -271,7 +314,7 @@ $(FLOW_DIR)/reports/constraints_%.txt: $(FLOW_DIR)/3_2_scan.odb flow/check_const
 # Floorplan and scan targets
 CHECK_DB ?= $(FLOW_DIR)/3_2_scan.odb
 check-floorplan: $(CHECK_DB) scripts/check_floorplan.tcl
-	FLOORPLAN_DEF=$(FLOW_DIR)/2_1_floorplan.def CHECK_DB=$(CHECK_DB) \
+	FLOORPLAN_DEF=$(FLOORPLAN_DEF) CHECK_DB=$(CHECK_DB) \
 	    $(PNR_RUN) scripts/check_floorplan.tcl
 
 # The check must fail on a floorplan with known faults, and name each of them
@@ -326,16 +369,23 @@ ECO_TREE := rtl model tests tb
 ECO_CASE_PATCHES := eco/04_case_results.patch eco/05_case_symbols.patch
 ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
 
+# The copy is made in a scratch folder and synchronized by content, so that a file
+# keeps its date while its content stays, and the ECO's stages are redone only when
+# their inputs change.
 .PHONY: eco-source eco-model-check eco-cases
 eco-source:
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -a $(ECO_TREE) $(ECO_SRC)/
+	rm -rf $(ECO_SRC).new
+	mkdir -p $(ECO_SRC).new
+	cp -a $(ECO_TREE) $(ECO_SRC).new/
 	for patch in $(ECO_PATCHES); do \
 	    echo "applying $$patch"; \
-	    patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) -i $(CURDIR)/$$patch \
+	    patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC).new -i $(CURDIR)/$$patch \
 	        || { echo "FAIL eco-source: $$patch does not apply"; exit 1; }; \
 	done
+	mkdir -p $(ECO_SRC)
+	rsync -rlc --delete --itemize-changes $(ECO_SRC).new/ $(ECO_SRC)/ > $(ECO_DIR)/src_changes.txt
+	@echo "files written or removed in $(ECO_SRC): $$(grep -c '^>\|^\*deleting' $(ECO_DIR)/src_changes.txt)"
+	rm -rf $(ECO_SRC).new
 	@echo "ECO sources in $(ECO_SRC)"
 
 # Self-check of the patched model, and its failure on the bad case
@@ -388,6 +438,7 @@ eco:
 
 eco-layout: $(ECO_FLOW)/5_final.gds
 
+ifndef LAYOUT_BUILT
 # Synthesis of the patched copy, the reference of the ECO's equivalence
 $(ECO_FLOW)/1_synth.v: private FLOW_DIR = $(ECO_FLOW)
 $(ECO_FLOW)/1_synth.v: private RTL_FILES = $(ECO_RTL)
@@ -426,6 +477,7 @@ $(ECO_FLOW)/5_final.def $(ECO_FLOW)/5_final.v $(ECO_FLOW)/5_final.spef: $(ECO_FL
 $(ECO_FLOW)/5_final.gds: $(ECO_FLOW)/5_final.odb flow/gds_merge.py
 	GDS_DEF=$(ECO_FLOW)/5_final.def GDS_OUT=$@ GDS_LAYER_MAP="$(GDS_LAYER_MAP)" GDS_LEFS="$(GDS_LEFS)" \
 	    GDS_CELLS="$(GDS_CELLS)" $(KLAYOUT_PYTHON) flow/gds_merge.py
+endif
 
 # Sign-off on the sources and on the placed layout
 CI_DIR := build/ci

@@ -18,7 +18,9 @@ patch                        change
                              symbol k-D
 02_model_rounding.patch      the model rounds by default, and the generator fails when
                              the weak burst of frequency_offset fails its verdict
-03_bench_cases.patch         the copy's testbench reads the copy's cases
+03_bench_cases.patch         the copy's testbench reads the copy's cases, and prints the
+                             EVM field and verdict of the weak burst of frequency_offset
+                             from the block's record (goals of signoff/bmt_eco.toml)
 04_case_results.patch        records of every case, written by ``make eco-cases``
 05_case_symbols.patch        symbol stores of every case, written by ``make eco-cases``
 ============================ ==========================================================
@@ -34,11 +36,24 @@ command                                                                 result
                                                                         the copy's bad case
 ``make eco-cases``                                                      regenerates the cases with the copy's model and
                                                                         rewrites patches 04 and 05
-``signoff run signoff/bmt_eco.toml --only bench --out DIR``             the testbench on the copy's RTL and cases
+``signoff run signoff/bmt_eco.toml -D frozen_except=eco/no_layout.toml`` the testbench on the copy's RTL and cases, with
+``--only bench --out DIR``                                              no ECO layout built
+``make eco``                                                            the ECO layout in ``build/eco/flow``, from the
+                                                                        final database in ``build/flow``, which it checks
+                                                                        to be unchanged
+``make eco-checks``                                                     the project's checks (clock trees, floorplan and
+                                                                        scan, OCC with and without routed delays, scan
+                                                                        shift, X, latency, scan_en timing, views and
+                                                                        their read-back) on the ECO layout, with the
+                                                                        copy's scripts, bench and cases
+``make signoff``                                                        the frozen design and the ECO, each through the
+                                                                        sign-off command and the project's checks
 ======================================================================= ===============================================
 
 You must run ``make eco-source`` before the sign-off command, because
 ``eco/design.json`` and ``signoff/bmt_eco.toml`` name the files of the copy.
+The copy is synchronized by content, so a file whose content stays keeps its
+date, and the ECO's stages are redone only when their inputs change.
 After a change of patch 01 to 03, run ``make eco-cases`` and commit the two
 case patches that it rewrites. The copy's testbench reads its cases from
 ``build/eco/src/tests/cases`` and must be run from the project's root, as the

@@ -1,8 +1,12 @@
 # Netlist simulation checks
 
 CHECK_DIR ?= build/checks
-NETLIST_SIM ?= tools/netlist_sim.sh
-NETLIST_SIM_TIMED ?= tools/netlist_sim_timed.sh
+NETLIST_SIM ?= $(CURDIR)/tools/netlist_sim.sh
+NETLIST_SIM_TIMED ?= $(CURDIR)/tools/netlist_sim_timed.sh
+# The checks' scripts; the ECO's checks take those of the patched copy, whose bench and
+# cases they need, and the latency check then links the cases where that bench reads them.
+TESTS_DIR ?= tests
+LATENCY_FLAGS ?=
 PYTHON ?= python3
 export NETLIST_SIM NETLIST_SIM_TIMED
 
@@ -31,10 +35,10 @@ endef
 
 # Both OCCs in the synthesized netlist
 occ-check: $(OCC_NETLIST)
-	$(PYTHON) tests/occ/occ_check.py --netlist $(OCC_NETLIST) --work $(CHECK_DIR)/occ
+	$(PYTHON) $(TESTS_DIR)/occ/occ_check.py --netlist $(OCC_NETLIST) --work $(CHECK_DIR)/occ
 
 occ-check-bad: $(OCC_NETLIST)
-	$(call expect_failure,tests/occ/occ_check.py,$(OCC_NETLIST),tests/cases/occ_wrong_count.edit,$(CHECK_DIR)/occ_bad,tests/cases/occ_wrong_count.expected)
+	$(call expect_failure,$(TESTS_DIR)/occ/occ_check.py,$(OCC_NETLIST),tests/cases/occ_wrong_count.edit,$(CHECK_DIR)/occ_bad,tests/cases/occ_wrong_count.expected)
 
 # Both OCCs in the final netlist with the routed delays of each corner
 OCC_TIMED_NETLIST ?= $(FLOW_DIR)/5_final.v
@@ -43,37 +47,37 @@ OCC_CORNERS := slow fast
 occ-timed: $(foreach corner,$(OCC_CORNERS),occ-timed-$(corner))
 
 occ-timed-%: $(OCC_TIMED_NETLIST) $(FLOW_DIR)/sdf/bmt_%.sdf
-	$(PYTHON) tests/occ/occ_check.py --netlist $(OCC_TIMED_NETLIST) --sdf $(FLOW_DIR)/sdf/bmt_$*.sdf \
+	$(PYTHON) $(TESTS_DIR)/occ/occ_check.py --netlist $(OCC_TIMED_NETLIST) --sdf $(FLOW_DIR)/sdf/bmt_$*.sdf \
 	    --work $(CHECK_DIR)/occ_timed_$*
 
 # The timed check must fail on the netlist with the wrong pulse count, at the slow corner
 occ-timed-bad: $(OCC_TIMED_NETLIST) $(FLOW_DIR)/sdf/bmt_slow.sdf
-	$(call expect_failure,tests/occ/occ_check.py --sdf $(FLOW_DIR)/sdf/bmt_slow.sdf,$(OCC_TIMED_NETLIST),tests/cases/occ_wrong_count.edit,$(CHECK_DIR)/occ_timed_bad,tests/cases/occ_wrong_count.expected)
+	$(call expect_failure,$(TESTS_DIR)/occ/occ_check.py --sdf $(FLOW_DIR)/sdf/bmt_slow.sdf,$(OCC_TIMED_NETLIST),tests/cases/occ_wrong_count.edit,$(CHECK_DIR)/occ_timed_bad,tests/cases/occ_wrong_count.expected)
 
 # Every scan chain of the stitched netlist
 $(FLOW_DIR)/3_2_scan.v: $(FLOW_DIR)/3_2_scan.odb ;
 
 scan-check: $(SCAN_NETLIST)
-	$(PYTHON) tests/scan/scan_check.py --netlist $(SCAN_NETLIST) --work $(CHECK_DIR)/scan
+	$(PYTHON) $(TESTS_DIR)/scan/scan_check.py --netlist $(SCAN_NETLIST) --work $(CHECK_DIR)/scan
 
 scan-check-bad: $(SCAN_NETLIST)
-	$(call expect_failure,tests/scan/scan_check.py,$(SCAN_NETLIST),tests/cases/scan_broken_chain.edit,$(CHECK_DIR)/scan_bad,tests/cases/scan_broken_chain.expected)
+	$(call expect_failure,$(TESTS_DIR)/scan/scan_check.py,$(SCAN_NETLIST),tests/cases/scan_broken_chain.edit,$(CHECK_DIR)/scan_bad,tests/cases/scan_broken_chain.expected)
 
 # Control outputs after reset, from X
 xcheck: $(XCHECK_NETLIST)
-	$(PYTHON) tests/xcheck/xcheck.py --netlist $(XCHECK_NETLIST) --work $(CHECK_DIR)/xcheck
+	$(PYTHON) $(TESTS_DIR)/xcheck/xcheck.py --netlist $(XCHECK_NETLIST) --work $(CHECK_DIR)/xcheck
 
 xcheck-bad: $(XCHECK_NETLIST)
-	$(call expect_failure,tests/xcheck/xcheck.py,$(XCHECK_NETLIST),tests/cases/xcheck_unreset_flop.edit,$(CHECK_DIR)/xcheck_bad,tests/cases/xcheck_unreset_flop.expected)
+	$(call expect_failure,$(TESTS_DIR)/xcheck/xcheck.py,$(XCHECK_NETLIST),tests/cases/xcheck_unreset_flop.edit,$(CHECK_DIR)/xcheck_bad,tests/cases/xcheck_unreset_flop.expected)
 
 # Trigger and verdict latencies of the workload run on the final netlist
 latency-check:
-	$(PYTHON) tests/latency/latency_check.py --netlist $(LATENCY_NETLIST) --work $(CHECK_DIR)/latency
+	$(PYTHON) $(TESTS_DIR)/latency/latency_check.py --netlist $(LATENCY_NETLIST) --work $(CHECK_DIR)/latency $(LATENCY_FLAGS)
 
 # Run it against goals tightened below the design's figures; it must fail on each
 latency-check-bad:
 	rm -rf $(CHECK_DIR)/latency_bad && mkdir -p $(CHECK_DIR)/latency_bad
-	if $(PYTHON) tests/latency/latency_check.py --netlist $(LATENCY_NETLIST) --work $(CHECK_DIR)/latency_bad \
+	if $(PYTHON) $(TESTS_DIR)/latency/latency_check.py --netlist $(LATENCY_NETLIST) --work $(CHECK_DIR)/latency_bad $(LATENCY_FLAGS) \
 	    --tighten tests/cases/latency_tight.toml > $(CHECK_DIR)/latency_bad/check.log 2>&1; then \
 	    cat $(CHECK_DIR)/latency_bad/check.log; echo "FAIL $@: the check passed goals below the measured figures"; exit 1; fi
 	grep "^FAIL" $(CHECK_DIR)/latency_bad/check.log

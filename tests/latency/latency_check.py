@@ -86,6 +86,8 @@ def main():
     parser.add_argument("--limits", default=str(LIMITS))
     parser.add_argument("--tighten", help="goals that replace those of the limits file, narrower only")
     parser.add_argument("--edits", help="netlist edits to apply first")
+    parser.add_argument("--cases-at", default="tests",
+                        help="path, relative to the bench's working folder, at which the bench reads the tests folder")
     args = parser.parse_args()
 
     work = Path(args.work)
@@ -97,7 +99,8 @@ def main():
     netlist, text = prepare_netlist(args.netlist, work, args.edits)
 
     # Link the cases, which the bench reads relative to its working folder
-    cases = work / "tests"
+    cases = work / args.cases_at
+    cases.parent.mkdir(parents=True, exist_ok=True)
     if cases.is_symlink() or cases.exists():
         cases.unlink()
     cases.symlink_to(ROOT / "tests", target_is_directory=True)
