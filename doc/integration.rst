@@ -19,6 +19,46 @@ the smp_rst_n port; they were not measured again on release 1.1, and the
 port reference registers, feed points and chain orders of that layout
 differ.
 
+The ECO of release 1.2
+----------------------
+
+Release 1.2 is a functional ECO on the routed database of release 1.1: the
+frequency pass rounds the derotated z_k to nearest where release 1.1 floors
+it (specification, Frequency pass). ``make eco`` builds it into
+``build/eco/flow`` and ``make views`` there writes its hand-off views, so
+the chip takes the ECO's LEF, Liberty, SDC, netlist, SPEF and GDS from that
+folder. What the chip planned around release 1.1 stays:
+
+* Ports, pins, pin order and outline are those of release 1.1. The sign-off
+  command's frozen check holds them, with the clock tree and the placement of
+  every start cell, against release 1.1's final DEF (run record Functional
+  ECO of the z_k rounding), and the floorplan check finds all 236 pins at the
+  positions of the pin table. The pin table below holds for both releases.
+* The ECO's 170 new cells lie in the fan-in of 72 registers of the
+  estimator, and 374 nets were routed again. The port figures of the
+  ECO's Liberty models (input setup and hold, clock to output, as
+  ``make views-check`` reads them back) differ from release 1.1's by at most
+  0.43 ps at the slow corner, 0.26 ps at typical and 0.15 ps at the fast
+  corner (``make eco-views-compare``).
+* The clock arrivals move by 2 ps at most, and the mean arrivals that the
+  port budgets refer to by 1 ps at most (est_clk 1.458 to 1.459 ns at the
+  slow corner, scan_clk in shift 1.411 to 1.412 ns slow and 0.631 to
+  0.632 ns fast). The tables below are release 1.1's, and hold for the ECO
+  within those figures. The window of ``scan_en`` is unchanged (1.428 to
+  21.578 ns slow, 0.641 to 20.709 ns fast, at the pin).
+* The scan chains keep their lengths and order (8 chains, 885 to 886 and
+  748 to 749 flops, one latched crossing), since the ECO adds no flop.
+
+These figures come from ``make eco-checks`` and ``make eco-views-compare``
+on commit deec173, with the ECO built on release 1.1's database, beside the
+same checks on release 1.1's layout. What the function changes: a weak
+burst's frequency estimate and EVM improve (the weak burst of the
+frequency_offset case goes from 11.41% to 3.34% EVM), and some records
+differ from release 1.1's in their EVM and frequency fields. The model of
+release 1.2 gives one burst of the workload case 10.022% EVM where release
+1.1 gives 9.998%, against that entry's limit of 10%, so that burst's
+verdict changes from pass to fail.
+
 Pins
 ----
 

@@ -53,6 +53,12 @@ cases        Five cases in turn, each after a reset. Changes of L and of the
              symbol, a burst at the weakest level before the gain saturates,
              preambles of one to three symbols, and strong bursts near ±90
              degrees whose residual sum is wider than 20 bits in Q alone.
+             In the ECO's patched copy (release 1.2) the run also prints the
+             EVM field and verdict of the weak burst, the last burst of
+             frequency_offset, from the block's record; the ECO's sign-off
+             configuration holds them as goals (verdict passing, EVM at most
+             819, entry 5's limit of 10%). On the RTL of release 1.1 with its
+             own cases the same bench prints 935 and 0, and both goals fail.
 freeze       A store frozen during sustained bursts, all 512 words read over APB
              and compared with the model's burst, and the STOREn status.
 long_run     One hundred back-to-back bursts. Checks every record exactly and that
