@@ -242,21 +242,50 @@ synthesized cells                62,865          63,211
 cell area                        1,047,870 µm²   1,049,300 µm²
 ================================ =============== ===============
 
-Not run
--------
+Project checks and the weak burst's goals
+-----------------------------------------
 
-Some of the project's checks were run by hand on release 1.1's ECO layout,
-with the make targets given the ECO's netlist and database
-(``OCC_NETLIST``, ``SCAN_NETLIST``, ``XCHECK_NETLIST``, ``CHECK_DB``,
-``CLOCK_DB``). The OCC simulation without delays, the scan shift through
-all eight chains and the X check passed, the floorplan and scan check
-passed (236 pins at their positions, 8 chains, one latched crossing), and
-the clock check passed with est_clk at 1.646 ns insertion and 0.205 ns skew
-and smp_clk at 1.510 and 0.169 ns, in func at the slow corner.
+Release 1.1's build (layout inputs of commit 966f152, final DEF sha256
+c9d2558a) was copied into the working tree, and ``make eco`` on commit
+ef81c77 rebuilt the ECO on it in 1 minute 39 seconds (the ECO's synthesis
+was up to date), with the same result as above: 170 cells added, 12 removed,
+72 pins moved, 289 nets rerouted, and the frozen build unchanged.
 
-On release 1.1's ECO layout the drc, lvs, bench, gatesim, rtl, power, ir,
-coverage and mutants checks were not run, and neither were the OCC
-simulation with routed delays, the latency simulation, the timing of
-``scan_en`` or the view read-back. ``make signoff`` does not yet build and
-sign off the ECO, so release 1.2 is not made. The bench passed on the
-patched RTL (run record Rounding of z_k for weak bursts).
+``make eco-checks`` (commit deec173) then ran the project's checks on the
+ECO layout, with the patched copy's scripts, bench and cases, in 2 minutes
+20 seconds. All passed: the clock trees (est_clk 1.646 ns insertion and
+0.205 ns skew, smp_clk 1.510 and 0.169 ns, in func at the slow corner), the
+clock arrivals, the floorplan and scan check (236 pins at their positions,
+8 chains of 885/886/885/886/748/749/749/749 flops, one latched crossing), the
+OCC simulation without delays and with the routed delays of both corners
+(two pulses in each of the 96 capture requests of each OCC), the scan shift
+through all eight chains, the X check, the latency run of the workload on
+the final netlist with the release 1.2 cases, the timing of ``scan_en`` in
+shift (window at the pin 1.428 to 21.578 ns slow and 0.641 to 20.709 ns
+fast, as on release 1.1), and the views with their read-back (largest
+difference from flat timing 3 ps at the fast corner). ``make
+latency-check-bad`` with the ECO's settings failed on every tightened goal,
+as it should. ``make project-checks`` on release 1.1's layout passed too, and
+``make eco-views-compare`` compared the two layouts' Liberty port figures:
+
+::
+
+    slow: 422 figures, 196 differ, largest 0.43 ps, 0 non-numeric figures differ
+    typ: 422 figures, 173 differ, largest 0.26 ps, 0 non-numeric figures differ
+    fast: 422 figures, 158 differ, largest 0.15 ps, 0 non-numeric figures differ
+
+The clock arrivals differ from release 1.1's by 2 ps at most.
+
+The ECO's bench prints the EVM field and verdict of the weak burst of
+frequency_offset, and signoff/bmt_eco.toml holds them as goals. On the
+patched copy (``signoff run signoff/bmt_eco.toml -D
+frozen_except=eco/no_layout.toml --only lock,design,bench``, 4 minutes 39
+seconds) the bench passed 18 of 18 items with ``bench_weak_burst_evm=274``
+(3.34%) and ``bench_weak_burst_verdict=1``. On a copy with only the bench
+patch, that is the RTL and cases of release 1.1, the bench passed and the
+goals failed::
+
+    PASS  bench        18 of 18 items passed, 315 s
+            fail bench_weak_burst_evm: 935 (at most 819)
+            fail bench_weak_burst_verdict: 0 (at least 1)
+

@@ -20,3 +20,26 @@ bmt,timed_endpoints,54164
 bmt,trigger_latency_spread,0
 bmt,verdicts_missed,0
 bmt,wire_length_um,3.28663e+06
+bmt_eco,bench_bursts,10
+bmt_eco,bench_guard_samples,16
+bmt_eco,bench_trigger_latency_max,9
+bmt_eco,bench_trigger_latency_min,9
+bmt_eco,bench_verdict_latency_max,253
+bmt_eco,bench_verdicts_on_time,10
+bmt_eco,bench_weak_burst_evm,274
+bmt_eco,bench_weak_burst_verdict,1
+bmt_eco,cell_area_um2,1.04926e+06
+bmt_eco,core_area_um2,3.30619e+06
+bmt_eco,die_area_um2,3.36845e+06
+bmt_eco,excepted_endpoints,32008
+bmt_eco,exceptions,24
+bmt_eco,hold_slack_ns,0.082206
+bmt_eco,max_delays_ns,141.522
+bmt_eco,period_ns,8.51
+bmt_eco,power_mw,43.706
+bmt_eco,setup_slack_ns,0.36489
+bmt_eco,synth_cells,63211
+bmt_eco,timed_endpoints,54164
+bmt_eco,trigger_latency_spread,0
+bmt_eco,verdicts_missed,0
+bmt_eco,wire_length_um,3.29998e+06
