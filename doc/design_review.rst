@@ -251,7 +251,10 @@ weakest burst level.
        on the routed database of release 1.1 (1.01 times the slope's error,
        the weak burst at 3.34% EVM). Release 1.1 keeps the floor.
      - frequency_offset case on the ECO's patched copy (bench of
-       signoff/bmt_eco.toml), run record Rounding of z_k for weak bursts
+       signoff/bmt_eco.toml), whose weak burst's EVM field and verdict are
+       goals of that configuration (274 and a pass; release 1.1's RTL gives
+       935 and a fail, and both goals fail on it); run records Rounding of
+       z_k for weak bursts and Functional ECO of the z_k rounding
 
 The review also recomputed these figures without finding a fault: the trigger
 path takes 9 cycles against 10, a record follows its burst's last sample by
