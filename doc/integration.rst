@@ -51,7 +51,8 @@ folder. What the chip planned around release 1.1 stays:
 
 These figures come from ``make eco-checks`` and ``make eco-views-compare``
 on commit deec173, with the ECO built on release 1.1's database, beside the
-same checks on release 1.1's layout. What the function changes: a weak
+same checks on release 1.1's layout, and the release run of ``make
+signoff`` on commit 6ec2ea6 gave the same (run record Release 1.2). What the function changes: a weak
 burst's frequency estimate and EVM improve (the weak burst of the
 frequency_offset case goes from 11.41% to 3.34% EVM), and some records
 differ from release 1.1's in their EVM and frequency fields. The model of

@@ -36,8 +36,8 @@ command                                                                 result
                                                                         the copy's bad case
 ``make eco-cases``                                                      regenerates the cases with the copy's model and
                                                                         rewrites patches 04 and 05
-``signoff run signoff/bmt_eco.toml -D frozen_except=eco/no_layout.toml`` the testbench on the copy's RTL and cases, with
-``--only bench --out DIR``                                              no ECO layout built
+``signoff run signoff/bmt_eco.toml --only bench``                       the testbench on the copy's RTL and cases, where
+``-D frozen_except=eco/no_layout.toml --out DIR``                       no ECO layout is built (one command)
 ``make eco``                                                            the ECO layout in ``build/eco/flow``, from the
                                                                         final database in ``build/flow``, which it checks
                                                                         to be unchanged

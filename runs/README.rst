@@ -41,6 +41,9 @@ release_1_1_drc (PASS)          ef3de7e  drc        n/a         n/a      n/a    
 release_1_1 (PASS)              ef3de7e  sign-off   +0.402      0.000    +0.082   0 edges   0       1,908,884
 eco_rounding                    c40ce0a  ECO        +0.176      0.000    +0.076   n/a       0       1,898,304
 eco_rounding_1_1                d47b8e6  ECO        +0.365      0.000    +0.082   n/a       not run not read
+release_1_2_record (ECO)        ef81c77  sign-off   +0.365      0.000    +0.082   n/a       n/a     1,910,276
+release_1_2_drc (ECO, PASS)     ef81c77  drc        n/a         n/a      n/a      n/a       0       n/a
+release_1_2 (PASS, both)        6ec2ea6  sign-off   +0.365      0.000    +0.082   n/a       0       1,910,276
 =============================== ======== ========== =========== ======== ======== ========= ======= ============
 
 The three failed runs of the revised RTL give the slack after the timing
@@ -84,6 +87,13 @@ The release_1_1 rows are the three sign-off runs of the layout of commit
 kit's extra rules and the release run of ``make signoff``. Their record is
 Release 1.1.
 
+The release_1_2 rows are the runs of the sign-off command on the ECO's layout
+(release 1.1's routed database with the z_k rounding ECO): the record run
+that wrote the bmt_eco rows of runs/signoff.csv, the drc run with the kit's
+extra rules, and the release run of ``make signoff`` on a clean clone, whose
+figures are the ECO's (the frozen design's equal those of release_1_1). The
+area is the flow's design area after the ECO. Their record is Release 1.2.
+
 The eco_rounding_1_1 row is ``make eco`` on the routed database of release
 1.1, with 18 checks of the sign-off command and no decks. The eco_rounding row is the functional ECO of release 1.2 on the layout of
 commit dfa1975, with the sign-off command's slack and the router's count. Its
@@ -96,4 +106,7 @@ runs/signoff.csv holds the main figures against which the sign-off command's
 record check compares each run. It is written by the command itself, with
 ``signoff run signoff/bmt.toml --only`` (every check but drc) ``--record``,
 and was last written on the layout of release 1.1 (commit 966f152), rebuilt
-by ``make final`` from a clean checkout (run record Release 1.1).
+by ``make final`` from a clean checkout (run record Release 1.1). Its rows
+named bmt_eco hold the ECO's figures, written by ``signoff run
+signoff/bmt_eco.toml --only`` (every check but drc) ``--record`` on the ECO
+built from release 1.1's database (run record Release 1.2).

@@ -289,3 +289,6 @@ goals failed::
             fail bench_weak_burst_evm: 935 (at most 819)
             fail bench_weak_burst_verdict: 0 (at least 1)
 
+The sign-off of the ECO's layout, the record of its figures, its drc run
+with the kit's extra rules and the release run of ``make signoff`` are in
+the run record Release 1.2.
