@@ -92,7 +92,7 @@ def run_side(pnr, side, corner, work, top, library):
                                 stdout=handle, stderr=subprocess.STDOUT).returncode
     text = log.read_text()
     for line in text.splitlines():
-        if line.startswith(("linked", "Error")):
+        if line.startswith(("linked", "est_clk period", "Error")):
             say(f"views: {corner} {side}: {line}")
     if status != 0 or not out.is_file():
         raise SystemExit(f"FAIL views-check: the {side} session of {corner} ended with {status}, log in {log}")
@@ -145,6 +145,7 @@ def main():
     work = Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
     views = Path(os.environ.get("FLOW_DIR", "build/flow")) / "views"
+    say(f"views: est_clk period {os.environ.get('EST_CLK_PERIOD') or '8.510'} ns")
     top = work / "bmt_top.v"
     write_top(args.netlist, top)
     libraries = edited_libraries(args.edits, work, views) if args.edits else {}

@@ -34,6 +34,9 @@ if {$side eq "flat"} {
     error "VIEW_CHECK_SIDE must be flat or model, not $side"
 }
 
+# Report the period that the arcs are timed at
+puts "est_clk period [format %.3f [get_property [get_clocks est_clk] period]] ns"
+
 # Write the worst setup and hold slack through each data port
 set file [open $out w]
 foreach port [get_ports *] {

@@ -1,7 +1,14 @@
 # Port arcs of the views check
 
 # Clocks at the ports, ideal outside the block
-set period(est_clk) 8.510
+# Take est_clk's period as the block's constraints do, so a grade's views are read at its own.
+if {[info exists ::EST_CLK_PERIOD]} {
+    set period(est_clk) $::EST_CLK_PERIOD
+} elseif {[info exists ::env(EST_CLK_PERIOD)] && $::env(EST_CLK_PERIOD) ne ""} {
+    set period(est_clk) $::env(EST_CLK_PERIOD)
+} else {
+    set period(est_clk) 8.510
+}
 set period(smp_clk) 8.888
 set period(apb_clk) 20.0
 set period(scan_clk) 40.0

@@ -16,7 +16,7 @@ XCHECK_NETLIST ?= $(FLOW_DIR)/1_synth.v
 LATENCY_NETLIST ?= $(FLOW_DIR)/5_final.v
 
 .PHONY: netlist-checks occ-check occ-check-bad occ-timed occ-timed-bad scan-check scan-check-bad xcheck xcheck-bad \
-    latency-check latency-check-bad
+    latency-check latency-check-bad period-check-bad
 
 netlist-checks: occ-check scan-check xcheck latency-check
 
@@ -35,10 +35,10 @@ endef
 
 # Both OCCs in the synthesized netlist
 occ-check: $(OCC_NETLIST)
-	$(PYTHON) $(TESTS_DIR)/occ/occ_check.py --netlist $(OCC_NETLIST) --work $(CHECK_DIR)/occ
+	$(PYTHON) $(TESTS_DIR)/occ/occ_check.py --netlist $(OCC_NETLIST) --work $(CHECK_DIR)/occ --est-period $(EST_CLK_PERIOD)
 
 occ-check-bad: $(OCC_NETLIST)
-	$(call expect_failure,$(TESTS_DIR)/occ/occ_check.py,$(OCC_NETLIST),tests/cases/occ_wrong_count.edit,$(CHECK_DIR)/occ_bad,tests/cases/occ_wrong_count.expected)
+	$(call expect_failure,$(TESTS_DIR)/occ/occ_check.py --est-period $(EST_CLK_PERIOD),$(OCC_NETLIST),tests/cases/occ_wrong_count.edit,$(CHECK_DIR)/occ_bad,tests/cases/occ_wrong_count.expected)
 
 # Both OCCs in the final netlist with the routed delays of each corner
 OCC_TIMED_NETLIST ?= $(FLOW_DIR)/5_final.v
@@ -48,37 +48,52 @@ occ-timed: $(foreach corner,$(OCC_CORNERS),occ-timed-$(corner))
 
 occ-timed-%: $(OCC_TIMED_NETLIST) $(FLOW_DIR)/sdf/bmt_%.sdf
 	$(PYTHON) $(TESTS_DIR)/occ/occ_check.py --netlist $(OCC_TIMED_NETLIST) --sdf $(FLOW_DIR)/sdf/bmt_$*.sdf \
-	    --work $(CHECK_DIR)/occ_timed_$*
+	    --work $(CHECK_DIR)/occ_timed_$* --est-period $(EST_CLK_PERIOD)
 
 # The timed check must fail on the netlist with the wrong pulse count, at the slow corner
 occ-timed-bad: $(OCC_TIMED_NETLIST) $(FLOW_DIR)/sdf/bmt_slow.sdf
-	$(call expect_failure,$(TESTS_DIR)/occ/occ_check.py --sdf $(FLOW_DIR)/sdf/bmt_slow.sdf,$(OCC_TIMED_NETLIST),tests/cases/occ_wrong_count.edit,$(CHECK_DIR)/occ_timed_bad,tests/cases/occ_wrong_count.expected)
+	$(call expect_failure,$(TESTS_DIR)/occ/occ_check.py --sdf $(FLOW_DIR)/sdf/bmt_slow.sdf --est-period $(EST_CLK_PERIOD),$(OCC_TIMED_NETLIST),tests/cases/occ_wrong_count.edit,$(CHECK_DIR)/occ_timed_bad,tests/cases/occ_wrong_count.expected)
+
+# Run the OCC bench at another est_clk period than the one asked for; the check must fail on it
+PERIOD_BAD_BENCH := 9.000
+
+period-check-bad: $(OCC_NETLIST)
+	rm -rf $(CHECK_DIR)/period_bad && mkdir -p $(CHECK_DIR)/period_bad
+	if $(PYTHON) $(TESTS_DIR)/occ/occ_check.py --netlist $(OCC_NETLIST) --work $(CHECK_DIR)/period_bad \
+	    --est-period $(EST_CLK_PERIOD) --bench-period $(PERIOD_BAD_BENCH) > $(CHECK_DIR)/period_bad/check.log 2>&1; then \
+	    cat $(CHECK_DIR)/period_bad/check.log; echo "FAIL $@: the check passed a bench at another period"; exit 1; fi
+	grep "^FAIL\|est_clk period" $(CHECK_DIR)/period_bad/check.log
+	while read -r expected; do \
+	    grep -qF -- "$$expected" $(CHECK_DIR)/period_bad/check.log || { echo "FAIL $@: missed '$$expected'"; exit 1; }; \
+	done < tests/cases/period_mismatch.expected
+	@echo "PASS $@: the check failed on the bench's period"
 
 # Every scan chain of the stitched netlist
 $(FLOW_DIR)/3_2_scan.v: $(FLOW_DIR)/3_2_scan.odb ;
 
 scan-check: $(SCAN_NETLIST)
-	$(PYTHON) $(TESTS_DIR)/scan/scan_check.py --netlist $(SCAN_NETLIST) --work $(CHECK_DIR)/scan
+	$(PYTHON) $(TESTS_DIR)/scan/scan_check.py --netlist $(SCAN_NETLIST) --work $(CHECK_DIR)/scan --est-period $(EST_CLK_PERIOD)
 
 scan-check-bad: $(SCAN_NETLIST)
-	$(call expect_failure,$(TESTS_DIR)/scan/scan_check.py,$(SCAN_NETLIST),tests/cases/scan_broken_chain.edit,$(CHECK_DIR)/scan_bad,tests/cases/scan_broken_chain.expected)
+	$(call expect_failure,$(TESTS_DIR)/scan/scan_check.py --est-period $(EST_CLK_PERIOD),$(SCAN_NETLIST),tests/cases/scan_broken_chain.edit,$(CHECK_DIR)/scan_bad,tests/cases/scan_broken_chain.expected)
 
 # Control outputs after reset, from X
 xcheck: $(XCHECK_NETLIST)
-	$(PYTHON) $(TESTS_DIR)/xcheck/xcheck.py --netlist $(XCHECK_NETLIST) --work $(CHECK_DIR)/xcheck
+	$(PYTHON) $(TESTS_DIR)/xcheck/xcheck.py --netlist $(XCHECK_NETLIST) --work $(CHECK_DIR)/xcheck --est-period $(EST_CLK_PERIOD)
 
 xcheck-bad: $(XCHECK_NETLIST)
-	$(call expect_failure,$(TESTS_DIR)/xcheck/xcheck.py,$(XCHECK_NETLIST),tests/cases/xcheck_unreset_flop.edit,$(CHECK_DIR)/xcheck_bad,tests/cases/xcheck_unreset_flop.expected)
+	$(call expect_failure,$(TESTS_DIR)/xcheck/xcheck.py --est-period $(EST_CLK_PERIOD),$(XCHECK_NETLIST),tests/cases/xcheck_unreset_flop.edit,$(CHECK_DIR)/xcheck_bad,tests/cases/xcheck_unreset_flop.expected)
 
 # Trigger and verdict latencies of the workload run on the final netlist
 latency-check:
-	$(PYTHON) $(TESTS_DIR)/latency/latency_check.py --netlist $(LATENCY_NETLIST) --work $(CHECK_DIR)/latency $(LATENCY_FLAGS)
+	$(PYTHON) $(TESTS_DIR)/latency/latency_check.py --netlist $(LATENCY_NETLIST) --work $(CHECK_DIR)/latency \
+	    --est-period $(EST_CLK_PERIOD) $(LATENCY_FLAGS)
 
 # Run it against goals tightened below the design's figures; it must fail on each
 latency-check-bad:
 	rm -rf $(CHECK_DIR)/latency_bad && mkdir -p $(CHECK_DIR)/latency_bad
-	if $(PYTHON) $(TESTS_DIR)/latency/latency_check.py --netlist $(LATENCY_NETLIST) --work $(CHECK_DIR)/latency_bad $(LATENCY_FLAGS) \
-	    --tighten tests/cases/latency_tight.toml > $(CHECK_DIR)/latency_bad/check.log 2>&1; then \
+	if $(PYTHON) $(TESTS_DIR)/latency/latency_check.py --netlist $(LATENCY_NETLIST) --work $(CHECK_DIR)/latency_bad \
+	    --est-period $(EST_CLK_PERIOD) $(LATENCY_FLAGS) --tighten tests/cases/latency_tight.toml > $(CHECK_DIR)/latency_bad/check.log 2>&1; then \
 	    cat $(CHECK_DIR)/latency_bad/check.log; echo "FAIL $@: the check passed goals below the measured figures"; exit 1; fi
 	grep "^FAIL" $(CHECK_DIR)/latency_bad/check.log
 	while read -r expected; do \

@@ -10,6 +10,8 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 TIME_LIMIT_S = 600
+PERIOD_TOLERANCE_NS = 0.0005
+BENCH_PERIOD = re.compile(r"\best_clk period (-?\d+(?:\.\d*)?) ns")
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_]\w*)\s*\((.*?)\)\s*;", re.M | re.S)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)", re.S)
@@ -152,6 +154,20 @@ def simulate(sources, top, work_dir, log_name="sim.log", include_dirs=(), define
     if timed_out:
         raise CheckError(f"the simulation ran past {TIME_LIMIT_S} s and was stopped")
     return status, lines
+
+
+def period_failures(lines, asked, label):
+    # Compare the period that the bench printed with the one asked for
+    reported = [float(match.group(1)) for match in map(BENCH_PERIOD.search, lines) if match]
+    if not reported:
+        say(f"{label}: est_clk period asked {asked:.3f} ns, none printed by the bench")
+        return ["the bench printed no est_clk period"]
+    failures = []
+    for period in reported:
+        say(f"{label}: est_clk period asked {asked:.3f} ns, bench ran at {period:.3f} ns")
+        if abs(period - asked) > PERIOD_TOLERANCE_NS:
+            failures.append(f"the bench ran est_clk at {period:.3f} ns, not at the {asked:.3f} ns asked")
+    return failures
 
 
 def finish(failed, name):

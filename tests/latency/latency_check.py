@@ -9,7 +9,7 @@ import tomllib
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
-from netlist import ROOT, CheckError, finish, model_files, prepare_netlist, say, simulate
+from netlist import ROOT, CheckError, finish, model_files, period_failures, prepare_netlist, say, simulate
 
 LIMITS = ROOT / "signoff" / "bmt.limits.toml"
 PACKAGE = ROOT / "rtl" / "bmt_pkg.sv"
@@ -88,11 +88,14 @@ def main():
     parser.add_argument("--edits", help="netlist edits to apply first")
     parser.add_argument("--cases-at", default="tests",
                         help="path, relative to the bench's working folder, at which the bench reads the tests folder")
+    parser.add_argument("--est-period", type=float, default=8.510, help="est_clk period in ns")
+    parser.add_argument("--bench-period", type=float, help=argparse.SUPPRESS)
     args = parser.parse_args()
 
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
     say(f"latency: netlist {args.netlist}")
+    say(f"latency: est_clk period {args.est_period:.3f} ns")
     goals = bench_goals(args.limits)
     if args.tighten:
         tighten(goals, args.tighten)
@@ -106,9 +109,13 @@ def main():
     cases.symlink_to(ROOT / "tests", target_is_directory=True)
 
     # Simulate the whole netlist under the bench's default run, the workload
+    # A different bench period is only for showing that the period check fails.
+    bench_period = args.est_period if args.bench_period is None else args.bench_period
+    if bench_period != args.est_period:
+        say(f"latency: bench forced to est_clk period {bench_period:.3f} ns")
     sources = [PACKAGE, BENCH, netlist] + model_files(text)
     start = time.monotonic()
-    status, lines = simulate(sources, "bmt_tb", work)
+    status, lines = simulate(sources, "bmt_tb", work, plusargs=[f"period_ns={bench_period}"])
     say(f"latency: simulation took {time.monotonic() - start:.0f} s, exit status {status}")
 
     failures = []
@@ -118,6 +125,7 @@ def main():
         failures.append("the bench did not start the workload run")
     if not any(line.strip() == "BENCH PASS" for line in lines):
         failures.append("no BENCH PASS")
+    failures += period_failures(lines, args.est_period, "latency")
 
     # Read the figures and hold them to the goals
     figures = {}

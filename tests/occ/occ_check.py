@@ -6,7 +6,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
-from netlist import CheckError, finish, instances, model_files, prepare_netlist, say, simulate
+from netlist import CheckError, finish, instances, model_files, period_failures, prepare_netlist, say, simulate
 
 HERE = Path(__file__).resolve().parent
 OCCS = ("u_occ_est", "u_occ_smp")
@@ -40,11 +40,14 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--edits", help="netlist edits to apply first")
     parser.add_argument("--sdf", help="delays to annotate, run with NETLIST_SIM_TIMED")
+    parser.add_argument("--est-period", type=float, default=8.510, help="est_clk period in ns")
+    parser.add_argument("--bench-period", type=float, help=argparse.SUPPRESS)
     args = parser.parse_args()
 
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
     say(f"occ: netlist {args.netlist}")
+    say(f"occ: est_clk period {args.est_period:.3f} ns")
     netlist, text = prepare_netlist(args.netlist, work, args.edits)
 
     # List the cells of each OCC, which must include its output OR gate
@@ -57,6 +60,11 @@ def main():
             raise CheckError(f"{occ} has no output gate u_clock_or")
 
     # Simulate the whole netlist with only the clock and scan ports driven
+    # A different bench period is only for showing that the period check fails.
+    bench_period = args.est_period if args.bench_period is None else args.bench_period
+    if bench_period != args.est_period:
+        say(f"occ: bench forced to est_clk period {bench_period:.3f} ns")
+    plusargs = [f"period_ns={bench_period}"]
     sources = [HERE / "occ_monitor.sv", HERE / "occ_tb.sv", netlist] + model_files(text)
     if args.sdf:
         sdf = Path(args.sdf).resolve()
@@ -64,14 +72,17 @@ def main():
             raise CheckError(f"no delays at {sdf}")
         say(f"occ: delays from {sdf}")
         sdf = without_first_stage_checks(sdf, work.resolve())
-        status, lines = simulate(sources, "occ_tb", work, defines=["OCC_SDF"], plusargs=[f"occ_sdf={sdf}"],
+        status, lines = simulate(sources, "occ_tb", work, defines=["OCC_SDF"], plusargs=plusargs + [f"occ_sdf={sdf}"],
                                  command_variable="NETLIST_SIM_TIMED")
     else:
-        status, lines = simulate(sources, "occ_tb", work)
+        status, lines = simulate(sources, "occ_tb", work, plusargs=plusargs)
     passed = any(line.startswith("PASS occ") for line in lines)
     if status != 0 or not passed:
         say(f"occ: simulator exit status {status}")
-    finish(status != 0 or not passed, "occ-check")
+    failures = period_failures(lines, args.est_period, "occ")
+    for failure in failures:
+        say(f"FAIL occ: {failure}")
+    finish(status != 0 or not passed or bool(failures), "occ-check")
 
 
 if __name__ == "__main__":

@@ -4,7 +4,6 @@
 
 module occ_monitor #(
   parameter string   NAME = "occ",
-  parameter realtime FAST_HIGH = 4.255,
   parameter realtime SCAN_HIGH = 20.0,
   parameter realtime TOLERANCE = 0.02
 ) (
@@ -18,6 +17,7 @@ module occ_monitor #(
   int fast_clock_rises;
   int output_rises;
   int faults;
+  realtime fast_high;
   realtime rise_time;
   realtime fall_time;
   realtime fast_rise_times[$];
@@ -68,7 +68,7 @@ module occ_monitor #(
   always @(clk_out) begin
     if (active) begin
       if (clk_out === 1'b1) begin
-        if (fall_time >= 0.0 && $realtime - fall_time < FAST_HIGH - TOLERANCE) begin
+        if (fall_time >= 0.0 && $realtime - fall_time < fast_high - TOLERANCE) begin
           fault($sformatf("low time of %.3f ns", $realtime - fall_time));
         end
         if (fall_time >= 0.0 && $realtime - fall_time < narrowest_low) begin
@@ -82,7 +82,7 @@ module occ_monitor #(
         end
         if (near($realtime - rise_time, SCAN_HIGH)) begin
           shift_pulses++;
-        end else if (near($realtime - rise_time, FAST_HIGH)) begin
+        end else if (near($realtime - rise_time, fast_high)) begin
           fast_pulses++;
           fast_rise_times.push_back(rise_time);
         end else begin

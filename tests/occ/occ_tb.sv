@@ -4,7 +4,6 @@
 
 module occ_tb;
 
-  localparam realtime EST_PERIOD = 8.510;
   localparam realtime SMP_PERIOD = 8.888;
   localparam realtime SCAN_HALF = 20.0;
   localparam realtime RESET_LENGTH = 100.0;
@@ -24,11 +23,12 @@ module occ_tb;
   logic rst_n = 1'b1;
   logic active = 1'b0;
   int failures = 0;
+  realtime est_period = 8.510;
 
   // Start the fast clocks at unrelated phases
   initial begin
     #1.3;
-    forever #(EST_PERIOD / 2) est_clk = ~est_clk;
+    forever #(est_period / 2) est_clk = ~est_clk;
   end
 
   initial begin
@@ -69,13 +69,13 @@ module occ_tb;
   );
 
   // Watch the OR gate at the output of each OCC
-  occ_monitor #(.NAME("u_occ_est"), .FAST_HIGH(EST_PERIOD / 2), .SCAN_HIGH(SCAN_HALF), .TOLERANCE(TOLERANCE)) u_est_monitor (
+  occ_monitor #(.NAME("u_occ_est"), .SCAN_HIGH(SCAN_HALF), .TOLERANCE(TOLERANCE)) u_est_monitor (
     .clk_out  (dut.\u_occ_est.u_clock_or .X),
     .fast_clk (est_clk),
     .active   (active)
   );
 
-  occ_monitor #(.NAME("u_occ_smp"), .FAST_HIGH(SMP_PERIOD / 2), .SCAN_HIGH(SCAN_HALF), .TOLERANCE(TOLERANCE)) u_smp_monitor (
+  occ_monitor #(.NAME("u_occ_smp"), .SCAN_HIGH(SCAN_HALF), .TOLERANCE(TOLERANCE)) u_smp_monitor (
     .clk_out  (dut.\u_occ_smp.u_clock_or .X),
     .fast_clk (smp_clk),
     .active   (active)
@@ -123,7 +123,7 @@ module occ_tb;
   // The launch and capture pulses must come in consecutive fast cycles
   task automatic expect_consecutive(input string name);
     if (u_est_monitor.fast_rise_times.size() == 2 &&
-        !u_est_monitor.near(u_est_monitor.fast_rise_times[1] - u_est_monitor.fast_rise_times[0], EST_PERIOD)) begin
+        !u_est_monitor.near(u_est_monitor.fast_rise_times[1] - u_est_monitor.fast_rise_times[0], est_period)) begin
       fail($sformatf("FAIL u_occ_est %s: fast pulses %.3f ns apart", name,
            u_est_monitor.fast_rise_times[1] - u_est_monitor.fast_rise_times[0]));
     end
@@ -167,6 +167,12 @@ module occ_tb;
 
   initial begin
     $timeformat(-9, 3, " ns", 0);
+
+    // Take est_clk's period from +period_ns= before the clock starts
+    void'($value$plusargs("period_ns=%f", est_period));
+    u_est_monitor.fast_high = est_period / 2;
+    u_smp_monitor.fast_high = SMP_PERIOD / 2;
+    $display("step: est_clk period %.3f ns, smp_clk period %.3f ns", est_period, SMP_PERIOD);
 
     // Reset from X at the minimum length
     $display("step: reset for %.0f ns", RESET_LENGTH);
@@ -227,7 +233,7 @@ module occ_tb;
     expect_functional("functional mode after scan");
 
     $display("narrowest u_occ_est high %.3f ns low %.3f ns period %.3f ns", u_est_monitor.narrowest_high,
-             u_est_monitor.narrowest_low, EST_PERIOD);
+             u_est_monitor.narrowest_low, est_period);
     $display("narrowest u_occ_smp high %.3f ns low %.3f ns period %.3f ns", u_smp_monitor.narrowest_high,
              u_smp_monitor.narrowest_low, SMP_PERIOD);
 

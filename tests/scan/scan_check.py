@@ -8,7 +8,7 @@ from collections import defaultdict
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
-from netlist import CheckError, aliases, finish, instances, model_files, prepare_netlist, say, simulate
+from netlist import CheckError, aliases, finish, instances, model_files, period_failures, prepare_netlist, say, simulate
 
 HERE = Path(__file__).resolve().parent
 SCAN_INPUT = "SCD"
@@ -109,11 +109,14 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--edits", help="netlist edits to apply first")
+    parser.add_argument("--est-period", type=float, default=8.510, help="est_clk period in ns")
+    parser.add_argument("--bench-period", type=float, help=argparse.SUPPRESS)
     args = parser.parse_args()
 
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
     say(f"scan: netlist {args.netlist}")
+    say(f"scan: est_clk period {args.est_period:.3f} ns")
     netlist_path, text = prepare_netlist(args.netlist, work, args.edits)
 
     # Find the chain count from the scan ports
@@ -166,12 +169,19 @@ def main():
         say(f"scan: longest chain {max(lengths)}, mean {sum(lengths) / len(lengths):.1f}")
 
     # Shift all ones, all zeros and a walking one through every traced chain
+    # A different bench period is only for showing that the period check fails.
+    bench_period = args.est_period if args.bench_period is None else args.bench_period
+    if bench_period != args.est_period:
+        say(f"scan: bench forced to est_clk period {bench_period:.3f} ns")
     write_header(work / "scan_chains.svh", chains)
     sources = [HERE / "scan_tb.sv", netlist_path] + model_files(text)
-    status, lines = simulate(sources, "scan_tb", work, include_dirs=[work])
+    status, lines = simulate(sources, "scan_tb", work, include_dirs=[work], plusargs=[f"period_ns={bench_period}"])
     passed = any(line.startswith("PASS scan") for line in lines)
     if status != 0 or not passed:
         say(f"scan: simulator exit status {status}")
+        failed = True
+    for failure in period_failures(lines, args.est_period, "scan"):
+        say(f"FAIL scan: {failure}")
         failed = True
     finish(failed, "scan-check")
 

@@ -6,7 +6,6 @@ module scan_tb;
 
   `include "scan_chains.svh"
 
-  localparam realtime EST_PERIOD = 8.510;
   localparam realtime SMP_PERIOD = 8.888;
   localparam realtime APB_PERIOD = 20.0;
   localparam realtime SCAN_HALF = 20.0;
@@ -24,11 +23,18 @@ module scan_tb;
   int first_mismatch [CHAIN_COUNT];
   int arrival [CHAIN_COUNT];
   int failures = 0;
+  realtime est_period = 8.510;
 
   // Keep the functional clocks running, which the OCCs and the clock mux must hold off the chains
-  always #(EST_PERIOD / 2) est_clk = ~est_clk;
   always #(SMP_PERIOD / 2) smp_clk = ~smp_clk;
   always #(APB_PERIOD / 2) apb_clk = ~apb_clk;
+
+  // Take est_clk's period from +period_ns= before the clock starts
+  initial begin
+    void'($value$plusargs("period_ns=%f", est_period));
+    $display("step: est_clk period %.3f ns", est_period);
+    forever #(est_period / 2) est_clk = ~est_clk;
+  end
 
   bmt dut (
     .est_clk     (est_clk),

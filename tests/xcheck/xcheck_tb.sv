@@ -4,7 +4,6 @@
 
 module xcheck_tb;
 
-  localparam realtime EST_PERIOD = 8.510;
   localparam realtime SMP_PERIOD = 8.888;
   localparam realtime APB_PERIOD = 20.0;
   localparam realtime RESET_LENGTH = 100.0;
@@ -41,11 +40,12 @@ module xcheck_tb;
   int failures = 0;
   int triggers = 0;
   int records = 0;
+  realtime est_period = 8.510;
 
   // Start the clocks at unrelated phases
   initial begin
     #0.7;
-    forever #(EST_PERIOD / 2) est_clk = ~est_clk;
+    forever #(est_period / 2) est_clk = ~est_clk;
   end
 
   initial begin
@@ -191,6 +191,11 @@ module xcheck_tb;
   initial begin
     logic [31:0] value;
     $timeformat(-9, 3, " ns", 0);
+
+    // Take est_clk's period from +period_ns= before the clock starts
+    void'($value$plusargs("period_ns=%f", est_period));
+    $display("step: est_clk period %.3f ns", est_period);
+
     for (int index = 0; index < CONTROLS; index++) begin
       unknown[index] = 0;
     end
