@@ -4,6 +4,13 @@ FLOW_DIR ?= build/flow
 THREADS ?= 4
 export FLOW_DIR THREADS
 
+# est_clk's period and the file of a grade's own flow settings. Only a grade's build
+# sets them (make grade); the release's build runs at 8.510 ns with no such file.
+EST_CLK_PERIOD ?= 8.510
+SYNTH_EST_CLK_PERIOD ?= $(EST_CLK_PERIOD)
+GRADE_SETTINGS ?=
+export EST_CLK_PERIOD GRADE_SETTINGS
+
 RTL := rtl/bmt_pkg.sv $(filter-out rtl/bmt_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 RTL_FILES := $(RTL)
 export RTL_FILES
@@ -30,12 +37,12 @@ all: detail picture timing
 # A stage is redone when the content of its inputs changes, not their dates,
 # so a fresh checkout or a touched file alone rebuilds nothing.
 STAMP_DIR = $(FLOW_DIR)/stamps
-STAMP_synth = $(RTL) $(SDC) $(SETTINGS) $(SYNTH_SCRIPT)
-STAMP_floorplan = $(FLOW_DIR)/1_synth.v $(SETTINGS) $(LAYOUT_HOOKS) flow/load.tcl flow/floorplan.tcl \
+STAMP_synth = $(RTL) $(SDC) $(SETTINGS) $(GRADE_SETTINGS) $(SYNTH_SCRIPT)
+STAMP_floorplan = $(FLOW_DIR)/1_synth.v $(SETTINGS) $(GRADE_SETTINGS) $(LAYOUT_HOOKS) flow/load.tcl flow/floorplan.tcl \
                   flow/macros.tcl flow/pins.tcl flow/pins.tsv flow/scan_swap.tcl flow/grid.tcl
-STAMP_place = $(FLOW_DIR)/2_floorplan.odb flow/global_place.tcl
-STAMP_stitch = $(FLOW_DIR)/3_1_place.odb flow/scan_stitch.tcl
-STAMP_detail = $(FLOW_DIR)/3_2_scan.odb flow/detail_place.tcl
+STAMP_place = $(FLOW_DIR)/2_floorplan.odb flow/global_place.tcl $(GRADE_SETTINGS)
+STAMP_stitch = $(FLOW_DIR)/3_1_place.odb flow/scan_stitch.tcl $(GRADE_SETTINGS)
+STAMP_detail = $(FLOW_DIR)/3_2_scan.odb flow/detail_place.tcl $(GRADE_SETTINGS)
 
 .PHONY: FORCE
 FORCE:
@@ -46,7 +53,7 @@ $(STAMP_DIR)/stitch.sha: $(FLOW_DIR)/3_1_place.odb
 $(STAMP_DIR)/detail.sha: $(FLOW_DIR)/3_2_scan.odb
 $(STAMP_DIR)/%.sha: FORCE
 	@mkdir -p $(STAMP_DIR)
-	@sha256sum $(STAMP_$*) > $@.new
+	@{ sha256sum $(STAMP_$*); echo "est_clk $(EST_CLK_PERIOD) ns, $(SYNTH_EST_CLK_PERIOD) ns in synthesis"; } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "inputs of $* changed"; fi
 
 # The layout's stages are left out when LAYOUT_BUILT is set, so that the checks below
@@ -56,7 +63,7 @@ ifndef LAYOUT_BUILT
 synth: $(FLOW_DIR)/1_synth.v
 $(FLOW_DIR)/1_synth.v: $(STAMP_DIR)/synth.sha
 	mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
-	$(SYNTH_RUN) > $(FLOW_DIR)/logs/1_synth.log 2>&1 || (tail -30 $(FLOW_DIR)/logs/1_synth.log; exit 1)
+	EST_CLK_PERIOD=$(SYNTH_EST_CLK_PERIOD) $(SYNTH_RUN) > $(FLOW_DIR)/logs/1_synth.log 2>&1 || (tail -30 $(FLOW_DIR)/logs/1_synth.log; exit 1)
 	grep -h "^cells\|^registers\|^area\|^worst" $(FLOW_DIR)/reports/1_synth_results.txt
 
 # Floorplan, macros, pins, scan flops and power grid
@@ -95,7 +102,7 @@ endif
 # Clock tree, routing and final views
 # These stages run on ROUTE_THREADS, and the earlier stages keep THREADS.
 ROUTE_THREADS ?= 8
-ROUTE_SETTINGS := flow/route_settings.tcl flow/scenes.tcl flow/load.tcl $(SETTINGS) $(LAYOUT_HOOKS) $(ROUTE_HOOKS)
+ROUTE_SETTINGS := flow/route_settings.tcl flow/scenes.tcl flow/load.tcl $(SETTINGS) $(GRADE_SETTINGS) $(LAYOUT_HOOKS) $(ROUTE_HOOKS)
 STAMP_cts = $(FLOW_DIR)/3_3_detail.odb flow/cts.tcl $(ROUTE_SETTINGS)
 STAMP_repair = $(FLOW_DIR)/4_1_cts.odb flow/cts_repair.tcl $(ROUTE_SETTINGS)
 STAMP_groute = $(FLOW_DIR)/4_2_repair.odb flow/global_route.tcl $(ROUTE_SETTINGS)
@@ -237,27 +244,67 @@ scan-enable-timing: $(CLOCK_DB) scripts/scan_enable_timing.tcl
 	    $(PNR_RUN) scripts/scan_enable_timing.tcl > $(FLOW_DIR)/logs/scan_enable_timing.log 2>&1; status=$$?; \
 	    grep "^shift_\|^FAIL\|^Error" $(FLOW_DIR)/logs/scan_enable_timing.log; exit $$status
 
-# Full sign-off of the frozen design and of the ECO: the frozen layout to GDS, the
-# sign-off command and the project's own checks on it, then the ECO on that layout,
-# the sign-off command on the ECO's configuration and the same checks on the ECO's layout.
-# Each step has a line of its own and notes its failure, so that every step runs and
-# make -n runs none of them.
-# SIGNOFF_FLAGS passes --record, which renews runs/signoff.csv, or --release.
+# Full sign-off of the three layouts: release 1.1's frozen layout to GDS, held to its
+# committed checksums, the sign-off command and the project's own checks on it, the ECO
+# of release 1.2 on that layout, and the 125 MHz grade. The ECO and the grade both read
+# the patched copy, which is written once here, ahead of them. The frozen design and the
+# ECO then run in one job and the grade in another, side by side, each printing its
+# output when it ends. Each step has a line of its own and notes its failure, so that
+# every step runs and make -n runs none of them.
+# SIGNOFF_FLAGS passes --record, which renews runs/signoff.csv, or --release;
+# GRADE_SIGNOFF_FLAGS does the same for the grade alone.
 SIGNOFF_FAILED := build/signoff_full.failed
 SIGNOFF_FLAGS ?=
+GRADE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 ECO_CHECK_VARS = FLOW_DIR=$(ECO_FLOW) LAYOUT_BUILT=1 CHECK_DIR=$(ECO_DIR)/checks TESTS_DIR=$(ECO_SRC)/tests \
     FLOORPLAN_DEF=$(FLOW_DIR)/2_1_floorplan.def LATENCY_FLAGS="--limits signoff/bmt.limits.toml --cases-at $(ECO_SRC)/tests" \
     CHECK_LABEL=ECO
+.PHONY: signoff-release signoff-grade release-1-1-sums release-1-2-sums release-sums-bad
 signoff: final
 	rm -f $(SIGNOFF_FAILED)
+	$(MAKE) release-1-1-sums || echo "release 1.1 checksums" >> $(SIGNOFF_FAILED)
+	$(MAKE) eco-source || echo "eco-source" >> $(SIGNOFF_FAILED)
+	$(MAKE) -j 2 --output-sync=target signoff-release signoff-grade ECO_SOURCE_READY=1
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "sign-off failed in:"; cat $(SIGNOFF_FAILED); exit 1; fi
+	@echo "sign-off and the project's checks passed: frozen design, ECO and 125 MHz grade"
+
+# The frozen design and the ECO
+signoff-release:
+	@echo "signoff-release started $$(date +%H:%M:%S)"
 	signoff run signoff/bmt.toml --out build/signoff_full $(SIGNOFF_FLAGS) || echo "signoff" >> $(SIGNOFF_FAILED)
 	$(MAKE) project-checks || echo "project checks" >> $(SIGNOFF_FAILED)
+	@echo "frozen design signed off and checked $$(date +%H:%M:%S)"
 	$(MAKE) eco || echo "eco" >> $(SIGNOFF_FAILED)
+	$(MAKE) release-1-2-sums || echo "release 1.2 checksums" >> $(SIGNOFF_FAILED)
 	signoff run signoff/bmt_eco.toml --out build/signoff_eco $(SIGNOFF_FLAGS) || echo "signoff (ECO)" >> $(SIGNOFF_FAILED)
 	$(MAKE) eco-checks || echo "project checks (ECO)" >> $(SIGNOFF_FAILED)
 	$(MAKE) eco-views-compare || echo "eco-views-compare" >> $(SIGNOFF_FAILED)
-	@if [ -s $(SIGNOFF_FAILED) ]; then echo "sign-off failed in:"; cat $(SIGNOFF_FAILED); exit 1; fi
-	@echo "sign-off and the project's checks passed, frozen design and ECO"
+	@echo "signoff-release ended $$(date +%H:%M:%S)"
+
+# The 125 MHz grade
+signoff-grade:
+	@echo "signoff-grade started $$(date +%H:%M:%S)"
+	$(MAKE) grade-layout || echo "grade layout" >> $(SIGNOFF_FAILED)
+	@echo "grade laid out $$(date +%H:%M:%S)"
+	signoff run signoff/bmt_125.toml --out build/signoff_grade $(GRADE_SIGNOFF_FLAGS) || echo "signoff (grade)" >> $(SIGNOFF_FAILED)
+	$(MAKE) grade-checks || echo "project checks (grade)" >> $(SIGNOFF_FAILED)
+	@echo "signoff-grade ended $$(date +%H:%M:%S)"
+
+# Release 1.1's final DEF and synthesized netlist, and release 1.2's ECO, against the
+# checksums of their release runs
+release-1-1-sums: release_1_1.sha256
+	sha256sum -c release_1_1.sha256
+	@echo "build/flow holds release 1.1's final DEF and synthesized netlist"
+
+release-1-2-sums: release_1_2.sha256
+	sha256sum -c release_1_2.sha256
+	@echo "build/eco/flow holds release 1.2's final DEF and netlists"
+
+# The comparison must fail on the grade's layout, which differs from release 1.1's
+release-sums-bad: release_1_1.sha256
+	if sed 's| build/flow/| $(GRADE_FLOW)/|' release_1_1.sha256 | sha256sum -c; then \
+	    echo "FAIL $@: the grade's layout passed release 1.1's checksums"; exit 1; fi
+	@echo "PASS $@: release 1.1's checksums failed on the grade's layout"
 
 # The project's checks on the ECO's layout, with the patched copy's scripts, bench and cases
 .PHONY: eco-checks
@@ -428,7 +475,7 @@ ECO_FROZEN_SUMS := $(ECO_FLOW)/frozen.sha256
 
 .PHONY: eco eco-layout
 eco:
-	$(MAKE) eco-source
+	$(if $(ECO_SOURCE_READY),,$(MAKE) eco-source)
 	mkdir -p $(ECO_FLOW)
 	sha256sum $(FLOW_DIR)/5_final* > $(ECO_FROZEN_SUMS)
 	$(MAKE) eco-layout
@@ -507,10 +554,13 @@ ci-coverage:
 ci-mutants:
 	signoff run signoff/bmt.toml --only mutants --out $(CI_DIR)/mutants
 
+# The ECO's and the grade's benches share one job, behind its one write of the patched copy,
+# because two jobs that write the copy at once break each other
 ci-eco:
 	$(MAKE) eco-source
 	$(MAKE) eco-model-check
 	signoff run signoff/bmt_eco.toml -D frozen_except=eco/no_layout.toml --only lock,design,bench --out $(CI_DIR)/eco_bench
+	signoff run signoff/bmt_125.toml --only lock,design,bench --out $(CI_DIR)/grade_bench
 
 # CI stops at the stitched placement, so its workload runs on that netlist
 ci-layout:
@@ -521,3 +571,41 @@ ci-layout:
 # Feed points of the static drop at the chip's assumed straps
 power-sources: $(FLOW_DIR)/5_final.def scripts/power_sources.py
 	python3 scripts/power_sources.py $(FLOW_DIR)/5_final.def > signoff/power_sources.toml
+
+# Grade of 125 MHz
+# Release 1.2's function, the patched copy that make eco-source writes, laid out afresh
+# in a folder of its own by the release's scripts on the release's floorplan, pin table
+# and macro places, with est_clk at 8.000 ns. Its own settings stand in GRADE_FILE, which
+# only this build names; build/flow never sees them.
+# Synthesis at 8.000 ns gave 52.50% at the floorplan, outside the floorplan check's
+# window, so the grade is synthesized at the release's 8.510 ns and timed at 8.000 ns
+# from the floorplan on (run record The 125 MHz grade).
+GRADE_DIR := build/grade
+GRADE_FLOW := $(GRADE_DIR)/flow
+GRADE_PERIOD := 8.000
+GRADE_FILE := grade/settings.tcl
+GRADE_RTL = $(addprefix $(ECO_SRC)/,$(RTL))
+GRADE_SYNTH_PERIOD := 8.510
+GRADE_VARS = FLOW_DIR=$(GRADE_FLOW) RTL="$(GRADE_RTL)" EST_CLK_PERIOD=$(GRADE_PERIOD) \
+    SYNTH_EST_CLK_PERIOD=$(GRADE_SYNTH_PERIOD) GRADE_SETTINGS=$(GRADE_FILE)
+
+.PHONY: grade grade-layout grade-place grade-checks
+grade:
+	$(MAKE) eco-source
+	$(MAKE) grade-layout
+
+grade-layout:
+	$(MAKE) final $(GRADE_VARS)
+
+# The project's checks on the grade's layout at 8.000 ns, with the patched copy's scripts,
+# bench and cases, and the grade's own floorplan
+GRADE_CHECK_VARS = $(GRADE_VARS) LAYOUT_BUILT=1 CHECK_DIR=$(GRADE_DIR)/checks TESTS_DIR=$(ECO_SRC)/tests \
+    FLOORPLAN_DEF=$(GRADE_FLOW)/2_1_floorplan.def LATENCY_FLAGS="--limits signoff/bmt.limits.toml --cases-at $(ECO_SRC)/tests" \
+    CHECK_LABEL=grade
+grade-checks:
+	$(MAKE) project-checks $(GRADE_CHECK_VARS)
+
+# The grade's placement and its timing in every mode, where closure attempts are judged
+grade-place:
+	$(MAKE) eco-source
+	$(MAKE) detail timing $(GRADE_VARS)

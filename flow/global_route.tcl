@@ -47,6 +47,19 @@ if {$markers ne "NULL"} {
 file delete -force $congestion_report
 global_route -end_incremental
 
+# Route every net afresh where the incremental routes leave overflow
+# The incremental router reroutes only the changed nets and those beside the congestion,
+# while a full route may move any net out of the way. The release sets this off.
+if {$groute_full_reroute && [file exists $congestion_report]} {
+    puts "incremental routes overflow; routing every net again"
+    set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+    if {$markers ne "NULL"} {
+        odb::dbMarkerCategory_destroy $markers
+    }
+    file delete -force $congestion_report
+    global_route -congestion_report_file $congestion_report -verbose
+}
+
 # Detailed routing starts only from global routes without overflow
 set overflow_edges 0
 if {[file exists $congestion_report]} {

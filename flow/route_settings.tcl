@@ -31,6 +31,7 @@ set eco_hold_margin 0.05
 # The vertical layers keep more tracks, because the wires into the channel between the capture
 # buffers pass only through the die margin and the 10 um gaps between the strips.
 set layer_adjustments {Metal2 0.30 Metal3 0.50 Metal4 0.05 Metal5 0.15}
+set groute_full_reroute 0
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
@@ -43,3 +44,6 @@ set sram_gds [lmap cell $sram_cells { string cat $kit_dir/sg13g2_sram/gds/$cell.
 # Clock targets at the slow corner
 set insertion_limit 2.7
 set skew_limit 0.6
+
+# A grade's own settings win over these too
+source_grade_settings

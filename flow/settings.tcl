@@ -102,3 +102,13 @@ set thread_count 4
 
 # Routing
 set routing_layers {Metal2 Metal5}
+
+# Grade
+# A faster grade's build names a file of its own settings in GRADE_SETTINGS, read after
+# these and after those of flow/route_settings.tcl. The release's build names none.
+proc source_grade_settings {} {
+    if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+        uplevel #0 [list source $::env(GRADE_SETTINGS)]
+    }
+}
+source_grade_settings
