@@ -10,7 +10,7 @@ Ports
 ===================== ===== ========= ===================================================
 port                  dir   clock     function
 ===================== ===== ========= ===================================================
-est_clk               in    -         est clock, 117.5 MHz
+est_clk               in    -         est clock, 117.5 MHz (125 MHz in the 125 MHz grade)
 smp_clk               in    -         sample clock, 112.5 MHz
 apb_clk               in    -         APB clock, 50 MHz
 scan_clk              in    -         scan clock, 25 MHz

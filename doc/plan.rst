@@ -379,10 +379,10 @@ sync word needs. The extra word is read and not used.
 Clocks, resets and crossings
 ----------------------------
 
-est_clk (8.510 ns), smp_clk (8.888 ns) and apb_clk (20 ns) are asynchronous to
-each other; scan_clk (40 ns) drives the chains in shift. est_clk and smp_clk
-each pass through an on-chip clock controller (OCC), and the APB domain through
-a clock mux.
+est_clk (8.510 ns, or 8.000 ns in the 125 MHz grade), smp_clk (8.888 ns) and
+apb_clk (20 ns) are asynchronous to each other; scan_clk (40 ns) drives the
+chains in shift. est_clk and smp_clk each pass through an on-chip clock
+controller (OCC), and the APB domain through a clock mux.
 
 Each domain has an asynchronous, active-low reset, asserted at once and
 released through a two-flop synchronizer of its own clock (bypassed in
@@ -725,6 +725,10 @@ measured from the feed points.
 Sizes and margins
 -----------------
 
+The derivations below are made at the release's est_clk period of 8.510 ns.
+Those that depend on it are redone at 8.000 ns in the section The 125 MHz
+grade.
+
 Delay line
     A tap at position j reads ``d[2j]``, so the deepest tap reads
     ``d[2·N_TAPS-2]``. The energy sum of the longest sync word subtracts
@@ -837,6 +841,179 @@ Reset length
     the receiving clock after the reset ends, so both ends of every
     handshake leave reset within about 40 ns of each other, and each end
     starts from its reset value.
+
+The 125 MHz grade
+-----------------
+
+The 125 MHz grade runs est_clk at 8.000 ns (125 MHz) instead of the release's
+8.510 ns. Its RTL is that of release 1.2, and its function is the same. Its
+outline, pins, pin order and SRAM macros are those of release 1.1, which lets
+you place it in the chip's floorplan where the release stands without any
+change. smp_clk stays at 8.888 ns, because the DDC sets it, and apb_clk and
+scan_clk keep their periods. The rest of this specification applies to the
+grade as written. This section gives the figures that depend on est_clk's
+period, next to those of the release.
+
+Clocks
+    ========= ============ ========== ================= ================
+    clock     release (ns) grade (ns) setup uncertainty hold uncertainty
+    ========= ============ ========== ================= ================
+    est_clk   8.510        8.000      0.256 ns          50 ps
+    smp_clk   8.888        8.888      0.267 ns          50 ps
+    apb_clk   20.0         20.0       0.6 ns            50 ps
+    scan_clk  40.0         40.0       1.2 ns            50 ps
+    ========= ============ ========== ================= ================
+
+    The specification's limits hold the setup uncertainty of est_clk at
+    0.256 ns at every grade. At 8.000 ns this is 3.2% of the period, which is
+    stricter than 3% (0.240 ns).
+
+Port budgets and crossings
+    The budgets of the ``ddc_*``, ``acq_*`` and ``rec_*`` ports are given in
+    nanoseconds and keep their values. A ``rec_*`` path still has 3.4 ns
+    outside the block, which leaves 8.000 - 3.4 = 4.6 ns of the period inside
+    it, or 4.34 ns after the uncertainty, against 4.85 ns in the release. The
+    ``acq_*`` ports keep their 2.84 ns inside the block. Every other port
+    budget is half of its clock's period, and the bound on a crossing is one
+    period of the faster clock of the pair. The constraints derive both from
+    the period, and those on est_clk shrink with it. None falls below what the
+    limits give at 8.000 ns, which is 4.000 ns for a budget of half a period.
+    The table lists every constraint that follows est_clk's period. The
+    budgets on smp_clk, apb_clk and scan_clk, and every budget in shift, are
+    unchanged.
+
+    ================================================ ============= ============ ==========
+    constraint                                       modes         release (ns) grade (ns)
+    ================================================ ============= ============ ==========
+    ``rec_*`` input and output delay                 func, capture 3.4          3.4
+    ``est_rst_n`` input delay, half a period         func, capture 4.255        4.000
+    ``est_rst_n`` bound, one period                  func, capture 8.510        8.000
+    ``scan_out[3:0]`` output delay, half a period    func, capture 4.255        4.000
+    bound from smp_clk to est_clk and back           func, capture 8.510        8.000
+    bound from apb_clk to est_clk and back           func          8.510        8.000
+    bound from est_clk to the APB domain on scan_clk capture       8.510        8.000
+    bound from scan_clk to est_clk (OCC request)     every mode    8.510        8.000
+    ================================================ ============= ============ ==========
+
+    The bound on ``est_rst_n`` adds the mean clock arrival of the layout to
+    the period, as in the release. The rising edge of the reset thus has half
+    a period (4.000 ns) at the registers. The est chains (``scan_out[3:0]``)
+    are timed against est_clk in func and capture, and against scan_clk in
+    shift. In capture the APB domain runs on scan_clk, and its requests to est
+    fall under the bound from scan_clk.
+
+Verdict latency and throughput
+    One smp_clk cycle is 8.888 / 8.000 = 1.111 est_clk cycles at the grade. A
+    burst still starts every 1,040 smp_clk cycles (9,243.5 ns), which is 1,155
+    est_clk cycles at the grade and 1,086 in the release. Every pass takes the
+    same number of cycles as in the release, because the RTL is the same, and
+    the samples arrive at the same times. The passes therefore end earlier
+    against the burst. The table redoes the derivation of Sizes and margins
+    for P = 60, in est_clk cycles from the acceptance of the burst's first
+    sample.
+
+    ================================== ====== =============== =============
+    event                              cycles release ends at grade ends at
+    ================================== ====== =============== =============
+    preamble in (sample 120)                  125             133
+    frequency pass                     130    255             263
+    phase pass                         110    365             373
+    training pass                      348    713             721
+    apply pass                         512    1,225           1,233
+    finish pass                        60     1,285           1,293
+    last sample of the burst                  1,068           1,137
+    first sample of the next burst            1,086           1,155
+    ================================== ====== =============== =============
+
+    The apply pass reads symbol k+1 at about cycle 722+k, and that sample is
+    written and synchronized by about cycle 2.22k+7, so the read rule still
+    never stalls it. At the last symbol about 90 cycles are left, against
+    about 150 in the release. The record follows the burst's last sample by
+    about 1,293 - 1,137 = 156 cycles plus the pipeline depth, 61 cycles fewer
+    than in the release. The limit stays at 1,080 est_clk cycles after the
+    last sample, which is 1,080 × 8.000 = 8,640 ns at the grade against
+    9,190.8 ns in the release.
+
+    The rotator is busy for 970 cycles a burst, which is 84% of the burst
+    period of 1,155 cycles (89% in the release). The next burst's phase pass
+    needs it at cycle 1,155 + 263 = 1,418, which leaves 185 cycles for the
+    depth of the apply pipeline, against 116 in the release. A sustained
+    stream of bursts still never queues. The longest verdict latency measured
+    at the grade, 189 cycles or 1,512 ns, is about a sixth of the burst period
+    of 9,243.5 ns, so every record is ready long before the next burst's last
+    sample arrives.
+
+Capture pulses
+    In capture, the est OCC passes two whole cycles of est_clk. At the grade
+    the launch and capture pulses are 8.000 ns apart, and each pulse is high
+    for 4.000 ns and low for 4.000 ns, for an est_clk of 50% duty cycle at the
+    pin (4.255 ns in the release). The est pulses end at most
+    5 × 8.000 = 40.0 ns after the scan_clk rise that records the fall of
+    scan_en, before those of smp_clk at 44.4 ns, which still set the timing of
+    the capture sequence in Modes, scan and OCC. The first est pulse comes at
+    least 3 × 8.000 = 24.0 ns after that rise, and the setup check of scan_en
+    at the rise remains the stricter one.
+
+SRAM read access
+    With the est period of 8.000 ns, an uncertainty of 0.256 ns and a setup of
+    about 0.3 ns, each macro's read access at the slow corner leaves the time
+    in the table for the skew between the macro's clock pin and its DOUT
+    register and for the wire. The figures rest on the lightest load of the
+    macros' timing models. The two-port read leaves about 0.9 ns instead of
+    1.4 ns. The DOUT registers at the macros and the clock pins balanced with
+    them matter all the more at the grade.
+
+    ======================== =========== ============= ===========
+    macro                    read access left, release left, grade
+    ======================== =========== ============= ===========
+    two-port 512x32          6.56 ns     1.39 ns       0.88 ns
+    single-port 512x32       6.38 ns     1.57 ns       1.06 ns
+    single-port 256x32       5.13 ns     2.82 ns       2.31 ns
+    ======================== =========== ============= ===========
+
+Other budgets in est_clk cycles
+    ============================================= ===================== =====================
+    budget                                        release               grade
+    ============================================= ===================== =====================
+    minimum reset length of 100 ns                11.8 est_clk cycles   12.5 est_clk cycles
+    symbol store rewritten every                  2,172 cycles          2,311 cycles
+    finished burst whole in its symbol store      1,660 cycles, 14.1 µs 1,799 cycles, 14.4 µs
+    four records in the FIFO, ``rec_tready`` low  4,345 cycles, 37 µs   4,622 cycles, 37 µs
+    host access to the reference SRAM, wait       400 cycles, 3.4 µs    400 cycles, 3.2 µs
+    host read of the store being written, wait    520 cycles, 4.4 µs    520 cycles, 4.2 µs
+    ============================================= ===================== =====================
+
+    Each of them still holds. The minimum reset length is set by apb_clk and
+    covers more est_clk cycles at the grade. A readout of a store (at least
+    20.5 µs) still takes longer than the 14.4 µs for which a burst stays
+    whole, so you must still freeze a store before you read it. The two waits
+    of the host come on top of the bridge crossing.
+
+Bench figures
+    The bench of the grade's sign-off configuration at 8.000 ns runs the
+    testbench with est_clk at the period of the grade's design file, and it
+    passed all 18 of its items. It runs the testbench on the RTL only, and the
+    OCC pulse test and the netlist simulations are not part of it. The table
+    compares its figures with those of release 1.2 (run record Release 1.2).
+    The long run of 100 bursts gave at most 189 cycles both in its first ten
+    bursts and in its last ten.
+
+    ========================================= ==================== ============ ============
+    figure                                    limit                release 1.2  grade
+    ========================================= ==================== ============ ============
+    bursts in the sustained workload          at least 8           10           10
+    verdicts on time and equal to the model   every burst          10           10
+    verdict latency, est_clk cycles           1,080                253          189
+    verdict latency, ns                       1,080 × period       2,153        1,512
+    trigger latency, smp_clk cycles           10, fixed            9            9 (minimum
+                                                                                and maximum)
+    weak burst EVM field and verdict          entry 5's limit, 819 274, passes  274, passes
+    ========================================= ==================== ============ ============
+
+    The trigger path runs on smp_clk and is the same as in the release. The
+    grade's setup and hold at 8.000 ns in every mode and corner, and the other
+    figures of its layout, are recorded with its sign-off run (run record The
+    125 MHz grade).
 
 Sizing of N_TAPS
 ----------------
