@@ -9,3 +9,10 @@
 # beside the SRAM column, which the incremental router does not clear, while the first full
 # route had none (run record The 125 MHz grade).
 set groute_full_reroute 1
+
+# Routing layers
+# With the full reroute, one gcell edge on Metal4 stays a track over at the south-west
+# corner of the reference pair's channel, where the nets into the channel run north along
+# the column's west edge. Metal4 is a fifth full, so the router gets all its tracks.
+# A cell-free band of 20 um west of the column in place of 15 left 5 edges over.
+set layer_adjustments {Metal2 0.30 Metal3 0.50 Metal4 0.00 Metal5 0.15}
