@@ -255,6 +255,70 @@ weakest burst level.
        goals of that configuration (274 and a pass; release 1.1's RTL gives
        935 and a fail, and both goals fail on it); run records Rounding of
        z_k for weak bursts and Functional ECO of the z_k rounding
+   * - 24
+     - The netlist checks run est_clk at 8.510 ns whatever layout they read.
+       The latency check passes no period to the bench, and the OCC, X and
+       scan benches hold it as a constant, so on the grade's netlist they
+       would pass at the release's period and prove nothing at 8.000 ns.
+     - high
+     - Each check takes the period as an argument (release value by
+       default), passes it to its bench, prints the period that the bench ran
+       at, and fails when it is missing or differs. make passes
+       ``EST_CLK_PERIOD``, which the grade's build sets to 8.000 ns.
+     - ``make grade-checks`` (latency, OCC with and without routed delays,
+       scan shift and X checks at 8.000 ns, each printing "asked 8.000 ns,
+       bench ran at 8.000 ns"); ``make period-check-bad`` fails on a bench
+       forced to 9.000 ns; run record The 125 MHz grade
+   * - 25
+     - A setting that the grade needs for closure could reach the release's
+       build and change release 1.1's rebuild, and the check that ``make
+       eco`` makes compares build/flow only before and after the ECO, so a
+       changed rebuild would pass unseen.
+     - high
+     - The grade's settings stand in grade/settings.tcl and in make
+       variables that only ``make grade`` sets, with the release's values
+       as defaults. ``make signoff`` compares build/flow's final DEF and
+       synthesized netlist with release 1.1's committed checksums
+       (release_1_1.sha256), and the ECO's with release 1.2's, and fails on
+       any difference.
+     - ``make release-1-1-sums`` and ``make release-1-2-sums`` in the release
+       run of ``make signoff``; ``make release-sums-bad`` fails on the
+       grade's layout; run record Release 1.3
+   * - 26
+     - The utilization window of the floorplan check (52.0% within 0.5
+       point) applies on the frozen outline, which leaves about 6,400 µm² of
+       cells above release 1.1's 52.31%. A synthesis at 8.000 ns can add
+       more than that and fall outside the window.
+     - medium
+     - The patched copy was floorplanned from syntheses at both periods
+       before any layout: 52.40% at 8.510 ns and 52.501% at 8.000 ns, which
+       falls outside. The grade is synthesized at 8.510 ns, as the release
+       is, and timed at 8.000 ns from the floorplan on.
+     - the floorplan check on the grade's layout (``make grade-checks``,
+       52.40%); run record The 125 MHz grade
+   * - 27
+     - The ECO's and the grade's benches both read the patched copy. Two
+       jobs that write the copy at once break each other, so a CI that runs
+       them as separate parallel jobs, each with its own ``make
+       eco-source``, fails at random.
+     - medium
+     - CI runs the grade's bench in the ECO's job, after its one ``make
+       eco-source``. ``make signoff`` writes the copy once before the
+       frozen design with the ECO and the grade run side by side, and the
+       ECO's build then skips its own write.
+     - ``.ci/run`` on a clean clone; run record Release 1.3
+   * - 28
+     - If the grade missed 8.000 ns and its item were listed as open, a
+       release run with ``--release`` for all three layouts would fail on
+       the listed item, so the release could not be made for the frozen
+       design and the ECO either.
+     - medium
+     - The grade's run takes its own flags (``GRADE_SIGNOFF_FLAGS``, the
+       release's by default), so a listed miss could run without
+       ``--release`` and end SIGNOFF OPEN while the frozen design and the
+       ECO keep ``--release``. The grade met 8.000 ns, so the release ran it
+       under ``--release`` too.
+     - the release run of ``make signoff``; run record Release 1.3
 
 The review also recomputed these figures without finding a fault: the trigger
 path takes 9 cycles against 10, a record follows its burst's last sample by
