@@ -555,11 +555,17 @@ ci-mutants:
 	signoff run signoff/bmt.toml --only mutants --out $(CI_DIR)/mutants
 
 # The ECO's and the grade's benches share one job, behind its one write of the patched copy,
-# because two jobs that write the copy at once break each other
+# because two jobs that write the copy at once break each other. After that write they
+# only read it, so they run side by side.
+.PHONY: ci-eco-bench ci-grade-bench
 ci-eco:
 	$(MAKE) eco-source
-	$(MAKE) eco-model-check
+	$(MAKE) eco-model-check ci-eco-bench ci-grade-bench
+
+ci-eco-bench:
 	signoff run signoff/bmt_eco.toml -D frozen_except=eco/no_layout.toml --only lock,design,bench --out $(CI_DIR)/eco_bench
+
+ci-grade-bench:
 	signoff run signoff/bmt_125.toml --only lock,design,bench --out $(CI_DIR)/grade_bench
 
 # CI stops at the stitched placement, so its workload runs on that netlist
