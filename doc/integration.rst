@@ -60,6 +60,83 @@ release 1.2 gives one burst of the workload case 10.022% EVM where release
 1.1 gives 9.998%, against that entry's limit of 10%, so that burst's
 verdict changes from pass to fail.
 
+The 125 MHz grade
+-----------------
+
+The 125 MHz grade runs est_clk at 8.000 ns with release 1.2's function. It
+is a layout of its own, built by ``make grade`` into ``build/grade/flow``
+from the same synthesis, floorplan, pin table, macro places, grid, scan,
+clock tree and routing scripts as release 1.1, and its hand-off views are
+written there. It takes the release's place in the chip's floorplan:
+
+* Ports, pins, pin order and outline are those of release 1.1. The sign-off
+  command's frozen check holds them against release 1.1's final DEF, and the
+  floorplan check finds all 236 pins at the positions of the pin table. The
+  eight SRAMs stand where release 1.1 has them, with identical entries in
+  both final DEFs. The pin table below holds for the grade.
+* Everything else is new: netlist, placement, clock trees, routing, GDS,
+  SPEF, LEF abstract, Liberty models and flat SDC. Take them all from
+  ``build/grade/flow``, never mixed with a release's.
+* The chip must supply est_clk at 125 MHz. smp_clk, apb_clk and scan_clk
+  keep their periods.
+* The scan chains keep their number, lengths and single latched crossing
+  (8 chains of 885 to 886 and 748 to 749 flops), but their order follows
+  the grade's own placement.
+
+The grade's clock arrivals at the registers (``make grade-checks``, layout
+of commit af9140e), against release 1.1's in the tables below:
+
+======== ============ ========= ========================== ==========================
+mode     tree         clock     slow: min, mean, max (ns)  fast: min, mean, max (ns)
+======== ============ ========= ========================== ==========================
+func     est          est_clk   1.433, 1.500, 1.652        0.618, 0.659, 0.701
+func     smp          smp_clk   1.166, 1.213, 1.324        0.520, 0.533, 0.565
+func     APB          apb_clk   0.779, 0.783, 0.788        0.336, 0.337, 0.339
+capture  APB          scan_clk  1.599, 1.603, 1.607        0.680, 0.682, 0.683
+shift    est          scan_clk  1.447, 1.515, 1.592        0.623, 0.665, 0.693
+shift    smp          scan_clk  1.438, 1.484, 1.524        0.633, 0.646, 0.658
+======== ============ ========= ========================== ==========================
+
+Capture takes the est and smp trees of func. The limits hold with the late
+arrivals: est_clk 1.734 ns of insertion and 0.230 ns of skew, smp_clk 1.390
+ns and 0.294 ns (func, slow corner). The port budgets of the table in Port
+budgets keep their values in nanoseconds, and those set as half of
+est_clk's period become 4.000 ns (``scan_out[3:0]``, ``est_rst_n``). They
+still count from the grade's own mean arrivals, so balance a neighbour's
+tree to the grade's figures, not to the release's. The APB tree now arrives
+0.17 ns later at the slow corner (0.783 ns against 0.610 ns).
+
+The views read back within 10 ps of the flat timing at each corner. Their
+port arcs at zero external delay, counted from the block's clock pins, give
+the room left outside the block. The worst port of each group at the slow
+corner:
+
+============================== ============= ============
+ports                          release 1.2   grade
+============================== ============= ============
+``rec_*`` outputs, setup       6.251 ns      5.726 ns
+``rec_*`` inputs, setup        6.459 ns      6.231 ns
+``acq_*`` outputs, setup       6.253 ns      6.487 ns
+``acq_*`` inputs, setup        9.225 ns      9.272 ns
+``ddc_*`` inputs, setup        9.265 ns      9.240 ns
+APB inputs, hold               0.042 ns      -0.312 ns
+============================== ============= ============
+
+The rec figures shrink with the period (8.000 against 8.510 ns). The APB
+inputs' hold at zero external delay falls below zero because the APB tree
+arrives later. The block's constraints refer the APB inputs to that tree's
+mean arrival, and hold is met there at every corner. A chip that feeds
+the APB inputs from a register whose clock arrives at the block's pin,
+unbalanced, must give them 0.312 ns of hold at the slow corner.
+
+The window of ``scan_en`` at the pin is 1.510 to 21.669 ns after the
+scan_clk rise at the slow corner and 0.658 to 20.727 ns at the fast one
+(``make scan-enable-timing``). The tester's earliest change at 1.5 ns lies
+10 ps before the budget's start at the slow corner, within the hold slack
+of 0.373 ns that the budget leaves at the OCC recording flops, and the OCC
+simulation with routed delays passes with ``scan_en`` falling and rising
+from 1.5 ns at both corners.
+
 Pins
 ----
 
