@@ -46,8 +46,9 @@ command                                                                 result
                                                                         shift, X, latency, scan_en timing, views and
                                                                         their read-back) on the ECO layout, with the
                                                                         copy's scripts, bench and cases
-``make signoff``                                                        the frozen design and the ECO, each through the
-                                                                        sign-off command and the project's checks
+``make signoff``                                                        the frozen design, the ECO and the 125 MHz grade,
+                                                                        each through the sign-off command and the
+                                                                        project's checks
 ======================================================================= ===============================================
 
 You must run ``make eco-source`` before the sign-off command, because
@@ -58,6 +59,10 @@ After a change of patch 01 to 03, run ``make eco-cases`` and commit the two
 case patches that it rewrites. The copy's testbench reads its cases from
 ``build/eco/src/tests/cases`` and must be run from the project's root, as the
 sign-off command does.
+
+The 125 MHz grade (``make grade``, signoff/bmt_125.toml and
+grade/design.json) lays out the same copy afresh with est_clk at 8.000 ns,
+so it reads the copy too (run record The 125 MHz grade).
 
 The figures behind the change and the bench results on the copy are in the
 run record Rounding of z_k for weak bursts.

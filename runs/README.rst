@@ -44,6 +44,12 @@ eco_rounding_1_1                d47b8e6  ECO        +0.365      0.000    +0.082 
 release_1_2_record (ECO)        ef81c77  sign-off   +0.365      0.000    +0.082   n/a       n/a     1,910,276
 release_1_2_drc (ECO, PASS)     ef81c77  drc        n/a         n/a      n/a      n/a       0       n/a
 release_1_2 (PASS, both)        6ec2ea6  sign-off   +0.365      0.000    +0.082   n/a       0       1,910,276
+grade_1 (failed)                n/a      g. route   +0.372 est  0.000    +0.100   17 edges  not run not read
+grade_2 (failed)                3b7d6c0  g. route   +0.372 est  0.000    +0.100   1 edge    not run not read
+grade_3a_band_20 (dropped)      n/a      g. route   not read    not read not read 5 edges   not run not read
+grade_3b                        af9140e  routed     +0.391 est  0.000    +0.099   0 edges   0       1,915,129
+grade_record (125 MHz)          af9140e  sign-off   +0.306      0.000    +0.075   0 edges   n/a     1,915,129
+grade_drc (125 MHz, PASS)       af9140e  drc        n/a         n/a      n/a      n/a       0       n/a
 =============================== ======== ========== =========== ======== ======== ========= ======= ============
 
 The three failed runs of the revised RTL give the slack after the timing
@@ -98,6 +104,15 @@ The eco_rounding_1_1 row is ``make eco`` on the routed database of release
 1.1, with 18 checks of the sign-off command and no decks. The eco_rounding row is the functional ECO of release 1.2 on the layout of
 commit dfa1975, with the sign-off command's slack and the router's count. Its
 record is Functional ECO of the z_k rounding.
+
+The grade rows lay out release 1.2's function with est_clk at 8.000 ns on
+release 1.1's floorplan. grade_1 ran on uncommitted settings (the release's),
+grade_2 adds the full global reroute and grade_3a a 20 µm band on top of it,
+uncommitted. Their figures are the flow's after the repairs at global route,
+where each stopped. grade_3b gives the flow's figures after the routed hold
+repair, and grade_record and grade_drc are the sign-off command's record run
+and its drc run with the kit's extra rules on that layout. Their record is
+The 125 MHz grade.
 
 Synthesis slack is the synthesis tool's own estimate before any repair, so it
 reads worse than the placed figures.

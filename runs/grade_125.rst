@@ -69,11 +69,13 @@ attempt                   change                           setup at        overf
 2                         full reroute on overflow         +0.372 ns       1 edge      stopped
 3a                        and a 20 µm band west of the     not read        5 edges     dropped
                           SRAM column
-3b                        and all Metal4 tracks to the     +0.354 ns       0 edges     kept
+3b                        and all Metal4 tracks to the     +0.339 ns       0 edges     kept
                           global router
 ========================= ================================ =============== =========== =========
 
-Attempt 1 stopped at global route. The repairs there (1,586 buffers
+The setup column is the flow's figure after the repairs at global route, on
+the global routes' estimate. Attempts 1 and 2 share every stage up to that
+point. Attempt 1 stopped at global route. The repairs there (1,586 buffers
 inserted, 1,401 removed, 9,558 cells resized) changed many nets, and the
 incremental route left 17 gcell edges a track over in the die's east
 margin, beside the reference SRAMs (x 2,080.8 to 2,091.8 µm, y 842 to
@@ -164,3 +166,18 @@ The release 1.2 column comes from its release run (run record Release 1.2)
 and its clock figures from ``make eco-checks``. The grade's clock figures
 come from ``make grade-checks``, the rest from the record run. Power rises
 by 1.4% with the clock, and the drop stays far under its 3% limit.
+
+DRC with the kit's extra rules
+------------------------------
+
+A drc run of its own, beside the record run, ran the kit's extra rules on
+the grade's GDS::
+
+    signoff run signoff/bmt_125.toml --only drc --out build/signoff_grade_drc
+    PASS  drc          3 of 3 items passed, 7686 s
+            note: density was not checked
+
+It took 128 minutes 9 seconds. The deck item reads ``ran 862 KLayout
+rules``, no shape of the database is missing from the GDS and no cell
+differs. The SRAMs are the kit's black boxes, and the density rules were not
+run, since the block has no fill.
