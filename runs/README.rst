@@ -50,6 +50,7 @@ grade_3a_band_20 (dropped)      n/a      g. route   not read    not read not rea
 grade_3b                        af9140e  routed     +0.391 est  0.000    +0.099   0 edges   0       1,915,129
 grade_record (125 MHz)          af9140e  sign-off   +0.306      0.000    +0.075   0 edges   n/a     1,915,129
 grade_drc (125 MHz, PASS)       af9140e  drc        n/a         n/a      n/a      n/a       0       n/a
+release_1_3 (PASS, all three)   118c2c3  sign-off   +0.306      0.000    +0.075   0 edges   0       1,915,129
 =============================== ======== ========== =========== ======== ======== ========= ======= ============
 
 The three failed runs of the revised RTL give the slack after the timing
@@ -112,7 +113,10 @@ uncommitted. Their figures are the flow's after the repairs at global route,
 where each stopped. grade_3b gives the flow's figures after the routed hold
 repair, and grade_record and grade_drc are the sign-off command's record run
 and its drc run with the kit's extra rules on that layout. Their record is
-The 125 MHz grade.
+The 125 MHz grade. The release_1_3 row is the release run of ``make
+signoff`` on a clean clone, which signed off release 1.1's layout, the ECO
+and the grade. Its figures are the grade's (those of the other two equal
+the release_1_1 and release_1_2 rows), and its record is Release 1.3.
 
 Synthesis slack is the synthesis tool's own estimate before any repair, so it
 reads worse than the placed figures.
