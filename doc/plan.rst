@@ -593,11 +593,15 @@ does not reach, and they open the gates only after a recorded fall of
 scan_en, in capture.
 
 The budget of scan_en puts its window at the pin at the mean arrival of
-scan_clk in shift plus 0 to 20 ns. On the layout of commit 966f152 this is
-1.428 to 21.578 ns after the scan_clk rise at the slow corner and 0.641 to
-20.709 ns at the fast corner (``make scan-enable-timing``). The tester
-changes scan_en between 1.5 and 20.5 ns after a rising edge of scan_clk at
-the pin, which lies inside both.
+scan_clk in shift plus 0 to 20 ns. On release 1.1's layout (layout inputs of
+commit 966f152), which release 1.2's ECO keeps, this is 1.428 to 21.578 ns
+after the scan_clk rise at the slow corner and 0.641 to 20.709 ns at the
+fast corner (``make scan-enable-timing`` in the release run of make signoff,
+run record Release 1.1). The tester changes scan_en between 1.5 and 20.5 ns
+after a rising edge of scan_clk at the pin, which lies inside both on that
+layout. The 125 MHz grade has a layout of its own and a window that starts
+10 ps later than the tester's earliest change at the slow corner (see The
+125 MHz grade, Scan enable window).
 
 Floorplan
 ---------
@@ -953,6 +957,26 @@ Capture pulses
     the capture sequence in Modes, scan and OCC. The first est pulse comes at
     least 3 × 8.000 = 24.0 ns after that rise, and the setup check of scan_en
     at the rise remains the stricter one.
+
+Scan enable window
+    The grade has a layout of its own, with its own clock trees, so the window
+    of scan_en at the pin moves. The budget is the one in Timing modes, the
+    mean arrival of scan_clk in shift plus 0 to 20 ns. On the grade's layout
+    the window at the pin is 1.510 to 21.669 ns after the scan_clk rise at the
+    slow corner and 0.658 to 20.727 ns at the fast corner (``make
+    scan-enable-timing`` on the grade's layout, in ``make grade-checks`` of
+    the release run of make signoff on commit 118c2c3, run record Release
+    1.3). The tester's earliest change at 1.5 ns thus lies 10 ps before the
+    window's start at the slow corner, and 0.842 ns after it at the fast
+    corner. At the window's start the budget's hold checks at the slow corner
+    keep at least 0.373 ns of slack in the same run, least at the OCC
+    recording flops, so a change 10 ps earlier still meets hold there with
+    0.363 ns to spare. The OCC simulation
+    with the routed delays of the grade's layout, which changes scan_en at
+    offsets from 1.5 to 20.5 ns after the scan_clk rise at the pin, passed at
+    both corners in the same run (both OCCs, two pulses in each of 96
+    capture requests). The tester's latest change at 20.5 ns lies inside the
+    window at both corners.
 
 SRAM read access
     With the est period of 8.000 ns, an uncertainty of 0.256 ns and a setup of
