@@ -61,7 +61,8 @@ its record in a release run.
 
 The wall time from the empty folder to the GDS was 7 minutes 49 seconds, and
 each release run of the sign-off command took 33 to 38 minutes on this
-machine with the other work beside it. The figures agree with the README.
+machine with the other work beside it. Release 1.0's figures in the Release
+notes come from these runs.
 
 Results of the release runs
 ---------------------------

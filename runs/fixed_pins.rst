@@ -141,13 +141,13 @@ y = 842 to 965 µm, 31 tracks against 31), and was dropped. The band is now
 15 µm (commit 966f152), and the layout of that commit routed with no router
 violation and no antenna violation, setup +0.473 ns and hold +0.110 ns
 after the routed hold repair. The release of this layout is recorded in the
-README.
+run record Release 1.1 and in the Release notes.
 
 Not run
 -------
 
 The sign-off command was not run on the layout of commit dd45638, nor were the views, the
 OCC, scan, X and latency simulations, the equivalence check and the early
-sign-off. The release figures of the README and the integration notes
-(sign-off slack, port references, clock arrivals) belong to the layout of
-release 1.0 and were not measured again.
+sign-off. The release figures that the README and the integration notes
+gave at the time (sign-off slack, port references, clock arrivals) belonged
+to the layout of release 1.0 and were not measured again.

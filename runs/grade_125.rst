@@ -103,6 +103,15 @@ The flow's figures on the routed layout, after the routed repair: setup
 +0.391 ns in func and capture at the slow corner, hold +0.099 ns at the fast
 corner, no router violation and no antenna net.
 
+.. image:: bmt_grade.png
+
+The grade's routed layout, drawn by ``make runs-picture-grade`` from the
+final DEF that the release run of make signoff on commit 118c2c3 built
+(run record Release 1.3), byte for byte this record's (sha256 95a17058,
+checked when drawn). The SRAMs
+stand at release 1.1's places; the placement of the standard cells is the
+grade's own.
+
 Worst paths at 8.000 ns after
 -----------------------------
 
