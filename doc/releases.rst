@@ -6,7 +6,8 @@ For each one they give its commit, what changed and why, what it contains,
 what its run of ``make signoff`` ran and how long each part took, and what
 stayed open. The README, Ferrol-BMT burst modulation trigger, gives the
 targets table of the current release and what is open now. Every run named
-here has a run record in runs/, and the runs table (Runs) lists them all.
+here has a run record in runs/, and the runs table (Runs) lists the layout
+runs among them.
 
 ======= ======= =============================================== =========================
 release commit  what it adds                                    run record
@@ -102,7 +103,7 @@ Release run of make signoff
 It took 135 minutes on this machine's 15 cores: 8 minutes for release
 1.1's layout, then the frozen design with the ECO in 127 minutes (its
 sign-off 63 minutes, the ECO's 57, the project's checks about 2 minutes on
-each layout, the ECO's build 3) beside the grade in 67 minutes (layout 9
+each layout, the ECO's build 3) beside the grade in 66 minutes (layout 9
 minutes, sign-off 55, checks 2). The run record Release 1.3 gives each
 part to the second.
 
@@ -189,7 +190,7 @@ reference model with its cases, the full RTL of every unit with all eight
 SRAMs, the testbench (every bench item passes), constraints for the func,
 shift and capture modes with ``scan_en`` timed in shift, and the flow from
 synthesis to a routed GDS in about 8 minutes. The frequency estimate is
-within 1.01 times the least-squares phase slope at the weakest level and
+within 1.011 times the least-squares phase slope at the weakest level and
 the reference level alike (rows 14 and 23). Each capture bank has its own
 read channel, and a run of 100 back-to-back bursts checks that the verdict
 latency does not grow (row 16). The floorplan places the frozen outline
@@ -398,10 +399,12 @@ Changes since release 1.0 (commit 1a38a27):
 
 * ``scan_en`` is timed in shift, the mode in which it changes, at every scan
   flop, both OCC scan gates, the flops that record its fall and the clock
-  gates' test enables, at both corners. Its window at the pin follows from
-  that budget, 1.5 to 20.5 ns after a scan_clk rise, and the OCC simulation
-  with routed delays sweeps it from 1.5 ns (review row 22, run record Timing
-  of scan_en).
+  gates' test enables, at both corners. The window at the pin that follows
+  from that budget (1.428 to 21.578 ns after a scan_clk rise at the slow
+  corner, 0.641 to 20.709 ns at the fast corner) holds the tester's change
+  at 1.5 to 20.5 ns, and the OCC simulation with routed delays sweeps it
+  from 1.5 ns (review row 22, run records Timing of scan_en and Release
+  1.1).
 * Every pin has a fixed position from the pin table (flow/pins.tsv), each
   edge in interface order and every bus in bit order. 190 of the 236 signal
   pins moved since release 1.0, and the integration notes list each with its
@@ -467,7 +470,7 @@ folder to the GDS. After two record runs that renewed runs/signoff.csv,
 passed, the record 23 of 23) after 33 minutes in the sign-off command and
 34 minutes 40 seconds in all, the project's checks included (run record
 Clean-checkout sign-off). Its figures: setup +0.261 ns, hold +0.077 ns,
-43.6 mW on the workload, static drop 0.085% (VDD) and 0.125% (VSS),
+43.59 mW on the workload, static drop 0.085% (VDD) and 0.125% (VSS),
 mutants 86.7% of all and 80.0% of control logic, line and branch coverage
 98.5% and 98.0%.
 

@@ -128,4 +128,7 @@ and was last written on the layout of release 1.1 (commit 966f152), rebuilt
 by ``make final`` from a clean checkout (run record Release 1.1). Its rows
 named bmt_eco hold the ECO's figures, written by ``signoff run
 signoff/bmt_eco.toml --only`` (every check but drc) ``--record`` on the ECO
-built from release 1.1's database (run record Release 1.2).
+built from release 1.1's database (run record Release 1.2). Its rows named
+bmt_125 hold the grade's figures, written by ``signoff run
+signoff/bmt_125.toml --only`` (every check but drc) ``--record`` on the
+grade's layout of commit af9140e (run record The 125 MHz grade).

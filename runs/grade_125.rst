@@ -27,7 +27,9 @@ synthesis at        cells   cell area (µm²)  utilization        check
 The window is 52.0% within 0.5 point, so the netlist synthesized at
 8.000 ns lies 0.001 point outside it. The grade is therefore synthesized at
 8.510 ns, as the release is, and timed at 8.000 ns from the floorplan on.
-Its synthesized netlist is the ECO's (sha256 dee86563).
+Its synthesized netlist is the ECO's (sha256 dee86563). The cell counts
+above are the synthesis report's, which include the eight SRAMs. The
+sign-off command counts 63,211 cells in the same netlist, without them.
 
 Worst paths at 8.000 ns before
 ------------------------------
@@ -108,7 +110,7 @@ corner, no router violation and no antenna net.
 The grade's routed layout, drawn by ``make runs-picture-grade`` from the
 final DEF that the release run of make signoff on commit 118c2c3 built
 (run record Release 1.3), byte for byte this record's (sha256 95a17058,
-checked when drawn). The SRAMs
+compared by hand before drawing). The SRAMs
 stand at release 1.1's places; the placement of the standard cells is the
 grade's own.
 

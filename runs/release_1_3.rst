@@ -88,6 +88,54 @@ The OCC simulations with routed delays print setup and hold warnings of the
 cell models in data flops that the OCC bench drives without regard to the
 clocks, as in release 1.2. The OCC check judges the clock pulses only.
 
+Figures of the checks
+---------------------
+
+The project's checks and the sign-off command's reports in the same make
+gave the figures that the README and the Release notes quote. The ECO's
+checks on ``build/eco/flow`` printed::
+
+    PASS func     est_clk   domain on est_clk  insertion 1.646 ns (limit 2.70), skew 0.205 ns (limit 0.60), 3585 sinks
+    PASS func     smp_clk   domain on smp_clk  insertion 1.510 ns (limit 2.70), skew 0.169 ns (limit 0.60), 2884 sinks
+    ok   utilization at the floorplan 52.31%
+    ok   236 pins at their positions and layers of the pin table
+    shift_slow hold  scan flop enables         6537 pins  slack   0.696 ns  at u_equalizer.product_b_q[2][32]$_DFF_PP0_/SCE
+    shift_slow window at the pin from 1.428 to 21.578 ns after the scan_clk rise
+    shift_fast hold  scan flop enables         6537 pins  slack   0.265 ns  at u_equalizer.product_b_q[2][32]$_DFF_PP0_/SCE
+    shift_fast window at the pin from 0.641 to 20.709 ns after the scan_clk rise
+
+The frozen design's checks printed the same lines, except a skew of 0.206
+ns for est_clk, and both found 8 chains of 748 to 886 flops, the longest
+8.4% above the mean of 817.1. The grade's ``make scan-enable-timing`` gave
+these hold slacks, the least at the OCC recording flops::
+
+    shift_slow hold  scan flop enables         6537 pins  slack   1.018 ns  at u_trigger.holdoff_q$_DFF_PP0_/SCE
+    shift_slow hold  OCC recording flops          2 pins  slack   0.373 ns  at u_occ_smp.shift_done_q$_DFF_PN0_/D
+    shift_slow window at the pin from 1.510 to 21.669 ns after the scan_clk rise
+    shift_fast hold  scan flop enables         6537 pins  slack   0.408 ns  at u_trigger.holdoff_q$_DFF_PP0_/SCE
+    shift_fast hold  OCC recording flops          2 pins  slack   0.156 ns  at u_occ_smp.shift_done_q$_DFF_PN0_/D
+    shift_fast window at the pin from 0.658 to 20.727 ns after the scan_clk rise
+
+In the ECO the least hold of every group is that of the scan flops, 0.696
+and 0.265 ns. The sign-off command's reports of the three runs give:
+
+=============================== ============== ============== ==============
+figure                          frozen design  ECO            grade
+=============================== ============== ============== ==============
+bench items                     18 of 18       18 of 18       18 of 18
+line and branch coverage        99.387%,       99.387%,       99.387%,
+                                99.08%         99.08%         99.08%
+cells after synthesis           62,865         63,211         63,211
+placed cells                    72,945         73,103         73,418
+nets routed again (goals)       n/a            374            n/a
+=============================== ============== ============== ==============
+
+The synthesis report counts 8 cells more, the SRAMs (63,219 for the ECO's
+and the grade's netlist). The ECO script's own line counts 289 nets
+rerouted, and the sign-off command's goal counts 374 nets routed again
+against release 1.1's database. The README quotes the goal's figure, to
+which the limit of 600 applies.
+
 CI rehearsal
 ------------
 
