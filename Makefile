@@ -203,25 +203,24 @@ $(FLOW_DIR)/sdf/bmt_%.sdf: private THREADS = $(ROUTE_THREADS)
 $(FLOW_DIR)/sdf/bmt_%.sdf: $(FLOW_DIR)/5_final.odb flow/sdf.tcl constraints/func.sdc
 	SDF_CORNER=$* $(PNR_RUN) flow/sdf.tcl > $(FLOW_DIR)/logs/sdf_$*.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/sdf_$*.log; exit 1)
 
-# Small pictures of released layouts, committed under runs/ (flow/runs_picture.tcl):
-# runs/bmt_routed.png from release 1.2's final DEF, which must match its committed
-# checksum (make eco builds it), and runs/bmt_grade.png from the 125 MHz grade's
+# Small pictures of released layouts for runs/, with the SRAMs labelled: runs/bmt_routed.png
+# from release 1.2's final DEF, which must match its committed checksum (make eco builds it),
+# and runs/bmt_grade.png from the 125 MHz grade's
 .PHONY: runs-picture-grade
-runs-picture: flow/runs_picture.tcl release_1_2.sha256
+RUNS_PICTURE = QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=640 openroad -no_splash -exit flow/picture.tcl
+runs-picture: flow/picture.tcl release_1_2.sha256
 	@want=$$(awk '$$2 == "build/eco/flow/5_final.def" {print $$1}' release_1_2.sha256); \
 	    have=$$(sha256sum < $(ECO_FLOW)/5_final.def | cut -d' ' -f1); \
 	    if [ -z "$$want" ] || [ "$$want" != "$$have" ]; then \
 	        echo "$(ECO_FLOW)/5_final.def is not release 1.2's final DEF (make eco builds it)"; exit 1; fi
 	mkdir -p $(ECO_FLOW)/logs
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_FLOW)/5_final.def PICTURE=runs/bmt_routed.png \
-	    PICTURE_NOTE="release 1.2's layout, checksum in release_1_2.sha256" \
-	    openroad -no_splash -exit flow/runs_picture.tcl > $(ECO_FLOW)/logs/picture_runs.log 2>&1 || (tail -20 $(ECO_FLOW)/logs/picture_runs.log; exit 1)
+	PICTURE_DEF=$(ECO_FLOW)/5_final.def PICTURE=runs/bmt_routed.png PICTURE_NOTE="release 1.2's layout" \
+	    $(RUNS_PICTURE) > $(ECO_FLOW)/logs/picture_runs.log 2>&1 || (tail -20 $(ECO_FLOW)/logs/picture_runs.log; exit 1)
 	grep -h "^picture" $(ECO_FLOW)/logs/picture_runs.log
-runs-picture-grade: flow/runs_picture.tcl
+runs-picture-grade: flow/picture.tcl
 	mkdir -p $(GRADE_FLOW)/logs
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(GRADE_FLOW)/5_final.def PICTURE=runs/bmt_grade.png \
-	    PICTURE_NOTE="the 125 MHz grade's layout" \
-	    openroad -no_splash -exit flow/runs_picture.tcl > $(GRADE_FLOW)/logs/picture_runs.log 2>&1 || (tail -20 $(GRADE_FLOW)/logs/picture_runs.log; exit 1)
+	PICTURE_DEF=$(GRADE_FLOW)/5_final.def PICTURE=runs/bmt_grade.png PICTURE_NOTE="the 125 MHz grade's layout" \
+	    $(RUNS_PICTURE) > $(GRADE_FLOW)/logs/picture_runs.log 2>&1 || (tail -20 $(GRADE_FLOW)/logs/picture_runs.log; exit 1)
 	grep -h "^picture" $(GRADE_FLOW)/logs/picture_runs.log
 
 # Insertion delay and skew of the fast trees in every mode, then the arrival of every
