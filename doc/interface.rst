@@ -122,7 +122,8 @@ address         access domain contents
 0x1800-0x1FFC   R      est    symbol store 1, symbol k at 0x1800 + 4k
 =============== ====== ====== ======================================================
 
-Reset values are zero except the ID.
+Reset values are zero except the ID. Bits that no field defines read zero,
+and writes to them are ignored.
 
 Configuration
 -------------
@@ -194,8 +195,8 @@ Freeze and store selection
 APPLY while busy
     A write to APPLY while it is busy ends with ``apb_pslverr`` high and
     changes nothing. Busy lasts until smp has taken the configuration, which
-    waits for an open burst window to close, so it can last up to 1,024
-    smp_clk cycles plus the crossings. A write with bit 0 low, while not
+    waits for each burst window that opens before it is taken, up to 1,024
+    smp_clk cycles each, plus the crossings. A write with bit 0 low, while not
     busy, does nothing.
 
 Two peaks for one handshake
@@ -232,8 +233,12 @@ APB, est resources  An access whose setup phase comes while est is in reset,
                     or within two apb_clk cycles after ``est_rst_n`` rises,
                     ends with ``apb_pslverr`` high, because the APB side learns
                     of the release through a two-flop synchronizer. A later
-                    access completes normally. An access already in flight
-                    when the reset begins is given in the table below.
+                    access completes normally. An access whose setup phase
+                    came while the APB domain was in reset is decided at the
+                    first apb_clk edge after that domain has left reset, as
+                    if its setup phase came in that cycle. An access already
+                    in flight when the reset begins is given in the table
+                    below.
 =================== =============================================================
 
 The table below gives the outcome of each reset alone in the middle of each
@@ -252,12 +257,18 @@ smp to est          flight is lost, with    delivered, and est
                                             with an aborted record,
                                             in order.
 configuration,      smp keeps the           smp loses its           No effect.
-est to smp          configuration it held   configuration and
-                    when the reset began,   APPLY stops being busy.
-                    either the old or the   No trigger fires until
-                    new one. APPLY reads    the host applies again.
-                    zero afterwards.        APPLY's applied fields
-                                            read zero.
+est to smp          configuration it held   configuration. An
+                    when the reset began,   APPLY that est has
+                    either the old or the   accepted when the reset
+                    new one. APPLY reads    begins is dropped, or
+                    zero afterwards.        taken once smp leaves
+                                            reset (either). APPLY's
+                                            applied fields then
+                                            read zero, or the entry
+                                            and threshold that smp
+                                            took. No trigger fires
+                                            until smp holds a
+                                            configuration again.
 bank release,       smp frees both banks    Both banks are free     No effect.
 est to smp          until the reset ends.   after the reset.
 write address and   The est copies clear    Both ends clear. The    No effect.
@@ -270,7 +281,11 @@ apb to est          ends with               (PSLVERR while smp is   the reset. A
                     within two apb_clk                              not (either), and a
                     cycles. A write in                              read returns nothing.
                     flight took effect or
-                    not (either).
+                    not (either). An access
+                    whose ``apb_pready`` is
+                    already high when the
+                    reset begins completes
+                    normally.
 freeze bits,        est's copies clear and  No effect.              CONTROL clears, so both
 apb to est          follow CONTROL again                            stores are unfrozen from
                     after the reset.                                the next apply pass.

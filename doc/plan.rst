@@ -108,12 +108,15 @@ Local peak
 
 Qualification
     A peak at t qualifies when every condition holds: a configuration is
-    applied and at least 2·N_TAPS+2 samples, counting sample t+1, have been
-    accepted since it was taken (refill), ``acq_arm`` is high and ``acq_holdoff`` low (the
+    applied and at least 2·N_TAPS+2 samples have been accepted since it was
+    taken, counting sample t+1 and every sample accepted from the second
+    smp_clk edge before the take (refill), ``acq_arm`` is high and ``acq_holdoff`` low (the
     values sampled at edge t+8), no burst window is
     open, and the est domain is out of reset. A burst window opens at a
     strobe and closes after the peak test of the burst's sample 1,022, so a
-    peak on sample 1,023 can qualify.
+    peak on sample 1,023 can qualify. A configuration that waits for a burst
+    window is taken at the ninth smp_clk edge after the edge that accepted the
+    burst's sample 1,023, unless a peak on sample 1,023 qualifies there.
 
 Capture condition
     A qualified peak at t is captured when the current bank holds every sample
@@ -412,7 +415,9 @@ apb_rst_n      The APB register file returns to its reset values. The applied
 The descriptor sender is the one exception to the rule that both ends of a
 handshake are cleared by either reset: it is cleared by an est reset but not by
 an smp reset, so a strobe that has been given always reaches the est side,
-which then answers it with an aborted record.
+which then answers it with an aborted record. A strobe counts as given at the
+smp_clk edge that sets ``acq_trigger``, even if an smp reset clears it before
+the controller samples it, and its burst is answered with an aborted record.
 
 ============ ======================================== ==========================================
 from, to     what                                     scheme
@@ -1071,7 +1076,8 @@ The following rules settle cases that normal operation does not reach.
 * An est reset also ends a capture in progress. Its bank returns to ring
   writing and is not marked complete.
 * After a stall, writing resumes in the released bank, or in bank 0 if both
-  are released in the same cycle.
+  are released in the same cycle. An est reset ends a stall without a release,
+  and writing resumes in the bank whose capture completed last.
 * On an smp reset, every descriptor whose record has not yet entered the record
   FIFO is answered with an aborted record, overrun descriptors and bursts in
   their finish pass included.
@@ -1082,9 +1088,9 @@ The following rules settle cases that normal operation does not reach.
 * The apply reads word 63 of the entry first, then the sign words that the
   Memories section gives for its L. Pipeline reads of the reference come first, then the apply's
   reads, then host accesses.
-* If smp is reset before the configuration request is sent, the apply completes
-  once smp leaves reset. If it is reset after, the handshake is cleared and
-  APPLY.busy falls without smp taking the configuration.
+* An APPLY that est has accepted when the smp reset begins is dropped, or
+  taken once smp leaves reset (either). APPLY's applied fields then read zero,
+  or the entry and threshold that smp took.
 * After an est reset the first apply pass writes store 0, and a pass that
   writes no store leaves the alternation unchanged.
 
