@@ -4,6 +4,7 @@
     "build/eco/src/rtl/bmt_pkg.sv",
     "build/eco/src/rtl/bmt_sync.sv",
     "build/eco/src/rtl/bmt_reset_sync.sv",
+    "build/eco/src/rtl/bmt_state_sync.sv",
     "build/eco/src/rtl/bmt_clock_gate.sv",
     "build/eco/src/rtl/bmt_clock_mux.sv",
     "build/eco/src/rtl/bmt_occ.sv",
