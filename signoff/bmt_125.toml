@@ -1,6 +1,6 @@
-# Sign-off of the bmt grade of 125 MHz, release 1.3
+# Sign-off of the bmt grade of 125 MHz
 
-# Release 1.2's function (the patched copy that make eco-source writes) laid out by
+# The delivered function (the patched copy that make eco-source writes) laid out by
 # make grade with est_clk at 8.000 ns. The bench runs at the design file's period.
 include = ["signoff/bmt.limits.toml", "signoff/power_sources.toml"]
 design = "grade/design.json"
@@ -52,7 +52,8 @@ reason = "lock-up latch of the scan chain that carries the APB flops into smp fl
 top = "bmt_tb"
 files = ["build/eco/src/tb/bmt_tb.sv", "build/eco/src/tb/bmt_capture_probe.sv", "build/eco/src/tb/bmt_single_port_probe.sv"]
 defines = ["MEMORY_CHECKS"]
-plusargs = ["+test=occ_pulses", "+test=workload", "+test=apb", "+test=freeze", "+test=backpressure", "+test=reset_all", "+test=cases"]
+plusargs = ["+test=occ_pulses", "+test=workload", "+test=apb", "+test=freeze", "+test=backpressure", "+test=reset_all", "+test=cases", "+test=reset_smp_waiting", "+test=reset_smp_overrun",
+            "+test=reset_smp_apply", "+test=reset_est_access", "+test=reset_reference_write"]
 
 # Crossings
 

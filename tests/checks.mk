@@ -13,10 +13,11 @@ export NETLIST_SIM NETLIST_SIM_TIMED
 OCC_NETLIST ?= $(FLOW_DIR)/1_synth.v
 SCAN_NETLIST ?= $(FLOW_DIR)/3_2_scan.v
 XCHECK_NETLIST ?= $(FLOW_DIR)/1_synth.v
+SPLIT_NETLIST ?= $(FLOW_DIR)/1_synth.v
 LATENCY_NETLIST ?= $(FLOW_DIR)/5_final.v
 
 .PHONY: netlist-checks occ-check occ-check-bad occ-timed occ-timed-bad scan-check scan-check-bad xcheck xcheck-bad \
-    latency-check latency-check-bad period-check-bad
+    latency-check latency-check-bad period-check-bad split-check split-check-bad reset-bench-bad
 
 netlist-checks: occ-check scan-check xcheck latency-check
 
@@ -100,3 +101,41 @@ latency-check-bad:
 	    grep -qF -- "$$expected" $(CHECK_DIR)/latency_bad/check.log || { echo "FAIL $@: missed '$$expected'"; exit 1; }; \
 	done < tests/cases/latency_tight.expected
 	@echo "PASS $@: the check failed on every tightened goal"
+
+# The bench's reset runs on the synthesized netlist, with every flop and SRAM pin that reads
+# another domain's asynchronous state given either side of each change, for several
+# patterns of sides, and the plain netlist's run against the pattern with none late
+SPLIT_TESTS ?= reset_est_access reset_reference_write reset_est reset_smp reset_apb
+SPLIT_PATTERNS ?= all:0 all:1 seed:1 seed:2 seed:3 seed:4
+split-check: $(SPLIT_NETLIST)
+	$(PYTHON) $(TESTS_DIR)/split/split_run.py --netlist $(SPLIT_NETLIST) --src $(TESTS_DIR)/.. \
+	    --work $(CHECK_DIR)/split --liberty $(SLOW_LIBS) --tests $(SPLIT_TESTS) --patterns $(SPLIT_PATTERNS) --check-plain
+
+# The same runs of the two split scenarios must fail on release 1.2's source, whose
+# reset states reach flops and SRAM pins with no register of their clock between
+SPLIT_BAD_DIR = $(CHECK_DIR)/split_bad
+split-check-bad: release12-synth
+	rm -rf $(SPLIT_BAD_DIR) && mkdir -p $(SPLIT_BAD_DIR)
+	if $(PYTHON) $(TESTS_DIR)/split/split_run.py --netlist $(RELEASE12_FLOW)/1_synth.v --src $(RELEASE12_SRC) \
+	    --bench $(ECO_SRC)/tb/bmt_tb.sv --work $(SPLIT_BAD_DIR)/work --liberty $(SLOW_LIBS) \
+	    --tests reset_est_access reset_reference_write --patterns $(SPLIT_PATTERNS) > $(SPLIT_BAD_DIR)/check.log 2>&1; then \
+	    cat $(SPLIT_BAD_DIR)/check.log; echo "FAIL $@: the split runs passed release 1.2's netlist"; exit 1; fi
+	grep "^FAIL" $(SPLIT_BAD_DIR)/check.log
+	while read -r expected; do \
+	    grep -qF -- "$$expected" $(SPLIT_BAD_DIR)/check.log || { echo "FAIL $@: missed '$$expected'"; exit 1; }; \
+	done < tests/cases/split_release12.expected
+	@echo "PASS $@: the split runs failed on release 1.2's netlist"
+
+# The bench's tests of the smp reset's descriptor and APPLY faults must fail on the RTL
+# of release 1.2's source, for which they were written
+RESET_BAD_DIR = $(CHECK_DIR)/reset_bench_bad
+reset-bench-bad: release12-source
+	rm -rf $(RESET_BAD_DIR) && mkdir -p $(RESET_BAD_DIR)
+	if $(PYTHON) tests/resets/reset_bench.py --src $(RELEASE12_SRC) --bench $(ECO_SRC)/tb/bmt_tb.sv --work $(RESET_BAD_DIR)/work \
+	    --tests reset_smp_waiting reset_smp_overrun reset_smp_apply > $(RESET_BAD_DIR)/check.log 2>&1; then \
+	    cat $(RESET_BAD_DIR)/check.log; echo "FAIL $@: the reset tests passed release 1.2's RTL"; exit 1; fi
+	grep "^FAIL" $(RESET_BAD_DIR)/check.log
+	while read -r expected; do \
+	    grep -qF -- "$$expected" $(RESET_BAD_DIR)/check.log || { echo "FAIL $@: missed '$$expected'"; exit 1; }; \
+	done < tests/cases/reset_release12.expected
+	@echo "PASS $@: the reset tests failed on release 1.2's RTL"
