@@ -203,20 +203,15 @@ $(FLOW_DIR)/sdf/bmt_%.sdf: private THREADS = $(ROUTE_THREADS)
 $(FLOW_DIR)/sdf/bmt_%.sdf: $(FLOW_DIR)/5_final.odb flow/sdf.tcl constraints/func.sdc
 	SDF_CORNER=$* $(PNR_RUN) flow/sdf.tcl > $(FLOW_DIR)/logs/sdf_$*.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/sdf_$*.log; exit 1)
 
-# Small pictures of released layouts for runs/, with the SRAMs labelled: runs/bmt_routed.png
-# from release 1.2's final DEF, which must match its committed checksum (make eco builds it),
-# and runs/bmt_grade.png from the 125 MHz grade's
+# Small pictures of the layouts for runs/, with the SRAMs labelled: runs/bmt_routed.png
+# from the 117.5 MHz layout's final DEF and runs/bmt_grade.png from the 125 MHz grade's
 .PHONY: runs-picture-grade
 RUNS_PICTURE = QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=640 openroad -no_splash -exit flow/picture.tcl
-runs-picture: flow/picture.tcl release_1_2.sha256
-	@want=$$(awk '$$2 == "build/eco/flow/5_final.def" {print $$1}' release_1_2.sha256); \
-	    have=$$(sha256sum < $(ECO_FLOW)/5_final.def | cut -d' ' -f1); \
-	    if [ -z "$$want" ] || [ "$$want" != "$$have" ]; then \
-	        echo "$(ECO_FLOW)/5_final.def is not release 1.2's final DEF (make eco builds it)"; exit 1; fi
-	mkdir -p $(ECO_FLOW)/logs
-	PICTURE_DEF=$(ECO_FLOW)/5_final.def PICTURE=runs/bmt_routed.png PICTURE_NOTE="release 1.2's layout" \
-	    $(RUNS_PICTURE) > $(ECO_FLOW)/logs/picture_runs.log 2>&1 || (tail -20 $(ECO_FLOW)/logs/picture_runs.log; exit 1)
-	grep -h "^picture" $(ECO_FLOW)/logs/picture_runs.log
+runs-picture: flow/picture.tcl
+	mkdir -p $(LAYOUT117_FLOW)/logs
+	PICTURE_DEF=$(LAYOUT117_FLOW)/5_final.def PICTURE=runs/bmt_routed.png PICTURE_NOTE="the 117.5 MHz layout" \
+	    $(RUNS_PICTURE) > $(LAYOUT117_FLOW)/logs/picture_runs.log 2>&1 || (tail -20 $(LAYOUT117_FLOW)/logs/picture_runs.log; exit 1)
+	grep -h "^picture" $(LAYOUT117_FLOW)/logs/picture_runs.log
 runs-picture-grade: flow/picture.tcl
 	mkdir -p $(GRADE_FLOW)/logs
 	PICTURE_DEF=$(GRADE_FLOW)/5_final.def PICTURE=runs/bmt_grade.png PICTURE_NOTE="the 125 MHz grade's layout" \
@@ -259,42 +254,34 @@ scan-enable-timing: $(CLOCK_DB) scripts/scan_enable_timing.tcl
 	    $(PNR_RUN) scripts/scan_enable_timing.tcl > $(FLOW_DIR)/logs/scan_enable_timing.log 2>&1; status=$$?; \
 	    grep "^shift_\|^FAIL\|^Error" $(FLOW_DIR)/logs/scan_enable_timing.log; exit $$status
 
-# Full sign-off of the three layouts: release 1.1's frozen layout to GDS, held to its
-# committed checksums, the sign-off command and the project's own checks on it, the ECO
-# of release 1.2 on that layout, and the 125 MHz grade. The ECO and the grade both read
-# the patched copy, which is written once here, ahead of them. The frozen design and the
-# ECO then run in one job and the grade in another, side by side, each printing its
-# output when it ends. Each step has a line of its own and notes its failure, so that
-# every step runs and make -n runs none of them.
+# Full sign-off of the two layouts of the delivered function: release 1.1's frozen
+# layout to GDS, held to its committed checksums (the other layouts keep its pins and
+# outline), then the patched copy laid out at 117.5 MHz and as the 125 MHz grade. Both
+# read the patched copy, which is written once here, ahead of them. They run in two
+# jobs side by side, each printing its output when it ends. Each step has a line of
+# its own and notes its failure, so that every step runs and make -n runs none of them.
 # SIGNOFF_FLAGS passes --record, which renews runs/signoff.csv, or --release;
 # GRADE_SIGNOFF_FLAGS does the same for the grade alone.
 SIGNOFF_FAILED := build/signoff_full.failed
 SIGNOFF_FLAGS ?=
 GRADE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
-ECO_CHECK_VARS = FLOW_DIR=$(ECO_FLOW) LAYOUT_BUILT=1 CHECK_DIR=$(ECO_DIR)/checks TESTS_DIR=$(ECO_SRC)/tests \
-    FLOORPLAN_DEF=$(FLOW_DIR)/2_1_floorplan.def LATENCY_FLAGS="--limits signoff/bmt.limits.toml --cases-at $(ECO_SRC)/tests" \
-    CHECK_LABEL=ECO
-.PHONY: signoff-release signoff-grade release-1-1-sums release-1-2-sums release-sums-bad
+.PHONY: signoff-117 signoff-grade release-1-1-sums release-sums-bad
 signoff: final
 	rm -f $(SIGNOFF_FAILED)
 	$(MAKE) release-1-1-sums || echo "release 1.1 checksums" >> $(SIGNOFF_FAILED)
 	$(MAKE) eco-source || echo "eco-source" >> $(SIGNOFF_FAILED)
-	$(MAKE) -j 2 --output-sync=target signoff-release signoff-grade ECO_SOURCE_READY=1
+	$(MAKE) -j 2 --output-sync=target signoff-117 signoff-grade
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "sign-off failed in:"; cat $(SIGNOFF_FAILED); exit 1; fi
-	@echo "sign-off and the project's checks passed: frozen design, ECO and 125 MHz grade"
+	@echo "sign-off and the project's checks passed: 117.5 MHz layout and 125 MHz grade"
 
-# The frozen design and the ECO
-signoff-release:
-	@echo "signoff-release started $$(date +%H:%M:%S)"
-	signoff run signoff/bmt.toml --out build/signoff_full $(SIGNOFF_FLAGS) || echo "signoff" >> $(SIGNOFF_FAILED)
-	$(MAKE) project-checks || echo "project checks" >> $(SIGNOFF_FAILED)
-	@echo "frozen design signed off and checked $$(date +%H:%M:%S)"
-	$(MAKE) eco || echo "eco" >> $(SIGNOFF_FAILED)
-	$(MAKE) release-1-2-sums || echo "release 1.2 checksums" >> $(SIGNOFF_FAILED)
-	signoff run signoff/bmt_eco.toml --out build/signoff_eco $(SIGNOFF_FLAGS) || echo "signoff (ECO)" >> $(SIGNOFF_FAILED)
-	$(MAKE) eco-checks || echo "project checks (ECO)" >> $(SIGNOFF_FAILED)
-	$(MAKE) eco-views-compare || echo "eco-views-compare" >> $(SIGNOFF_FAILED)
-	@echo "signoff-release ended $$(date +%H:%M:%S)"
+# The 117.5 MHz layout
+signoff-117:
+	@echo "signoff-117 started $$(date +%H:%M:%S)"
+	$(MAKE) layout117-layout || echo "117.5 MHz layout" >> $(SIGNOFF_FAILED)
+	@echo "117.5 MHz layout built $$(date +%H:%M:%S)"
+	signoff run signoff/bmt_117.toml --out build/signoff_117 $(SIGNOFF_FLAGS) || echo "signoff (117.5 MHz)" >> $(SIGNOFF_FAILED)
+	$(MAKE) layout117-checks || echo "project checks (117.5 MHz)" >> $(SIGNOFF_FAILED)
+	@echo "signoff-117 ended $$(date +%H:%M:%S)"
 
 # The 125 MHz grade
 signoff-grade:
@@ -305,32 +292,16 @@ signoff-grade:
 	$(MAKE) grade-checks || echo "project checks (grade)" >> $(SIGNOFF_FAILED)
 	@echo "signoff-grade ended $$(date +%H:%M:%S)"
 
-# Release 1.1's final DEF and synthesized netlist, and release 1.2's ECO, against the
-# checksums of their release runs
+# Release 1.1's final DEF and synthesized netlist against the checksums of its release run
 release-1-1-sums: release_1_1.sha256
 	sha256sum -c release_1_1.sha256
 	@echo "build/flow holds release 1.1's final DEF and synthesized netlist"
-
-release-1-2-sums: release_1_2.sha256
-	sha256sum -c release_1_2.sha256
-	@echo "build/eco/flow holds release 1.2's final DEF and netlists"
 
 # The comparison must fail on the grade's layout, which differs from release 1.1's
 release-sums-bad: release_1_1.sha256
 	if sed 's| build/flow/| $(GRADE_FLOW)/|' release_1_1.sha256 | sha256sum -c; then \
 	    echo "FAIL $@: the grade's layout passed release 1.1's checksums"; exit 1; fi
 	@echo "PASS $@: release 1.1's checksums failed on the grade's layout"
-
-# The project's checks on the ECO's layout, with the patched copy's scripts, bench and cases
-.PHONY: eco-checks
-eco-checks:
-	$(MAKE) project-checks $(ECO_CHECK_VARS)
-
-# Port figures of the ECO's Liberty models against the frozen design's, corner by corner,
-# from the work folders of both read-backs (a report for the integration notes)
-.PHONY: eco-views-compare
-eco-views-compare: scripts/compare_views.py
-	$(PYTHON) scripts/compare_views.py --base $(CHECK_DIR)/views --other $(ECO_DIR)/checks/views
 
 # The project's own checks on the final layout in FLOW_DIR; each notes its failure and
 # the rest still run
@@ -348,6 +319,7 @@ project-checks:
 	$(MAKE) check-floorplan CHECK_DB=$(FLOW_DIR)/5_final.odb || echo "check-floorplan$(CHECK_SUFFIX)" >> $(CHECKS_FAILED)
 	$(MAKE) occ-check scan-check xcheck latency-check OCC_NETLIST=$(FINAL_NETLIST) SCAN_NETLIST=$(FINAL_NETLIST) \
 	    XCHECK_NETLIST=$(FINAL_NETLIST) LATENCY_NETLIST=$(FINAL_NETLIST) || echo "netlist checks$(CHECK_SUFFIX)" >> $(CHECKS_FAILED)
+	$(MAKE) split-check || echo "split-check$(CHECK_SUFFIX)" >> $(CHECKS_FAILED)
 	$(MAKE) scan-enable-timing || echo "scan-enable-timing$(CHECK_SUFFIX)" >> $(CHECKS_FAILED)
 	$(MAKE) occ-timed || echo "occ-timed$(CHECK_SUFFIX)" >> $(CHECKS_FAILED)
 	$(MAKE) views-check || echo "views-check$(CHECK_SUFFIX)" >> $(CHECKS_FAILED)
@@ -479,68 +451,6 @@ eco-cases:
 	  git diff --no-color -- '*symbols.hex'; } > eco/05_case_symbols.patch
 	@for patch in $(ECO_CASE_PATCHES); do echo "wrote $$patch: $$(grep -c '^diff --git' $$patch) files"; done
 
-# Functional ECO on the routed database
-# The patched copy is synthesized by the frozen script into build/eco/flow, its registers
-# are compared with the frozen netlist's, and the new logic of those that differ is
-# patched into the frozen design's final database, which stays as it is.
-ECO_FLOW := $(ECO_DIR)/flow
-ECO_RTL = $(ECO_SRC)/rtl/bmt_pkg.sv $(filter-out %/bmt_pkg.sv,$(sort $(wildcard $(ECO_SRC)/rtl/*.sv)))
-ECO_START := $(FLOW_DIR)/5_final.odb
-ECO_FROZEN_SUMS := $(ECO_FLOW)/frozen.sha256
-
-.PHONY: eco eco-layout
-eco:
-	$(if $(ECO_SOURCE_READY),,$(MAKE) eco-source)
-	mkdir -p $(ECO_FLOW)
-	sha256sum $(FLOW_DIR)/5_final* > $(ECO_FROZEN_SUMS)
-	$(MAKE) eco-layout
-	sha256sum --quiet -c $(ECO_FROZEN_SUMS) || { echo "FAIL eco: the frozen build changed"; exit 1; }
-	@echo "the frozen build is unchanged: $$(wc -l < $(ECO_FROZEN_SUMS)) files of $(FLOW_DIR) checked"
-	grep -h "^eco: [0-9]" $(ECO_FLOW)/logs/4_5_eco.log
-
-eco-layout: $(ECO_FLOW)/5_final.gds
-
-ifndef LAYOUT_BUILT
-# Synthesis of the patched copy, the reference of the ECO's equivalence
-$(ECO_FLOW)/1_synth.v: private FLOW_DIR = $(ECO_FLOW)
-$(ECO_FLOW)/1_synth.v: private RTL_FILES = $(ECO_RTL)
-$(ECO_FLOW)/1_synth.v: $(ECO_SRC)/rtl/bmt_estimator.sv $(SDC) $(SETTINGS) $(SYNTH_SCRIPT)
-	mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
-	$(SYNTH_RUN) > $(FLOW_DIR)/logs/1_synth.log 2>&1 || (tail -30 $(FLOW_DIR)/logs/1_synth.log; exit 1)
-	grep -h "^cells\|^registers\|^area\|^worst" $(FLOW_DIR)/reports/1_synth_results.txt
-
-# Registers whose next state differs between the frozen and the patched netlist
-ECO_COMPARE := $(ECO_FLOW)/compare
-$(ECO_COMPARE)/differ.txt: $(ECO_FLOW)/1_synth.v $(FLOW_DIR)/1_synth.v
-	rm -rf $(ECO_COMPARE) && mkdir -p $(ECO_COMPARE)/in
-	cp $(FLOW_DIR)/1_synth.v $(ECO_COMPARE)/in/frozen.v
-	cp $(ECO_FLOW)/1_synth.v $(ECO_COMPARE)/in/changed.v
-	ECO_GOLDEN=in/frozen.v ECO_CANDIDATE=in/changed.v $(ECO_PROVE) $(ECO_COMPARE); status=$$?; \
-	    if [ $$status -eq 0 ]; then echo "FAIL eco: the patched netlist equals the frozen one"; exit 1; fi; \
-	    [ $$status -eq 1 ] || exit 1
-
-# Patch of the new cones against the final netlist, proved before any layout step
-$(ECO_FLOW)/eco.patch: $(ECO_COMPARE)/differ.txt $(FLOW_DIR)/5_final.v flow/eco_cones.py
-	python3 flow/eco_cones.py --liberty $(SLOW_LIBS) --layout $(FLOW_DIR)/5_final.v \
-	    --changed $(ECO_FLOW)/1_synth.v --points $(ECO_COMPARE)/differ.txt --proof-ports $(SCAN_OUTPUTS) \
-	    --patch $@ --proof-dir $(ECO_FLOW)/proof --prove '$(ECO_PROVE)'
-
-# New cells placed and routed on the frozen database, then the final views as make final writes them
-$(ECO_FLOW)/4_5_eco.odb $(ECO_FLOW)/5_final.odb: private THREADS = $(ROUTE_THREADS)
-$(ECO_FLOW)/4_5_eco.odb $(ECO_FLOW)/5_final.odb: private FLOW_DIR = $(ECO_FLOW)
-$(ECO_FLOW)/4_5_eco.odb: $(ECO_FLOW)/eco.patch $(ECO_START) flow/eco_functional.tcl $(ROUTE_SETTINGS)
-	mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
-	ECO_SOURCE=$(ECO_START) ECO_PATCH=$(ECO_FLOW)/eco.patch \
-	    $(PNR_RUN) flow/eco_functional.tcl > $(FLOW_DIR)/logs/4_5_eco.log 2>&1 || (tail -30 $(FLOW_DIR)/logs/4_5_eco.log; exit 1)
-	grep -h "^eco: \|^eco \|^frozen " $(FLOW_DIR)/logs/4_5_eco.log | grep -v "^eco: placed\|^eco: removed\|changed"
-$(ECO_FLOW)/5_final.odb: $(ECO_FLOW)/4_5_eco.odb flow/final.tcl $(ROUTE_SETTINGS)
-	$(PNR_RUN) flow/final.tcl > $(FLOW_DIR)/logs/5_final.log 2>&1 || (tail -30 $(FLOW_DIR)/logs/5_final.log; exit 1)
-$(ECO_FLOW)/5_final.def $(ECO_FLOW)/5_final.v $(ECO_FLOW)/5_final.spef: $(ECO_FLOW)/5_final.odb ;
-$(ECO_FLOW)/5_final.gds: $(ECO_FLOW)/5_final.odb flow/gds_merge.py
-	GDS_DEF=$(ECO_FLOW)/5_final.def GDS_OUT=$@ GDS_LAYER_MAP="$(GDS_LAYER_MAP)" GDS_LEFS="$(GDS_LEFS)" \
-	    GDS_CELLS="$(GDS_CELLS)" $(KLAYOUT_PYTHON) flow/gds_merge.py
-endif
-
 # Sign-off on the sources and on the placed layout
 CI_DIR := build/ci
 .PHONY: ci signoff-function signoff-early
@@ -551,14 +461,14 @@ signoff-early: early-def
 	signoff run signoff/bmt.toml --early $(FLOW_DIR)/3_2_scan.def --out $(CI_DIR)/early
 
 # Continuous integration
-# The sign-off runs on the sources, the ECO's patched copy and the layout steps don't
+# The sign-off runs on the sources, the patched copy and the layout steps don't
 # depend on each other, so they run side by side, each with its output kept together.
 CI_JOBS ?= 6
-.PHONY: ci-jobs ci-bench ci-coverage ci-mutants ci-eco ci-layout
+.PHONY: ci-jobs ci-bench ci-coverage ci-mutants ci-patched ci-layout
 ci:
 	$(MAKE) -j $(CI_JOBS) --output-sync=target ci-jobs
 
-ci-jobs: model-check model-check-bad ci-bench ci-coverage ci-mutants ci-eco ci-layout
+ci-jobs: model-check model-check-bad ci-bench ci-coverage ci-mutants ci-patched ci-layout
 
 ci-bench:
 	signoff run signoff/bmt.toml --only lock,design,bench --out $(CI_DIR)/bench
@@ -569,19 +479,27 @@ ci-coverage:
 ci-mutants:
 	signoff run signoff/bmt.toml --only mutants --out $(CI_DIR)/mutants
 
-# The ECO's and the grade's benches share one job, behind its one write of the patched copy,
-# because two jobs that write the copy at once break each other. After that write they
-# only read it, so they run side by side.
-.PHONY: ci-eco-bench ci-grade-bench
-ci-eco:
+# The benches of the 117.5 MHz layout and of the grade share one job, behind its one
+# write of the patched copy, because two jobs that write the copy at once break each
+# other. After that write they only read it, so they run side by side.
+.PHONY: ci-bench-117 ci-grade-bench
+ci-patched:
 	$(MAKE) eco-source
-	$(MAKE) eco-model-check ci-eco-bench ci-grade-bench
+	$(MAKE) eco-model-check ci-bench-117 ci-grade-bench ci-split
 
-ci-eco-bench:
-	signoff run signoff/bmt_eco.toml -D frozen_except=eco/no_layout.toml --only lock,design,bench --out $(CI_DIR)/eco_bench
+ci-bench-117:
+	signoff run signoff/bmt_117.toml --only lock,design,bench --out $(CI_DIR)/bench_117
 
 ci-grade-bench:
 	signoff run signoff/bmt_125.toml --only lock,design,bench --out $(CI_DIR)/grade_bench
+
+# The split runs on the patched copy's synthesis, and the reset tests' bad runs on release 1.2's source
+.PHONY: ci-split
+CI_SPLIT_VARS = TESTS_DIR=$(ECO_SRC)/tests CHECK_DIR=$(CI_DIR)/split_checks
+ci-split:
+	$(MAKE) synth FLOW_DIR=$(CI_DIR)/split_flow RTL="$(PATCHED_RTL)"
+	$(MAKE) split-check FLOW_DIR=$(CI_DIR)/split_flow LAYOUT_BUILT=1 $(CI_SPLIT_VARS)
+	$(MAKE) split-check-bad reset-bench-bad $(CI_SPLIT_VARS)
 
 # CI stops at the stitched placement, so its workload runs on that netlist
 ci-layout:
@@ -593,8 +511,46 @@ ci-layout:
 power-sources: $(FLOW_DIR)/5_final.def scripts/power_sources.py
 	python3 scripts/power_sources.py $(FLOW_DIR)/5_final.def > signoff/power_sources.toml
 
+# Release 1.2's source, the copy with patches 01 to 05 only, and its synthesis, the
+# input with known faults of the bad runs of the reset tests
+RELEASE12_DIR := build/release12
+RELEASE12_SRC := $(RELEASE12_DIR)/src
+RELEASE12_FLOW := $(RELEASE12_DIR)/flow
+RELEASE12_PATCHES = $(filter-out eco/06_% eco/07_%,$(sort $(wildcard eco/*.patch)))
+.PHONY: release12-source release12-synth
+release12-source:
+	$(MAKE) eco-source ECO_DIR=$(RELEASE12_DIR) ECO_SRC=$(RELEASE12_SRC) ECO_PATCHES="$(RELEASE12_PATCHES)"
+
+release12-synth: release12-source
+	$(MAKE) synth FLOW_DIR=$(RELEASE12_FLOW) \
+	    RTL="$(RELEASE12_SRC)/rtl/bmt_pkg.sv $(filter-out %/bmt_pkg.sv,$(addprefix $(RELEASE12_SRC)/,$(RTL)))"
+
+# Layout of 117.5 MHz
+# The delivered function, the patched copy that make eco-source writes, laid out afresh
+# in a folder of its own by the release's scripts and settings on the release's
+# floorplan, pin table and macro places, with est_clk at the release's 8.510 ns.
+LAYOUT117_DIR := build/layout117
+LAYOUT117_FLOW := $(LAYOUT117_DIR)/flow
+PATCHED_RTL = $(ECO_SRC)/rtl/bmt_pkg.sv $(filter-out %/bmt_pkg.sv,$(sort $(wildcard $(ECO_SRC)/rtl/*.sv)))
+LAYOUT117_VARS = FLOW_DIR=$(LAYOUT117_FLOW) RTL="$(PATCHED_RTL)"
+
+.PHONY: layout117 layout117-layout layout117-checks
+layout117:
+	$(MAKE) eco-source
+	$(MAKE) layout117-layout
+
+layout117-layout:
+	$(MAKE) final $(LAYOUT117_VARS)
+
+# The project's checks on the 117.5 MHz layout, with the patched copy's scripts, bench and cases
+LAYOUT117_CHECK_VARS = $(LAYOUT117_VARS) LAYOUT_BUILT=1 CHECK_DIR=$(LAYOUT117_DIR)/checks TESTS_DIR=$(ECO_SRC)/tests \
+    FLOORPLAN_DEF=$(LAYOUT117_FLOW)/2_1_floorplan.def LATENCY_FLAGS="--limits signoff/bmt.limits.toml --cases-at $(ECO_SRC)/tests" \
+    CHECK_LABEL="117.5 MHz"
+layout117-checks:
+	$(MAKE) project-checks $(LAYOUT117_CHECK_VARS)
+
 # Grade of 125 MHz
-# Release 1.2's function, the patched copy that make eco-source writes, laid out afresh
+# The delivered function, the patched copy that make eco-source writes, laid out afresh
 # in a folder of its own by the release's scripts on the release's floorplan, pin table
 # and macro places, with est_clk at 8.000 ns. Its own settings stand in GRADE_FILE, which
 # only this build names; build/flow never sees them.
@@ -605,9 +561,8 @@ GRADE_DIR := build/grade
 GRADE_FLOW := $(GRADE_DIR)/flow
 GRADE_PERIOD := 8.000
 GRADE_FILE := grade/settings.tcl
-GRADE_RTL = $(addprefix $(ECO_SRC)/,$(RTL))
 GRADE_SYNTH_PERIOD := 8.510
-GRADE_VARS = FLOW_DIR=$(GRADE_FLOW) RTL="$(GRADE_RTL)" EST_CLK_PERIOD=$(GRADE_PERIOD) \
+GRADE_VARS = FLOW_DIR=$(GRADE_FLOW) RTL="$(PATCHED_RTL)" EST_CLK_PERIOD=$(GRADE_PERIOD) \
     SYNTH_EST_CLK_PERIOD=$(GRADE_SYNTH_PERIOD) GRADE_SETTINGS=$(GRADE_FILE)
 
 .PHONY: grade grade-layout grade-place grade-checks
