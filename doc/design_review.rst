@@ -322,6 +322,45 @@ weakest burst level.
        ECO keep ``--release``. The grade met 8.000 ns, so the release ran it
        under ``--release`` too.
      - the release run of ``make signoff``; run record Release 1.3
+   * - 29
+     - A descriptor that waits for room in a full queue when smp is reset is
+       accepted after the reset as a live burst. Its samples never come, so
+       the est pipeline waits on the read rule for good (an overrun one gets
+       an overrun record).
+     - high
+     - est remembers an smp reset that came while a descriptor request was
+       pending, and marks the descriptor aborted when it is accepted, without
+       taking its bank.
+     - reset_smp_waiting, reset_smp_overrun; run record Release 1.4
+   * - 30
+     - APPLY's applied fields show the configuration that est last sent, so
+       after an smp reset they read the entry and threshold that smp lost.
+     - medium
+     - Own registers hold the entry and threshold that smp acknowledged, and
+       clear while smp is in reset and at an est reset.
+     - reset_smp_apply; run record Release 1.4
+   * - 31
+     - Each domain's copy of another domain's reset state is asserted
+       asynchronously and read as data, so a reset in the setup window of an
+       edge can split flops. An est reset during an APB access to est can
+       then hang the APB bus, or report a write that never reached est.
+     - high
+     - The copy is a register of the receiving clock (``bmt_state_sync``),
+       and the APB side ends an access cut by an est reset from that
+       register, within two cycles.
+     - reset_est_access, under the split-edge netlist runs; run record
+       Release 1.4
+   * - 32
+     - A reset that falls in the cycle of a host write can reach the reference
+       SRAM's address, data and enables through logic with no register of
+       est_clk between, so the host's word can land at a wrong or mixed
+       address.
+     - high
+     - The reset states reach est only through their registers, and the held
+       APB access, the est answer and the configuration keep their values
+       through every reset.
+     - reset_reference_write, under the split-edge netlist runs; run record
+       Release 1.4
 
 The review also recomputed these figures without finding a fault: the trigger
 path takes 9 cycles against 10, a record follows its burst's last sample by

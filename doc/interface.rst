@@ -131,6 +131,9 @@ Configuration
 A write of 1 to APPLY takes CONTROL.entry and THRESHOLD as they are at the
 write. The est side reads the entry's words 60 to 63, builds the tap signs and
 sends the configuration to smp. APPLY reads busy until smp has acknowledged.
+Its applied fields show the entry and threshold that smp holds. They change
+when the acknowledge arrives, and read zero after an est reset and while smp
+holds no configuration.
 A write to APPLY while busy, or while smp is in reset, ends with PSLVERR. smp
 takes a new configuration only while no burst window is open, so a
 reconfiguration during a burst applies after its last sample. Taking it clears
@@ -216,9 +219,11 @@ port                during the reset and right after it
 =================== =============================================================
 ``ddc_*``           Samples are dropped while smp is in reset and for two smp_clk
                     cycles after ``smp_rst_n`` rises.
-``acq_*`` outputs   Low during an smp reset. No strobe is given while est is in
-                    reset, because a peak qualifies only while est is out of
-                    reset.
+``acq_*`` outputs   Low during an smp reset. No strobe is given from the second
+                    smp_clk edge after ``est_rst_n`` falls until est has left
+                    reset, because a peak qualifies only while smp's copy of
+                    the est reset state is released. A strobe at the first
+                    edge loses its descriptor with the reset.
 ``acq_arm``,        Registered, with no effect until smp has left reset.
 ``acq_holdoff``
 ``rec_*``           ``rec_tvalid`` falls at once when ``est_rst_n`` falls and

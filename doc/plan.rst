@@ -43,6 +43,7 @@ bmt_clock_mux       apb    apb_clk or scan_clk
 bmt_clock_gate      est    latch-based clock gate with test enable
 bmt_sync            each   two-flop synchronizer
 bmt_reset_sync      each   reset synchronizer with scan bypass
+bmt_state_sync      each   copy of another domain's reset state, with scan bypass
 =================== ====== ==============================================================
 
 The correlator length is the package constant ``N_TAPS`` (24 to 48), which sets
@@ -112,7 +113,7 @@ Qualification
     taken, counting sample t+1 and every sample accepted from the second
     smp_clk edge before the take (refill), ``acq_arm`` is high and ``acq_holdoff`` low (the
     values sampled at edge t+8), no burst window is
-    open, and the est domain is out of reset. A burst window opens at a
+    open, and smp's copy of the est reset state shows est out of reset. A burst window opens at a
     strobe and closes after the peak test of the burst's sample 1,022, so a
     peak on sample 1,023 can qualify. A configuration that waits for a burst
     window is taken at the ninth smp_clk edge after the edge that accepted the
@@ -389,9 +390,14 @@ controller (OCC), and the APB domain through a clock mux.
 
 Each domain has an asynchronous, active-low reset, asserted at once and
 released through a two-flop synchronizer of its own clock (bypassed in
-scan_mode). Every domain keeps a synchronized copy of the other domains'
-reset state, asserted at once and released two of its own cycles after the
-other reset ends. Each reset must be held low for at least 100 ns, which is
+scan_mode). Every domain keeps a copy of the other domains' reset state in a
+register of its own clock, which shows an assertion from its next edge and a
+release two of its own cycles after the other reset ends. A domain's logic,
+its handshake resets and its SRAM pins see another domain's reset only through
+that register, so an assertion reaches them at an edge of their own clock and
+never splits between flops. Data held for another domain (the APB access, the
+est answer and the configuration) has no reset, so a reset never changes it
+while the other side reads it. Each reset must be held low for at least 100 ns, which is
 five cycles of apb_clk, the slowest functional clock. Every
 receiving synchronizer is therefore cleared before the sender leaves reset.
 
@@ -429,7 +435,7 @@ est to smp   bank release                             toggle for each bank
 est to smp   configuration (signs, L, thr, entry)     toggle request, held data, toggle acknowledge
 apb to est   APB access                               four-phase request and acknowledge, held data
 apb to est   freeze bits                              two-flop synchronizer
-each         reset state                              reset-state synchronizer
+each         reset state                              first stage cleared at once, second stage
 ============ ======================================== ==========================================
 
 Modes, scan and OCC
