@@ -66,6 +66,14 @@ long_run     One hundred back-to-back bursts. Checks every record exactly and th
              cycles above the first ten's.
 ============ ======================================================================
 
+The delivered bench adds five runs of resets that cut a transfer between
+domains, which run in the extra bench. They check the aborted record of a
+descriptor that waits for room in a full queue, or for its acknowledge as an
+overrun, when smp is reset (reset_smp_waiting, reset_smp_overrun), APPLY's
+applied fields after an smp reset (reset_smp_apply), an est reset during an
+APB access to est (reset_est_access), and the reference library after an smp,
+APB or est reset during a host write (reset_reference_write).
+
 The capture wrapper holds an assertion that no read of an incomplete bank
 reaches the write address minus two, and it is checked in every run. Every
 run also checks that ``apb_pslverr`` is low in each cycle in which
@@ -100,6 +108,12 @@ floorplan and scan check         The placed design and the flow settings against
                                  layers. Runs in CI.
 clock measurement                Insertion delay and skew of est_clk and smp_clk, and
                                  the arrival of the port registers in every mode.
+split-edge netlist runs          The reset runs on the synthesized netlist, with every
+                                 flop and SRAM pin that reads another domain's
+                                 asynchronous state taking either side of each
+                                 change, under six patterns of sides.
+reset runs on release 1.2        The first three new runs on release 1.2's RTL, and
+                                 the split runs on its netlist, must fail.
 ================================ =====================================================
 
 The sign-off command runs the testbench on the RTL and the netlists, with
