@@ -19,15 +19,68 @@ the smp_rst_n port; they were not measured again on release 1.1, and the
 port reference registers, feed points and chain orders of that layout
 differ.
 
+Release 1.4
+-----------
+
+Release 1.4 mends four reset faults of release 1.2's function (run record
+Release 1.4) and lays the mended function out afresh twice: at 117.5 MHz by
+``make layout117`` into ``build/layout117/flow``, and as the 125 MHz grade by
+``make grade`` into ``build/grade/flow``. Both take release 1.1's place in
+the chip's floorplan, and release 1.2's ECO and release 1.3's grade are
+replaced:
+
+* Ports, pins, pin order and outline are those of release 1.1. The sign-off
+  command's frozen check holds them against release 1.1's final DEF, and the
+  floorplan check finds all 236 pins at the positions of the pin table. The
+  eight SRAMs stand where release 1.1 has them.
+* Everything else is new: netlist, placement, clock trees, routing, GDS,
+  SPEF, LEF abstract, Liberty models and flat SDC. Take each layout's views
+  from its own folder, never mixed.
+* Each domain now sees another domain's reset from the next edge of its own
+  clock. A strobe can therefore come at the first smp_clk edge after
+  ``est_rst_n`` falls, and its descriptor is lost with the reset (interface,
+  Resets).
+
+The clock arrivals at the registers in func (``make layout117-checks`` and
+``make grade-checks`` on the layouts of commit 8b26272):
+
+========= ========= ========================== ==========================
+layout    clock     slow: min, mean, max (ns)  fast: min, mean, max (ns)
+========= ========= ========================== ==========================
+117.5 MHz est_clk   1.402, 1.482, 1.607        0.626, 0.655, 0.682
+117.5 MHz smp_clk   1.293, 1.369, 1.513        0.576, 0.608, 0.642
+117.5 MHz apb_clk   0.587, 0.593, 0.597        0.252, 0.254, 0.255
+grade     est_clk   1.496, 1.553, 1.668        0.643, 0.677, 0.705
+grade     smp_clk   1.229, 1.270, 1.375        0.545, 0.561, 0.581
+grade     apb_clk   0.695, 0.700, 0.703        0.297, 0.298, 0.299
+========= ========= ========================== ==========================
+
+The port budgets of the table in Port budgets keep their values in
+nanoseconds and still count from each layout's own mean arrivals, so balance
+a neighbour's tree to the figures of the layout that the chip takes. The
+views read back within 11 ps (117.5 MHz) and 16 ps (grade) of the flat
+timing at each corner. The APB inputs' hold at zero external delay, counted
+from the block's clock pin at the slow corner, is at least +0.067 ns at
+117.5 MHz and -0.215 ns in the grade (``apb_pwdata[24]``). A chip that feeds
+the grade's APB inputs from a register whose clock arrives at the block's
+pin, unbalanced, must give them 0.215 ns of hold.
+
+The window of ``scan_en`` at the pin after the scan_clk rise is 1.467 to
+21.622 ns (slow) and 0.649 to 20.718 ns (fast) at 117.5 MHz, and 1.494 to
+21.652 ns and 0.650 to 20.718 ns in the grade (``make scan-enable-timing``),
+so the tester's 1.5 to 20.5 ns lies inside both. The least hold slack of
+``scan_en`` is 0.381 ns (slow) and 0.142 ns (fast) at 117.5 MHz, and
+0.372 ns and 0.150 ns in the grade, and the OCC simulation with routed
+delays passes at both corners on both layouts.
+
 The ECO of release 1.2
 ----------------------
 
 Release 1.2 is a functional ECO on the routed database of release 1.1: the
 frequency pass rounds the derotated z_k to nearest where release 1.1 floors
-it (specification, Frequency pass). ``make eco`` builds it into
-``build/eco/flow`` and ``make views`` there writes its hand-off views, so
-the chip takes the ECO's LEF, Liberty, SDC, netlist, SPEF and GDS from that
-folder. What the chip planned around release 1.1 stays:
+it (specification, Frequency pass). ``make eco`` built it into
+``build/eco/flow`` at commit 118c2c3, and release 1.4 replaces it (Release
+1.4 below). What the chip planned around release 1.1 stayed:
 
 * Ports, pins, pin order and outline are those of release 1.1. The sign-off
   command's frozen check holds them, with the clock tree and the placement of
@@ -622,9 +675,11 @@ and at any time. Each must be held low for at least 100 ns, which is five
 apb_clk cycles and more than eleven est_clk and smp_clk cycles. What each
 reset alone does is given in the specification.
 
-In func mode every reset is asserted at once and released through a two-flop
-synchronizer in each domain that keeps a copy of it, so you need not time
-the release against any clock. The constraints still bound the spread of the
+In func mode every reset is asserted at once in its own domain and released
+through a two-flop synchronizer. Each other domain keeps a copy of it in a
+register of its own clock, which takes the assertion at that clock's next
+edge and the release two edges after the reset rises, so you need not time
+either edge against any clock. The constraints still bound the spread of the
 release to one period of the domain's clock. Each reset port has an input
 delay of half its domain's period, counted from the mean clock arrival at
 the registers like every other input delay. A maximum delay from the port

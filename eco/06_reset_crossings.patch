@@ -169,10 +169,10 @@ index c012a19..81f4a4a 100644
 +
  endmodule
 diff --git a/rtl/bmt_apb_regs.sv b/rtl/bmt_apb_regs.sv
-index a8e3877..0d549da 100644
+index a8e3877..e506fc9 100644
 --- a/rtl/bmt_apb_regs.sv
 +++ b/rtl/bmt_apb_regs.sv
-@@ -53,11 +53,16 @@ module bmt_apb_regs (
+@@ -53,11 +53,17 @@ module bmt_apb_regs (
    logic [31:0] prdata_q;
    logic est_pending_q;
    logic started_q;
@@ -182,14 +182,15 @@ index a8e3877..0d549da 100644
    assign setup = apb_psel & (~apb_penable | ~started_q);
    assign access_done = apb_psel & apb_penable & pready_q;
  
-+  // End an est access at once when est enters reset. The reset state is a register
-+  // of this clock, so the answer leaves from flops and stays within two cycles.
++  // End an est access in the cycle after est enters reset
++  // est_state_n is a register of this clock, so an answer from flops would come a
++  // cycle late, and this one keeps the access within two cycles of the reset.
 +  assign est_cut = est_pending_q & ~est_state_n;
 +
    // Decode every address bit
    assign aligned = apb_paddr[1:0] == 2'b00;
    assign region = apb_paddr[12:11];
-@@ -137,11 +142,12 @@ module bmt_apb_regs (
+@@ -137,11 +143,12 @@ module bmt_apb_regs (
          pslverr_q <= est_error;
          prdata_q <= (apb_pwrite || est_error) ? 32'd0 : est_read_data;
          est_pending_q <= 1'b0;
@@ -205,7 +206,7 @@ index a8e3877..0d549da 100644
        end
      end else if (access_done) begin
        pready_q <= 1'b0;
-@@ -151,8 +157,8 @@ module bmt_apb_regs (
+@@ -151,8 +158,8 @@ module bmt_apb_regs (
      end
    end
  
@@ -232,7 +233,7 @@ index 45e3ff0..68c3212 100644
          if (read_enable[b]) begin
            assert (read_ready[b])
 diff --git a/rtl/bmt_reference.sv b/rtl/bmt_reference.sv
-index 7e2365a..bfa6d00 100644
+index 7e2365a..6bfd410 100644
 --- a/rtl/bmt_reference.sv
 +++ b/rtl/bmt_reference.sv
 @@ -7,6 +7,7 @@ module bmt_reference
@@ -289,7 +290,7 @@ index 7e2365a..bfa6d00 100644
    end
  
 +  // Fill the configuration for smp
-+  // smp reads it without a reset of its own clock between, so no reset clears it.
++  // smp reads it with no register of its own clock between, so no reset clears it.
 +  // It holds from the request toggle until the acknowledge.
 +  always_ff @(posedge clk) begin
 +    if (apply_state_q == APPLY_IDLE && apply_start) begin

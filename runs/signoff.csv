@@ -20,6 +20,29 @@ bmt,timed_endpoints,54164
 bmt,trigger_latency_spread,0
 bmt,verdicts_missed,0
 bmt,wire_length_um,3.28663e+06
+bmt_117,bench_bursts,10
+bmt_117,bench_guard_samples,16
+bmt_117,bench_trigger_latency_max,9
+bmt_117,bench_trigger_latency_min,9
+bmt_117,bench_verdict_latency_max,253
+bmt_117,bench_verdicts_on_time,10
+bmt_117,bench_weak_burst_evm,274
+bmt_117,bench_weak_burst_verdict,1
+bmt_117,cell_area_um2,1.04981e+06
+bmt_117,core_area_um2,3.30619e+06
+bmt_117,die_area_um2,3.36845e+06
+bmt_117,excepted_endpoints,30774
+bmt_117,exceptions,24
+bmt_117,hold_slack_ns,0.066289
+bmt_117,max_delays_ns,141.686
+bmt_117,period_ns,8.51
+bmt_117,power_mw,43.9348
+bmt_117,setup_slack_ns,0.38691
+bmt_117,synth_cells,63300
+bmt_117,timed_endpoints,53806
+bmt_117,trigger_latency_spread,0
+bmt_117,verdicts_missed,0
+bmt_117,wire_length_um,3.23567e+06
 bmt_125,bench_bursts,10
 bmt_125,bench_guard_samples,16
 bmt_125,bench_trigger_latency_max,9
@@ -28,22 +51,22 @@ bmt_125,bench_verdict_latency_max,189
 bmt_125,bench_verdicts_on_time,10
 bmt_125,bench_weak_burst_evm,274
 bmt_125,bench_weak_burst_verdict,1
-bmt_125,cell_area_um2,1.05411e+06
+bmt_125,cell_area_um2,1.06203e+06
 bmt_125,core_area_um2,3.30619e+06
 bmt_125,die_area_release_1_1,3.36845e+06
 bmt_125,die_area_um2,3.36845e+06
-bmt_125,excepted_endpoints,32008
+bmt_125,excepted_endpoints,30774
 bmt_125,exceptions,24
-bmt_125,hold_slack_ns,0.075157
-bmt_125,max_delays_ns,140.679
+bmt_125,hold_slack_ns,0.083805
+bmt_125,max_delays_ns,140.707
 bmt_125,period_ns,8
-bmt_125,power_mw,44.3214
-bmt_125,setup_slack_ns,0.306089
-bmt_125,synth_cells,63211
-bmt_125,timed_endpoints,54164
+bmt_125,power_mw,44.5094
+bmt_125,setup_slack_ns,0.213672
+bmt_125,synth_cells,63300
+bmt_125,timed_endpoints,53806
 bmt_125,trigger_latency_spread,0
 bmt_125,verdicts_missed,0
-bmt_125,wire_length_um,3.19037e+06
+bmt_125,wire_length_um,3.21411e+06
 bmt_eco,bench_bursts,10
 bmt_eco,bench_guard_samples,16
 bmt_eco,bench_trigger_latency_max,9
