@@ -105,7 +105,7 @@ The flow's figures on the routed layout, after the routed repair: setup
 +0.391 ns in func and capture at the slow corner, hold +0.099 ns at the fast
 corner, no router violation and no antenna net.
 
-.. image:: bmt_grade.png
+.. image:: bmt_grade_1_3.png
 
 The grade's routed layout, drawn by ``make runs-picture-grade`` from the
 final DEF that the release run of make signoff on commit 118c2c3 built
