@@ -236,9 +236,8 @@ weakest burst level.
        scan_clk, so its budget of 0 to 20 ns from the mean arrival is checked
        for setup and hold at both corners. The window at the pin follows from
        that budget and the clock arrivals, and the tester's change at 1.5 to
-       20.5 ns after a rise lies inside it on release 1.1's layout. The
-       grade's window starts 10 ps after the earliest change, at the slow
-       corner (specification, The 125 MHz grade).
+       20.5 ns after a rise lies inside it on both layouts of release 1.4
+       (specification, Timing modes and The 125 MHz grade).
      - shift-mode setup and hold of the sign-off command at both corners
        (``make scan-enable-timing`` names each group of pins), OCC
        simulation with routed delays sweeping the window from 1.5 ns at both

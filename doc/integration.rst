@@ -42,7 +42,7 @@ replaced:
   Resets).
 
 The clock arrivals at the registers in func (``make layout117-checks`` and
-``make grade-checks`` on the layouts of commit 8b26272):
+``make grade-checks`` in the release run of make signoff on commit c012428):
 
 ========= ========= ========================== ==========================
 layout    clock     slow: min, mean, max (ns)  fast: min, mean, max (ns)

@@ -604,15 +604,14 @@ does not reach, and they open the gates only after a recorded fall of
 scan_en, in capture.
 
 The budget of scan_en puts its window at the pin at the mean arrival of
-scan_clk in shift plus 0 to 20 ns. On release 1.1's layout (layout inputs of
-commit 966f152), which release 1.2's ECO keeps, this is 1.428 to 21.578 ns
-after the scan_clk rise at the slow corner and 0.641 to 20.709 ns at the
-fast corner (``make scan-enable-timing`` in the release run of make signoff,
-run record Release 1.1). The tester changes scan_en between 1.5 and 20.5 ns
-after a rising edge of scan_clk at the pin, which lies inside both on that
-layout. The 125 MHz grade has a layout of its own and a window that starts
-10 ps later than the tester's earliest change at the slow corner (see The
-125 MHz grade, Scan enable window).
+scan_clk in shift plus 0 to 20 ns. On the 117.5 MHz layout of release 1.4
+this is 1.467 to 21.622 ns after the scan_clk rise at the slow corner and
+0.649 to 20.718 ns at the fast corner (``make scan-enable-timing`` in the
+release run of make signoff on commit c012428, run record Release 1.4). The
+tester changes scan_en between 1.5 and 20.5 ns after a rising edge of
+scan_clk at the pin, which lies inside both. The 125 MHz grade has a layout
+of its own and a window of its own (see The 125 MHz grade, Scan enable
+window).
 
 Floorplan
 ---------
@@ -973,16 +972,14 @@ Scan enable window
     The grade has a layout of its own, with its own clock trees, so the window
     of scan_en at the pin moves. The budget is the one in Timing modes, the
     mean arrival of scan_clk in shift plus 0 to 20 ns. On the grade's layout
-    the window at the pin is 1.510 to 21.669 ns after the scan_clk rise at the
-    slow corner and 0.658 to 20.727 ns at the fast corner (``make
-    scan-enable-timing`` on the grade's layout, in ``make grade-checks`` of
-    the release run of make signoff on commit 118c2c3, run record Release
-    1.3). The tester's earliest change at 1.5 ns thus lies 10 ps before the
-    window's start at the slow corner, and 0.842 ns after it at the fast
-    corner. At the window's start the budget's hold checks at the slow corner
-    keep at least 0.373 ns of slack in the same run, least at the OCC
-    recording flops, so a change 10 ps earlier still meets hold there with
-    0.363 ns to spare. The OCC simulation
+    of release 1.4 the window at the pin is 1.494 to 21.652 ns after the
+    scan_clk rise at the slow corner and 0.650 to 20.718 ns at the fast
+    corner (``make scan-enable-timing`` in ``make grade-checks`` of the
+    release run of make signoff on commit c012428, run record Release 1.4).
+    The tester's earliest change at 1.5 ns thus lies 6 ps after the window's
+    start at the slow corner. The budget's hold checks keep at least 0.372 ns
+    of slack at the slow corner and 0.150 ns at the fast one in the same run,
+    least at the OCC recording flops. The OCC simulation
     with the routed delays of the grade's layout, which changes scan_en at
     offsets from 1.5 to 20.5 ns after the scan_clk rise at the pin, passed at
     both corners in the same run (both OCCs, two pulses in each of 96

@@ -12,6 +12,8 @@ runs among them.
 ======= ======= =============================================== =========================
 release commit  what it adds                                    run record
 ======= ======= =============================================== =========================
+1.4     c012428 four reset faults mended, both layouts built    Release 1.4
+                anew
 1.3     118c2c3 the 125 MHz grade (est_clk at 8.000 ns)         Release 1.3
 1.2     6ec2ea6 the functional ECO that rounds z_k to nearest   Release 1.2
 1.1     ef3de7e fixed pins, ``scan_en`` timed in shift, 15 µm   Release 1.1
@@ -19,12 +21,85 @@ release commit  what it adds                                    run record
 1.0     1a38a27 the first release, from a clean checkout        Clean-checkout sign-off
 ======= ======= =============================================== =========================
 
+Release 1.4
+-----------
+
+Release 1.4 is commit c012428. Later commits change documents and the layout
+pictures only.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 mends four faults of release 1.2's function, each at a reset
+that falls in the middle of a transfer between clock domains (review rows 29
+to 32): a descriptor that waited for room in a full queue through an smp
+reset stopped the est pipeline for good, APPLY's applied fields kept an entry
+and threshold that smp had lost, an est reset during an APB access to est
+could hang the APB bus, and a reset in the cycle of a host write could write
+the host's word at a wrong reference address. The last two came from each
+domain's copy of another domain's reset state, which was asserted at once and
+read as data with no register of the receiving clock between. The copy is
+now such a register (``bmt_state_sync``), and the data held for another
+domain has no reset. The RTL change is patch 06 in eco/ and the tests are
+patch 07, applied to the copy as in release 1.2.
+
+The mend adds registers, which the ECO script of release 1.2 can't place, so
+the mended function is laid out afresh at 117.5 MHz (``make layout117``,
+signoff/bmt_117.toml) and as the 125 MHz grade (``make grade``), both on
+release 1.1's floorplan, pin table and macro places, with the release's and
+the grade's settings unchanged. Both keep release 1.1's ports, pins, pin
+order and outline, which the frozen check holds. Release 1.2's ECO and
+release 1.3's grade layout are replaced, and ``make eco`` and its scripts run
+at commit 118c2c3.
+
+Changes since release 1.3 (commit 118c2c3):
+
+* ``make signoff`` builds release 1.1's layout and its checksums, then signs
+  off the 117.5 MHz layout and the grade side by side. The frozen design's
+  and the ECO's sign-off leave it.
+* ``make split-check`` runs the bench's reset runs on the synthesized
+  netlist with every flop and SRAM pin that reads another domain's
+  asynchronous state given either side of each change, and is one of the
+  project's checks. ``make split-check-bad`` and ``make reset-bench-bad`` run
+  the new tests on release 1.2's source, where they must fail.
+* CI runs the benches of both layouts, the split runs and the bad runs.
+* The interface gives the strobe that the first smp_clk edge after
+  ``est_rst_n`` falls can still give, and the specification and the
+  interface state eight further rules that a reader had to guess.
+
+Contents
+~~~~~~~~
+
+Release 1.4 contains what release 1.3 contains, with patches 06 and 07 in
+eco/, the sign-off configuration of the 117.5 MHz layout, the split and
+reset-bench scripts in tests/, and the ECO's scripts kept for commit 118c2c3.
+
+Release run
+~~~~~~~~~~~
+
+A fresh clone of commit c012428 ran ``make signoff SIGNOFF_FLAGS="--release
+-j 6"`` in 106 minutes 30 seconds: release 1.1's layout to GDS in 15 minutes
+45 seconds and its checksums, then the 117.5 MHz layout (8 minutes 18
+seconds to GDS, 71 minutes 15 seconds of sign-off, 6 minutes 12 seconds of
+project checks) beside the grade (8 minutes 4 seconds, 76 minutes 23
+seconds, 5 minutes 59 seconds). Both ended SIGNOFF PASS with 31 checks
+passed, and the project's checks passed on both. The run record Release 1.4
+gives the figures and the CI rehearsal, which passed in 1,106 seconds.
+
+What stayed open
+~~~~~~~~~~~~~~~~
+
+The README lists what is open. Release 1.4 closes release 1.3's item on
+the grade's ``scan_en`` window, which now starts at 1.494 ns, before the
+tester's 1.5 ns. The grade's APB inputs need 0.215 ns of hold if fed
+unbalanced, where release 1.3's grade needed 0.312 ns.
+
 Release 1.3
 -----------
 
-Release 1.3 is commit 118c2c3. Later commits change documents, the layout
-pictures and the make target and script that draw them, and nothing that
-builds or checks a layout.
+Release 1.3 is commit 118c2c3. Later commits up to release 1.4 changed
+documents, the layout pictures and the make target and script that draw
+them, and nothing that builds or checks a layout.
 
 What changed and why
 ~~~~~~~~~~~~~~~~~~~~

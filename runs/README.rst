@@ -51,6 +51,12 @@ grade_3b                        af9140e  routed     +0.391 est  0.000    +0.099 
 grade_record (125 MHz)          af9140e  sign-off   +0.306      0.000    +0.075   0 edges   n/a     1,915,129
 grade_drc (125 MHz, PASS)       af9140e  drc        n/a         n/a      n/a      n/a       0       n/a
 release_1_3 (PASS, all three)   118c2c3  sign-off   +0.306      0.000    +0.075   0 edges   0       1,915,129
+layout117_bypass (dropped)      n/a      placement  -16.559 cap -33.117  not run  not run   not run not read
+layout117                       c012428  routed     +0.438      0.000    +0.089   0 edges   0       1,910,825
+grade_1_4                       c012428  routed     +0.336      0.000    +0.095   0 edges   0       1,923,047
+layout117_record (117.5 MHz)    8b26272  sign-off   +0.387      0.000    +0.066   0 edges   n/a     1,910,825
+grade_record_1_4 (125 MHz)      8b26272  sign-off   +0.214      0.000    +0.084   0 edges   n/a     1,923,047
+release_1_4 (PASS, both)        c012428  sign-off   +0.387      0.000    +0.066   0 edges   0       1,910,825
 =============================== ======== ========== =========== ======== ======== ========= ======= ============
 
 The three failed runs of the revised RTL give the slack after the timing
@@ -124,11 +130,27 @@ reads worse than the placed figures.
 runs/signoff.csv holds the main figures against which the sign-off command's
 record check compares each run. It is written by the command itself, with
 ``signoff run signoff/bmt.toml --only`` (every check but drc) ``--record``,
-and was last written on the layout of release 1.1 (commit 966f152), rebuilt
-by ``make final`` from a clean checkout (run record Release 1.1). Its rows
+and its rows named bmt were last written on the layout of release 1.1
+(commit 966f152), rebuilt by ``make final`` from a clean checkout (run record
+Release 1.1). Its rows
 named bmt_eco hold the ECO's figures, written by ``signoff run
 signoff/bmt_eco.toml --only`` (every check but drc) ``--record`` on the ECO
 built from release 1.1's database (run record Release 1.2). Its rows named
-bmt_125 hold the grade's figures, written by ``signoff run
-signoff/bmt_125.toml --only`` (every check but drc) ``--record`` on the
-grade's layout of commit af9140e (run record The 125 MHz grade).
+bmt_117 and bmt_125 hold the figures of release 1.4's 117.5 MHz layout and
+grade, written by ``signoff run signoff/bmt_117.toml`` and
+``signoff/bmt_125.toml --only`` (every check but drc) ``--record`` on the
+layouts of commit 8b26272, which the release run rebuilt byte for byte (run
+record Release 1.4).
+
+The release 1.4 rows lay out the mended function (patch 06) afresh. The
+layout117_bypass row is the first 117.5 MHz layout, whose APB data users
+read the reset state through its scan bypass, stopped at placement with the
+capture-mode path from ``est_rst_n`` to ``apb_pready`` as its worst (the
+grade's first layout stopped with it). layout117 and grade_1_4 give the
+flow's figures after the routed hold repair, and the record rows the sign-off
+command's record runs on those layouts, which wrote the bmt_117 rows and
+renewed the bmt_125 rows of runs/signoff.csv. The release_1_4 row is the
+release run of ``make signoff`` on a clean clone, which signed off both
+layouts; its figures are the 117.5 MHz layout's, and the grade's equal the
+grade_record_1_4 row. The area is the cells' and the SRAMs' together. Their
+record is Release 1.4.
