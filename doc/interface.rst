@@ -281,12 +281,15 @@ complete flags,     and follow the smp      write addresses start
 smp to est          values again after the  from zero.
                     reset.
 APB access,         An access in flight     Only APPLY is affected  The access ends with
-apb to est          ends with               (PSLVERR while smp is   the reset. A write in
-                    ``apb_pslverr`` high    in reset).              flight took effect or
-                    within two apb_clk                              not (either), and a
-                    cycles. A write in                              read returns nothing.
-                    flight took effect or
-                    not (either). An access
+apb to est          ends within two apb_clk (PSLVERR while smp is   the reset. A write in
+                    cycles, with            in reset).              flight took effect or
+                    ``apb_pslverr`` high                            not (either), and a
+                    or, if est answered it                          read returns nothing.
+                    before the reset,
+                    normally (either). A
+                    write in flight took
+                    effect or not
+                    (either). An access
                     whose ``apb_pready`` is
                     already high when the
                     reset begins completes
