@@ -360,6 +360,27 @@ weakest burst level.
        through every reset.
      - reset_reference_write, under the split-edge netlist runs; run record
        Release 1.4
+   * - 33
+     - An est reset alone clears the flops ahead of the reference SRAM's
+       enables and address (the pipeline's read flags, the apply state, the
+       host's pending flag) at once, each through its own branch. In the
+       setup window of an edge it can turn a pipeline read into the host's
+       write at a mixed address, which corrupts an entry that the host never
+       wrote.
+     - high
+     - The capture's read side, the scheduler, the equalizer and the reference
+       take the est reset from a register of est_clk
+       (``bmt_edge_reset_sync``), so it reaches those pins only at an edge.
+     - reset_reference_write, under the split-edge netlist runs with the
+       reference SRAM pins as sinks of the est reset; run record Release 1.5
+   * - 34
+     - An APPLY whose request falls due while smp is in reset is never sent,
+       but the equal request and acknowledge end it as if smp had taken it,
+       so APPLY shows an entry and threshold that smp does not hold.
+     - medium
+     - est marks a request as open when it is sent, and the applied fields
+       change only when smp answers an open request.
+     - reset_smp_apply_drop; run record Release 1.5
 
 The review also recomputed these figures without finding a fault: the trigger
 path takes 9 cycles against 10, a record follows its burst's last sample by

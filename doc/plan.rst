@@ -18,33 +18,34 @@ rules given here.
 Units
 -----
 
-=================== ====== ==============================================================
-unit                clock  function
-=================== ====== ==============================================================
-bmt_ingress         smp    registers ``ddc_*``, drops samples while smp is in reset
-bmt_correlator      smp    delay line, sign-weighted taps, pipelined adder tree
-bmt_energy          smp    two interleaved sliding energy sums
-bmt_trigger         smp    correlation power, threshold, local peak, arm, holdoff, banks,
-                           burst descriptors, east port registers
-bmt_capture         both   four two-port SRAMs, write control (smp), read port (est),
-                           write address and complete flag crossings
-bmt_scheduler       est    descriptor queue, pass sequencing, read rule, bank release
-bmt_estimator       est    frequency pass, phase pass, gain
-bmt_rotator         est    phase accumulator and pipelined CORDIC rotation
-bmt_equalizer       est    three complex taps, LMS training, apply pass
-bmt_evm             est    slicer, error power, division, square root, verdict
-bmt_record          est    four-entry record FIFO and ``rec_*`` port
-bmt_reference       est    reference SRAMs, host and pipeline access, configuration apply
-bmt_symbol_store    est    symbol SRAMs, freeze, host readout
-bmt_apb_regs        apb    APB decoder and the APB-side register file
-bmt_apb_bridge      both   four-phase APB to est handshake
-bmt_occ             each   on-chip clock controller of est_clk and smp_clk
-bmt_clock_mux       apb    apb_clk or scan_clk
-bmt_clock_gate      est    latch-based clock gate with test enable
-bmt_sync            each   two-flop synchronizer
-bmt_reset_sync      each   reset synchronizer with scan bypass
-bmt_state_sync      each   copy of another domain's reset state, with scan bypass
-=================== ====== ==============================================================
+=================== ======== ==============================================================
+unit                clock    function
+=================== ======== ==============================================================
+bmt_ingress         smp      registers ``ddc_*``, drops samples while smp is in reset
+bmt_correlator      smp      delay line, sign-weighted taps, pipelined adder tree
+bmt_energy          smp      two interleaved sliding energy sums
+bmt_trigger         smp      correlation power, threshold, local peak, arm, holdoff, banks,
+                             burst descriptors, east port registers
+bmt_capture         both     four two-port SRAMs, write control (smp), read port (est),
+                             write address and complete flag crossings
+bmt_scheduler       est      descriptor queue, pass sequencing, read rule, bank release
+bmt_estimator       est      frequency pass, phase pass, gain
+bmt_rotator         est      phase accumulator and pipelined CORDIC rotation
+bmt_equalizer       est      three complex taps, LMS training, apply pass
+bmt_evm             est      slicer, error power, division, square root, verdict
+bmt_record          est      four-entry record FIFO and ``rec_*`` port
+bmt_reference       est      reference SRAMs, host and pipeline access, configuration apply
+bmt_symbol_store    est      symbol SRAMs, freeze, host readout
+bmt_apb_regs        apb      APB decoder and the APB-side register file
+bmt_apb_bridge      both     four-phase APB to est handshake
+bmt_occ             each     on-chip clock controller of est_clk and smp_clk
+bmt_clock_mux       apb      apb_clk or scan_clk
+bmt_clock_gate      est      latch-based clock gate with test enable
+bmt_sync            each     two-flop synchronizer
+bmt_reset_sync      smp, apb reset synchronizer with scan bypass
+bmt_edge_reset_sync est      reset synchronizer with a copy asserted at an edge, with scan bypass
+bmt_state_sync      each     copy of another domain's reset state, with scan bypass
+=================== ======== ==============================================================
 
 The correlator length is the package constant ``N_TAPS`` (24 to 48), which sets
 the longest sync word.
@@ -397,7 +398,13 @@ its handshake resets and its SRAM pins see another domain's reset only through
 that register, so an assertion reaches them at an edge of their own clock and
 never splits between flops. Data held for another domain (the APB access, the
 est answer and the configuration) has no reset, so a reset never changes it
-while the other side reads it. Each reset must be held low for at least 100 ns, which is
+while the other side reads it. In est, the logic ahead of the reference SRAM
+pins (the capture's read side, the scheduler, the equalizer and the reference)
+takes its own reset from a register of est_clk that follows the synchronizer's
+first stage. It asserts at the first est_clk edge after ``est_rst_n`` falls and
+releases with the rest of est, because an assertion between edges could move
+the pins of an enabled macro and write a reference word that the host never
+wrote. Each reset must be held low for at least 100 ns, which is
 five cycles of apb_clk, the slowest functional clock. Every
 receiving synchronizer is therefore cleared before the sender leaves reset.
 
@@ -846,9 +853,10 @@ Descriptor queue
     lost.
 
 Reset length
-    Every reset clears its flops asynchronously, and the copies of its state
-    in the other domains are asserted at once, so no clear waits for a clock
-    edge. The minimum of 100 ns is five apb_clk cycles and more than eleven
+    Every reset clears the flops of its domain asynchronously, but for the
+    est logic ahead of the reference SRAM pins, which it clears at the next
+    est_clk edge. The copies of its state in the other domains are asserted
+    at their next edge. The minimum of 100 ns is five apb_clk cycles and more than eleven
     est_clk and smp_clk cycles, so every clock-gate latch and every SRAM
     select register of the domain has seen a clock edge while the reset is
     still asserted. The copies of the reset state are released two cycles of
