@@ -499,7 +499,7 @@ CI_SPLIT_VARS = TESTS_DIR=$(ECO_SRC)/tests CHECK_DIR=$(CI_DIR)/split_checks
 ci-split:
 	$(MAKE) synth FLOW_DIR=$(CI_DIR)/split_flow RTL="$(PATCHED_RTL)"
 	$(MAKE) split-check FLOW_DIR=$(CI_DIR)/split_flow LAYOUT_BUILT=1 $(CI_SPLIT_VARS)
-	$(MAKE) split-check-bad reset-bench-bad $(CI_SPLIT_VARS)
+	$(MAKE) split-check-bad reset-bench-bad split-check-bad14 reset-bench-bad14 $(CI_SPLIT_VARS)
 
 # CI stops at the stitched placement, so its workload runs on that netlist
 ci-layout:
@@ -516,7 +516,7 @@ power-sources: $(FLOW_DIR)/5_final.def scripts/power_sources.py
 RELEASE12_DIR := build/release12
 RELEASE12_SRC := $(RELEASE12_DIR)/src
 RELEASE12_FLOW := $(RELEASE12_DIR)/flow
-RELEASE12_PATCHES = $(filter-out eco/06_% eco/07_%,$(sort $(wildcard eco/*.patch)))
+RELEASE12_PATCHES = $(filter-out eco/06_% eco/07_% eco/08_% eco/09_%,$(sort $(wildcard eco/*.patch)))
 .PHONY: release12-source release12-synth
 release12-source:
 	$(MAKE) eco-source ECO_DIR=$(RELEASE12_DIR) ECO_SRC=$(RELEASE12_SRC) ECO_PATCHES="$(RELEASE12_PATCHES)"
@@ -524,6 +524,20 @@ release12-source:
 release12-synth: release12-source
 	$(MAKE) synth FLOW_DIR=$(RELEASE12_FLOW) \
 	    RTL="$(RELEASE12_SRC)/rtl/bmt_pkg.sv $(filter-out %/bmt_pkg.sv,$(addprefix $(RELEASE12_SRC)/,$(RTL)))"
+
+# Release 1.4's source, input with known faults of the bad runs of the APPLY and est reset
+# tests: the patched copy without the mend of patch 08 and its tests in patch 09
+RELEASE14_DIR := build/release14
+RELEASE14_SRC := $(RELEASE14_DIR)/src
+RELEASE14_FLOW := $(RELEASE14_DIR)/flow
+RELEASE14_PATCHES = $(filter-out eco/08_% eco/09_%,$(sort $(wildcard eco/*.patch)))
+.PHONY: release14-source release14-synth
+release14-source:
+	$(MAKE) eco-source ECO_DIR=$(RELEASE14_DIR) ECO_SRC=$(RELEASE14_SRC) ECO_PATCHES="$(RELEASE14_PATCHES)"
+
+release14-synth: release14-source
+	$(MAKE) synth FLOW_DIR=$(RELEASE14_FLOW) \
+	    RTL="$(RELEASE14_SRC)/rtl/bmt_pkg.sv $(filter-out %/bmt_pkg.sv,$(sort $(wildcard $(RELEASE14_SRC)/rtl/*.sv)))"
 
 # Layout of 117.5 MHz
 # The delivered function, the patched copy that make eco-source writes, laid out afresh

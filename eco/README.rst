@@ -8,28 +8,34 @@ layouts keep. ``make eco-source`` applies the patches in name order to a copy
 of ``rtl/``, ``model/``, ``tests/`` and ``tb/`` in ``build/eco/src``. A patch
 that does not apply exactly (no fuzz) stops the target with a FAIL line.
 
-============================ ==========================================================
-patch                        change
-============================ ==========================================================
-01_derotation_rounding.patch ``bmt_estimator`` adds bit 14 of each product sum to bits
-                             32 to 15, for the symbol and for the second read of
-                             symbol k-D
-02_model_rounding.patch      the model rounds by default, and the generator fails when
-                             the weak burst of frequency_offset fails its verdict
-03_bench_cases.patch         the copy's testbench reads the copy's cases, and prints the
-                             EVM field and verdict of the weak burst of frequency_offset
-                             from the block's record
-04_case_results.patch        records of every case, written by ``make eco-cases``
-05_case_symbols.patch        symbol stores of every case, written by ``make eco-cases``
-06_reset_crossings.patch     each domain's copy of another domain's reset state is a
-                             register of its own clock (``bmt_state_sync``); the held
-                             APB access, the est answer and the configuration have no
-                             reset; APPLY's applied fields show what smp holds; a
-                             descriptor that waits for room through an smp reset is
-                             answered with an aborted record
-07_reset_tests.patch         the copy's testbench tests of the four reset faults that
-                             patch 06 mends
-============================ ==========================================================
+================================ ==========================================================
+patch                            change
+================================ ==========================================================
+01_derotation_rounding.patch     ``bmt_estimator`` adds bit 14 of each product sum to bits
+                                 32 to 15, for the symbol and for the second read of
+                                 symbol k-D
+02_model_rounding.patch          the model rounds by default, and the generator fails when
+                                 the weak burst of frequency_offset fails its verdict
+03_bench_cases.patch             the copy's testbench reads the copy's cases, and prints the
+                                 EVM field and verdict of the weak burst of frequency_offset
+                                 from the block's record
+04_case_results.patch            records of every case, written by ``make eco-cases``
+05_case_symbols.patch            symbol stores of every case, written by ``make eco-cases``
+06_reset_crossings.patch         each domain's copy of another domain's reset state is a
+                                 register of its own clock (``bmt_state_sync``); the held
+                                 APB access, the est answer and the configuration have no
+                                 reset; APPLY's applied fields show what smp holds; a
+                                 descriptor that waits for room through an smp reset is
+                                 answered with an aborted record
+07_reset_tests.patch             the copy's testbench tests of the four reset faults that
+                                 patch 06 mends
+08_apply_reference_resets.patch  the est logic ahead of the reference SRAM pins takes the
+                                 est reset at an est_clk edge (``bmt_edge_reset_sync``),
+                                 and APPLY's applied fields change only on the answer to a
+                                 request that was sent
+09_apply_reference_tests.patch   the copy's testbench test of an smp reset across an apply
+                                 (``reset_smp_apply_drop``)
+================================ ==========================================================
 
 Checks
 ------
@@ -68,4 +74,5 @@ delivered function is laid out afresh instead. The ECO's files stay in the
 tree, outside the build and CI, and run at commit 118c2c3.
 
 The figures behind patches 01 to 05 are in the run record Rounding of z_k for
-weak bursts, and those of patch 06 in the run record Release 1.4.
+weak bursts, those of patch 06 in the run record Release 1.4, and those of
+patch 08 in the run record Release 1.5.

@@ -52,6 +52,13 @@ defines = ["MEMORY_CHECKS"]
 plusargs = ["+test=occ_pulses", "+test=workload", "+test=apb", "+test=freeze", "+test=backpressure", "+test=reset_all", "+test=cases", "+test=reset_smp_waiting", "+test=reset_smp_overrun",
             "+test=reset_smp_apply", "+test=reset_est_access", "+test=reset_reference_write"]
 
+# reset_smp_apply_drop in a table of its own, because a bench takes twelve runs at most
+[[extra_bench]]
+top = "bmt_tb"
+files = ["build/eco/src/tb/bmt_tb.sv", "build/eco/src/tb/bmt_capture_probe.sv", "build/eco/src/tb/bmt_single_port_probe.sv"]
+defines = ["MEMORY_CHECKS"]
+plusargs = ["+test=reset_smp_apply_drop"]
+
 # Crossings
 
 [[crossing]]

@@ -17,7 +17,7 @@ SPLIT_NETLIST ?= $(FLOW_DIR)/1_synth.v
 LATENCY_NETLIST ?= $(FLOW_DIR)/5_final.v
 
 .PHONY: netlist-checks occ-check occ-check-bad occ-timed occ-timed-bad scan-check scan-check-bad xcheck xcheck-bad \
-    latency-check latency-check-bad period-check-bad split-check split-check-bad reset-bench-bad
+    latency-check latency-check-bad period-check-bad split-check split-check-bad split-check-bad14 reset-bench-bad reset-bench-bad14
 
 netlist-checks: occ-check scan-check xcheck latency-check
 
@@ -104,9 +104,12 @@ latency-check-bad:
 
 # The bench's reset runs on the synthesized netlist, with every flop and SRAM pin that reads
 # another domain's asynchronous state given either side of each change, for several
-# patterns of sides, and the plain netlist's run against the pattern with none late
-SPLIT_TESTS ?= reset_est_access reset_reference_write reset_est reset_smp reset_apb
-SPLIT_PATTERNS ?= all:0 all:1 seed:1 seed:2 seed:3 seed:4
+# patterns of sides, and the plain netlist's run against the pattern with none late.
+# The reference SRAM pins also take either side of each change of their own est reset.
+# The reference write runs once more with the est reset alone, because only there does
+# the frequency pass hold the host write at the reset.
+SPLIT_TESTS ?= reset_est_access reset_reference_write reset_reference_write:reset_kind=est reset_est reset_smp reset_apb
+SPLIT_PATTERNS ?= all:0 all:1 seed:1 seed:2 seed:3 seed:4 pipeline-first
 split-check: $(SPLIT_NETLIST)
 	$(PYTHON) $(TESTS_DIR)/split/split_run.py --netlist $(SPLIT_NETLIST) --src $(TESTS_DIR)/.. \
 	    --work $(CHECK_DIR)/split --liberty $(SLOW_LIBS) --tests $(SPLIT_TESTS) --patterns $(SPLIT_PATTERNS) --check-plain
@@ -126,6 +129,21 @@ split-check-bad: release12-synth
 	done < tests/cases/split_release12.expected
 	@echo "PASS $@: the split runs failed on release 1.2's netlist"
 
+# The reference write under the est reset must fail on release 1.4's source, whose est
+# reset clears the flops ahead of the reference SRAM pins between two edges
+SPLIT_BAD14_DIR = $(CHECK_DIR)/split_bad14
+split-check-bad14: release14-synth
+	rm -rf $(SPLIT_BAD14_DIR) && mkdir -p $(SPLIT_BAD14_DIR)
+	if $(PYTHON) $(TESTS_DIR)/split/split_run.py --netlist $(RELEASE14_FLOW)/1_synth.v --src $(RELEASE14_SRC) \
+	    --bench $(ECO_SRC)/tb/bmt_tb.sv --work $(SPLIT_BAD14_DIR)/work --liberty $(SLOW_LIBS) \
+	    --tests reset_reference_write:reset_kind=est --patterns $(SPLIT_PATTERNS) > $(SPLIT_BAD14_DIR)/check.log 2>&1; then \
+	    cat $(SPLIT_BAD14_DIR)/check.log; echo "FAIL $@: the split runs passed release 1.4's netlist"; exit 1; fi
+	grep "^FAIL" $(SPLIT_BAD14_DIR)/check.log
+	while read -r expected; do \
+	    grep -qF -- "$$expected" $(SPLIT_BAD14_DIR)/check.log || { echo "FAIL $@: missed '$$expected'"; exit 1; }; \
+	done < tests/cases/split_release14.expected
+	@echo "PASS $@: the split runs failed on release 1.4's netlist"
+
 # The bench's tests of the smp reset's descriptor and APPLY faults must fail on the RTL
 # of release 1.2's source, for which they were written
 RESET_BAD_DIR = $(CHECK_DIR)/reset_bench_bad
@@ -139,3 +157,17 @@ reset-bench-bad: release12-source
 	    grep -qF -- "$$expected" $(RESET_BAD_DIR)/check.log || { echo "FAIL $@: missed '$$expected'"; exit 1; }; \
 	done < tests/cases/reset_release12.expected
 	@echo "PASS $@: the reset tests failed on release 1.2's RTL"
+
+# The bench's test of an smp reset across an apply must fail on the RTL of release
+# 1.4's source, whose APPLY shows a configuration that smp never took
+RESET_BAD14_DIR = $(CHECK_DIR)/reset_bench_bad14
+reset-bench-bad14: release14-source
+	rm -rf $(RESET_BAD14_DIR) && mkdir -p $(RESET_BAD14_DIR)
+	if $(PYTHON) tests/resets/reset_bench.py --src $(RELEASE14_SRC) --bench $(ECO_SRC)/tb/bmt_tb.sv --work $(RESET_BAD14_DIR)/work \
+	    --tests reset_smp_apply_drop > $(RESET_BAD14_DIR)/check.log 2>&1; then \
+	    cat $(RESET_BAD14_DIR)/check.log; echo "FAIL $@: the reset test passed release 1.4's RTL"; exit 1; fi
+	grep "^FAIL" $(RESET_BAD14_DIR)/check.log
+	while read -r expected; do \
+	    grep -qF -- "$$expected" $(RESET_BAD14_DIR)/check.log || { echo "FAIL $@: missed '$$expected'"; exit 1; }; \
+	done < tests/cases/reset_release14.expected
+	@echo "PASS $@: the reset test failed on release 1.4's RTL"

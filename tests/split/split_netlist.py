@@ -5,6 +5,8 @@ Every data input that a foreign asynchronous net reaches (a sink) gets a private
 the logic between those nets and the pin. A select bit of the sink chooses whether the copy
 sees each such net as it is now or as it was just after the last rising edge of the sink's
 clock, so two sinks of one edge can take different sides of one asynchronous change.
+The pins of the reference SRAMs are sinks of their own domain's reset as well, with a
+select bit for each net that the reset changes between edges.
 """
 
 import argparse
@@ -17,6 +19,7 @@ RESET_DOMAIN = {"est_rst_n": "est_clk", "smp_rst_n": "smp_clk", "apb_rst_n": "ap
 CONSTANT_PORTS = {"scan_mode": 0, "scan_en": 0}
 CLOCK_PORTS = ("est_clk", "smp_clk", "apb_clk", "scan_clk")
 MACRO_PREFIX = "RM_IHPSG13_"
+RESET_MACROS = r"u_reference\."
 SAMPLE_DELAY_NS = 0.001
 SEED_MIX = 0x9E3779B9
 
@@ -375,7 +378,7 @@ class Analysis:
         return memo[net]
 
 
-def find_crossings(analysis):
+def find_crossings(analysis, reset_macros):
     netlist = analysis.netlist
     library = analysis.library
     flops = [name for name in netlist.order if netlist.cell(name) in library.flops]
@@ -399,10 +402,26 @@ def find_crossings(analysis):
                         break
                 if name in cleared:
                     break
-    cleared_nets = set()
-    for name in cleared:
-        cell = netlist.cell(name)
-        cleared_nets.update(net for bit, net in analysis.pins(name).items() if library.is_output(cell, bit))
+    cleared_nets = output_nets(analysis, cleared)
+
+    # Mark the flops that any reset changes between edges of their clock
+    # A clear that comes from a register alone changes the flop only at that
+    # register's edge, so such a flop stays out unless its register has a reset.
+    changing = set()
+    changed = True
+    while changed:
+        changed = False
+        for name in flops:
+            if name in changing:
+                continue
+            pins = analysis.pins(name)
+            for pin in library.flops[netlist.cell(name)]["async"]:
+                if any(leaf in RESET_DOMAIN or netlist.driver.get(leaf, (None,))[0] in changing
+                       for leaf in analysis.leaves(pins[pin], memo)):
+                    changing.add(name)
+                    changed = True
+                    break
+    reset_nets = output_nets(analysis, changing) | set(RESET_DOMAIN)
 
     # Collect the sinks of each domain
     foreign_memo = defaultdict(dict)
@@ -420,20 +439,40 @@ def find_crossings(analysis):
                           if not library.is_output(cell, bit) and not bit.endswith("_CLK")]
         else:
             continue
+        own = netlist.is_macro(name) and reset_macros.match(name.lstrip("\\"))
         for bit, kind in candidates:
             domain = analysis.pin_domain(name, bit)
             net = pins[bit]
             if domain in (None, "constant") or net in analysis.constants:
                 continue
-            nets = sorted(analysis.leaves(net, foreign_memo[domain],
-                                          lambda leaf: foreign_net(analysis, leaf, domain, cleared_nets)))
+
+            # Take the domain's own reset changes too at the pins of the kept macros
+            if own:
+                cone = f"{domain} reset"
+                nets = sorted(analysis.leaves(net, foreign_memo[cone],
+                                              lambda leaf: foreign_net(analysis, leaf, domain, cleared_nets)
+                                              or leaf in reset_nets))
+                own_nets = [leaf for leaf in nets if not foreign_net(analysis, leaf, domain, cleared_nets)]
+            else:
+                cone = domain
+                nets = sorted(analysis.leaves(net, foreign_memo[cone],
+                                              lambda leaf: foreign_net(analysis, leaf, domain, cleared_nets)))
+                own_nets = []
             if not nets:
                 continue
             if kind == "data" and through_buffers(analysis, net) in nets:
                 continue
             sinks.append({"instance": name, "pin": bit, "kind": kind, "domain": domain, "net": net,
-                          "sources": nets})
-    return cleared, sinks, foreign_memo
+                          "sources": nets, "own": own_nets, "cone": cone})
+    return cleared, changing, sinks, foreign_memo
+
+
+def output_nets(analysis, names):
+    nets = set()
+    for name in names:
+        cell = analysis.netlist.cell(name)
+        nets.update(net for bit, net in analysis.pins(name).items() if analysis.library.is_output(cell, bit))
+    return nets
 
 
 def foreign(analysis, net, domain, cleared):
@@ -466,7 +505,30 @@ def escape(net):
     return net + " " if net.startswith("\\") else net
 
 
-def write_netlist(analysis, sinks, foreign_memo, path):
+def number_selects(sinks):
+    selects = []
+
+    # Give each sink one select for its foreign nets
+    for sink in sinks:
+        sink["selects"] = {}
+        nets = [net for net in sink["sources"] if net not in sink["own"]]
+        if nets:
+            sink["selects"].update((net, len(selects)) for net in nets)
+            selects.append({"domain": sink["domain"], "kind": sink["kind"], "name": sink_name(sink), "sources": nets})
+
+    # Give each own-reset net of a pin a select of its own, after all the sinks' selects
+    # One reset clears its flops through separate branches of the tree and reaches the
+    # pin through separate gates, so a pin can see one flop cleared and another not yet.
+    # Placed last, the selects leave each seed's sides of the foreign nets as they were.
+    for sink in sinks:
+        for net in sink["own"]:
+            sink["selects"][net] = len(selects)
+            selects.append({"domain": sink["domain"], "kind": "reset", "name": f"{sink_name(sink)}:{net}",
+                            "sources": [net]})
+    return selects
+
+
+def write_netlist(analysis, sinks, selects, foreign_memo, path):
     netlist = analysis.netlist
     library = analysis.library
     late = {}
@@ -490,7 +552,7 @@ def write_netlist(analysis, sinks, foreign_memo, path):
         names = {}
 
         def foreign_part(net):
-            return bool(foreign_memo[domain].get(net))
+            return bool(foreign_memo[sink["cone"]].get(net))
 
         def copy_of(net):
             if net in sources:
@@ -498,7 +560,7 @@ def write_netlist(analysis, sinks, foreign_memo, path):
                     names[net] = f"split_{index}_m{len(names)}"
                     late_domain, position = late[(net, domain)]
                     statements.append(f"wire {names[net]}")
-                    statements.append(f"assign {names[net]} = split_late_sel[{index}] ? "
+                    statements.append(f"assign {names[net]} = split_late_sel[{sink['selects'][net]}] ? "
                                       f"split_late_{late_domain}[{position}] : {escape(net)}")
                 return names[net]
             if not foreign_part(net):
@@ -550,7 +612,7 @@ def write_netlist(analysis, sinks, foreign_memo, path):
         lines.append(f"  {cell} {escape(name)} (\n" + ",\n".join(connections) + "\n  );")
 
     # Sample each foreign net just after every rising edge of the domain, or a window before the next
-    lines.append(select_block(len(sinks)))
+    lines.append(select_block(len(selects)))
     for domain, nets in late_by_domain.items():
         width = len(nets)
         lines.append(f"  wire [{width - 1}:0] split_source_{domain};")
@@ -576,7 +638,7 @@ def write_netlist(analysis, sinks, foreign_memo, path):
 
 
 def select_block(count):
-    # The same generator as late_bits(), so that the run script knows each sink's side
+    # The same generator as late_bits(), so that the run script knows each select's side
     return f"""  reg [{count - 1}:0] split_late_sel;
   real split_window_ns;
   initial begin : split_select
@@ -613,7 +675,7 @@ def select_block(count):
       end
     end
     if (!$value$plusargs("split_window_ns=%f", split_window_ns)) split_window_ns = 0.0;
-    $display("split: %0d of {count} sinks late, signature %08x", late, signature);
+    $display("split: %0d of {count} selects late, signature %08x", late, signature);
     if (split_window_ns > 0.0) $display("split: late side for changes within %0.3f ns of an edge", split_window_ns);
     else $display("split: late side for changes within one cycle of an edge");
   end"""
@@ -645,11 +707,16 @@ def sink_name(sink):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Write the either-side netlist and its sink list")
+    parser = argparse.ArgumentParser(description="Write the either-side netlist and its list of selects")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--out", required=True, help="transformed netlist")
-    parser.add_argument("--sinks", required=True, help="sink list to write")
+    parser.add_argument("--sinks", required=True, help="list of selects to write, with each one's sink and nets")
+    parser.add_argument("--reset-macros", default=RESET_MACROS,
+                        help="SRAM instances, by a regular expression on the start of their name, whose pins also "
+                             "take either side of their own domain's reset changes (default %(default)s). "
+                             "The reference entries are the only state that the interface keeps over a reset, "
+                             "so only those macros must see no pin move between two edges.")
     args = parser.parse_args()
 
     sys.setrecursionlimit(100000)
@@ -666,20 +733,30 @@ def main():
     for domain, count in sorted(counts.items()):
         say(f"domain {domain}: {count} flops, clock gates and macro ports")
 
-    cleared, sinks, foreign_memo = find_crossings(analysis)
+    reset_macros = re.compile(args.reset_macros)
+    kept = [name for name in netlist.order if netlist.is_macro(name) and reset_macros.match(name.lstrip("\\"))]
+    if not kept:
+        raise SystemExit(f"split: no SRAM instance matches '{args.reset_macros}'")
+    say(f"{len(kept)} macros keep their words over a reset: {', '.join(kept)}")
+    cleared, changing, sinks, foreign_memo = find_crossings(analysis, reset_macros)
     say(f"{len(cleared)} flops cleared by a foreign reset")
-    late, copies = write_netlist(analysis, sinks, foreign_memo, args.out)
+    say(f"{len(changing)} flops changed by a reset between edges")
+    selects = number_selects(sinks)
+    late, copies = write_netlist(analysis, sinks, selects, foreign_memo, args.out)
     by_domain = defaultdict(lambda: defaultdict(int))
     for sink in sinks:
         by_domain[sink["domain"]][sink["kind"]] += 1
     for domain, kinds in sorted(by_domain.items()):
         say(f"sinks of {domain}: " + ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items())))
     say(f"{len(sinks)} sinks, {len(late)} late samples, {copies} gates copied")
+    own = [sink for sink in sinks if sink["own"]]
+    say(f"{len(own)} own-reset macro sinks at {len({sink['instance'] for sink in own})} of {len(kept)} macros, "
+        f"{sum(len(sink['own']) for sink in own)} own-reset selects, {len(selects)} selects")
 
     with open(args.sinks, "w") as out:
-        for index, sink in enumerate(sinks):
-            out.write(f"{index} {sink['domain']} {sink['kind']} {sink_name(sink)} "
-                      f"{' '.join(sink['sources'])}\n")
+        for index, select in enumerate(selects):
+            out.write(f"{index} {select['domain']} {select['kind']} {select['name']} "
+                      f"{' '.join(select['sources'])}\n")
     say(f"wrote {args.out} and {args.sinks}")
 
 

@@ -17,8 +17,17 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import split_netlist
 
 CASES = re.compile(r"\"([^\"]*)tests/cases/")
-SELECT = re.compile(r"^split: (\d+) of (\d+) sinks late, signature ([0-9a-f]{8})\s*$")
+SELECT = re.compile(r"^split: (\d+) of (\d+) selects late, signature ([0-9a-f]{8})\s*$")
 DEFAULT_PATTERNS = ["all:0", "all:1", "seed:1", "seed:2", "seed:3", "seed:4"]
+
+# Named patterns
+# pipeline-first sets late every net at the reference SRAMs' address and enable pins,
+# and at their write enables the host's nets alone. It is the order in which the est
+# reset clears the pipeline's read flags before the host request, while the address
+# still holds the pipeline's word, which random seeds seldom give.
+NAMED_PATTERNS = {
+    "pipeline-first": r"match:u_reference\.\w+/A_(ADDR|MEN)|u_reference\.\w+/A_WEN:.*host_",
+}
 
 
 def slow_libraries():
@@ -49,7 +58,7 @@ def ranges(indices):
 
 def pattern_bits(pattern, sinks, work):
     """Select bits of one pattern and the plusarg that gives them to the netlist."""
-    kind, _, value = pattern.partition(":")
+    kind, _, value = NAMED_PATTERNS.get(pattern, pattern).partition(":")
     count = len(sinks)
     if kind == "all" and value in ("0", "1"):
         return split_netlist.late_bits(count, every=int(value)), f"split_all={value}"
@@ -64,16 +73,28 @@ def pattern_bits(pattern, sinks, work):
         bits = [bit if re.search(expression, sink["name"]) else 0
                 for bit, sink in zip(split_netlist.late_bits(count, seed=int(seed)), sinks)]
     else:
-        raise CheckError(f"can't read pattern '{pattern}' (all:0, all:1, seed:N, seed:N:REGEX or match:REGEX)")
+        raise CheckError(f"can't read pattern '{pattern}' (all:0, all:1, seed:N, seed:N:REGEX, match:REGEX "
+                         f"or {', '.join(NAMED_PATTERNS)})")
     if not any(bits):
-        raise CheckError(f"pattern {pattern} sets no sink late")
+        raise CheckError(f"pattern {pattern} sets no select late")
     path = work / "late.mem"
     path.write_text("".join(f"{bit}\n" for bit in bits))
     return bits, f"split_file={path}"
 
 
-def bench_run(args, netlist_path, models, test, work, plusargs, prefix):
+def test_plusargs(spec):
+    # A test can take plusargs of its own, as in reset_reference_write:reset_kind=est
+    test, _, extra = spec.partition(":")
+    return test, [plusarg for plusarg in extra.split(",") if plusarg]
+
+
+def folder_name(text):
+    return re.sub(r"[^A-Za-z0-9]+", "_", text)
+
+
+def bench_run(args, netlist_path, models, spec, work, plusargs, prefix):
     """Simulate one test of the bench on a netlist; the status, the lines and the seconds."""
+    test, extra = test_plusargs(spec)
     cases = work / prefix / "tests"
     cases.parent.mkdir(parents=True, exist_ok=True)
     if cases.is_symlink() or cases.exists():
@@ -88,11 +109,12 @@ def bench_run(args, netlist_path, models, test, work, plusargs, prefix):
         defines.append("MEMORY_CHECKS")
     sources += [netlist_path] + models
     start = time.monotonic()
-    status, lines = simulate(sources, "bmt_tb", work, defines=defines, plusargs=[f"test={test}"] + plusargs)
+    status, lines = simulate(sources, "bmt_tb", work, defines=defines, plusargs=[f"test={test}"] + extra + plusargs)
     return status, lines, time.monotonic() - start
 
 
-def bench_problems(test, status, lines):
+def bench_problems(spec, status, lines):
+    test, _ = test_plusargs(spec)
     problems = []
     if not any(line.startswith(f"test {test},") for line in lines):
         problems.append(f"the bench did not start test {test}")
@@ -112,7 +134,7 @@ def bench_lines(lines):
 
 def run_one(args, netlist_path, models, sinks, test, pattern, prefix):
     label = f"{test} {pattern}"
-    work = Path(args.work) / "runs" / f"{test}_{re.sub(r'[^A-Za-z0-9]+', '_', pattern)}"
+    work = Path(args.work) / "runs" / f"{folder_name(test)}_{folder_name(pattern)}"
     work.mkdir(parents=True, exist_ok=True)
     bits, plusarg = pattern_bits(pattern, sinks, work.resolve())
     late = [index for index, bit in enumerate(bits) if bit]
@@ -120,7 +142,7 @@ def run_one(args, netlist_path, models, sinks, test, pattern, prefix):
     listed = ranges(late)
     if len(listed) > 120:
         listed = f"{listed[:120]}..."
-    say(f"run {label}: {len(late)} of {len(sinks)} sinks late ({listed}), names in {work / 'late.txt'}")
+    say(f"run {label}: {len(late)} of {len(sinks)} selects late ({listed}), names in {work / 'late.txt'}")
     try:
         status, lines, seconds = bench_run(args, netlist_path, models, test, work,
                                            [plusarg, f"split_window_ns={args.window_ns}"] + args.plusarg, prefix)
@@ -139,13 +161,13 @@ def run_one(args, netlist_path, models, sinks, test, pattern, prefix):
     problems += bench_problems(test, status, lines)
     if problems:
         return False, f"{label}: " + "; ".join(problems), seconds, lines
-    return True, f"{label}: {len(late)} of {len(sinks)} sinks late", seconds, lines
+    return True, f"{label}: {len(late)} of {len(sinks)} selects late", seconds, lines
 
 
 def plain_run(args, models, test, prefix, split_lines):
     """Run the untransformed netlist and compare its bench output with the run that set every sink early."""
     label = f"{test} plain netlist against all:0"
-    work = Path(args.work) / "runs" / f"{test}_plain"
+    work = Path(args.work) / "runs" / f"{folder_name(test)}_plain"
     work.mkdir(parents=True, exist_ok=True)
     try:
         status, lines, seconds = bench_run(args, Path(args.netlist).resolve(), models, test, work, args.plusarg, prefix)
@@ -172,9 +194,14 @@ def main():
     parser.add_argument("--bench", help="testbench file, tb/bmt_tb.sv of the copy by default")
     parser.add_argument("--work", required=True)
     parser.add_argument("--liberty", nargs="+", help="Liberty files, the slow corner of flow/settings.tcl by default")
-    parser.add_argument("--tests", nargs="+", default=["reset_est", "reset_apb", "reset_smp"])
+    parser.add_argument("--tests", nargs="+", default=["reset_est", "reset_apb", "reset_smp"],
+                        help="bench tests, each as NAME or NAME:PLUSARG[,PLUSARG...] with plusargs of its own")
     parser.add_argument("--patterns", nargs="+", default=DEFAULT_PATTERNS,
-                        help="all:0, all:1, seed:N, seed:N:REGEX (the seed's sinks that match) or match:REGEX")
+                        help="all:0, all:1, seed:N, seed:N:REGEX (the seed's selects that match), match:REGEX, "
+                             "or pipeline-first: at the reference SRAMs, the address and enable pins late and the "
+                             "write enables late for the host's nets only, as when an est reset clears the "
+                             "pipeline's read flags first and lets a held host write through to the "
+                             "pipeline's address")
     parser.add_argument("--window-ns", type=float, default=0.0,
                         help="late side only for changes this close before an edge, a whole cycle if 0")
     parser.add_argument("--plusarg", action="append", default=[], help="further plusarg of every run, without the +")
@@ -208,10 +235,17 @@ def main():
     if not sinks:
         raise CheckError("the netlist has no sink, so no run could split an edge")
     counts = defaultdict(int)
+    own = defaultdict(list)
     for sink in sinks:
-        say(f"sink {sink['index']:>5} {sink['domain']:<8} {sink['kind']:<6} {sink['name']}")
+        if sink["kind"] == "reset":
+            own[sink["name"].split(":")[0]].append(sink["index"])
+        else:
+            say(f"sink {sink['index']:>5} {sink['domain']:<8} {sink['kind']:<6} {sink['name']}")
         counts[sink["domain"]] += 1
-    say("sinks per domain: " + ", ".join(f"{domain} {count}" for domain, count in sorted(counts.items())))
+    for name, indices in own.items():
+        say(f"own-reset sink {name}: selects {ranges(indices)}")
+    say(f"{len(own)} own-reset macro sinks")
+    say("selects per domain: " + ", ".join(f"{domain} {count}" for domain, count in sorted(counts.items())))
     models = model_files(Path(args.netlist).read_text())
 
     # Run every test under every pattern
