@@ -15,4 +15,7 @@ set groute_full_reroute 1
 # corner of the reference pair's channel, where the nets into the channel run north along
 # the column's west edge. Metal4 is a fifth full, so the router gets all its tracks.
 # A cell-free band of 20 um west of the column in place of 15 left 5 edges over.
-set layer_adjustments {Metal2 0.30 Metal3 0.50 Metal4 0.00 Metal5 0.15}
+# With the est pipeline's reset taken from a register of est_clk, through a buffer tree of
+# its own, two Metal2 edges in the band beside u_ref1 stayed a track over. Metal2 is a
+# sixth full, so it gives up a quarter of its tracks in place of 30%.
+set layer_adjustments {Metal2 0.25 Metal3 0.50 Metal4 0.00 Metal5 0.15}
