@@ -66,12 +66,13 @@ long_run     One hundred back-to-back bursts. Checks every record exactly and th
              cycles above the first ten's.
 ============ ======================================================================
 
-The delivered bench adds five runs of resets that cut a transfer between
+The delivered bench adds six runs of resets that cut a transfer between
 domains, which run in the extra bench. They check the aborted record of a
 descriptor that waits for room in a full queue, or for its acknowledge as an
 overrun, when smp is reset (reset_smp_waiting, reset_smp_overrun), APPLY's
-applied fields after an smp reset (reset_smp_apply), an est reset during an
-APB access to est (reset_est_access), and the reference library after an smp,
+applied fields after an smp reset (reset_smp_apply) and with an smp reset
+swept across an apply (reset_smp_apply_drop), an est reset during an APB
+access to est (reset_est_access), and the reference library after an smp,
 APB or est reset during a host write (reset_reference_write).
 
 The capture wrapper holds an assertion that no read of an incomplete bank
@@ -79,8 +80,8 @@ reaches the write address minus two, and it is checked in every run. Every
 run also checks that ``apb_pslverr`` is low in each cycle in which
 ``apb_pready`` is low.
 
-The sign-off command's extra bench is built with the define MEMORY_CHECKS,
-so its seven runs also check the pins of every SRAM against the ports (the
+The sign-off command's extra benches are built with the define MEMORY_CHECKS,
+so their thirteen runs also check the pins of every SRAM against the ports (the
 Memories section of the specification): each sample written once at its
 address, reads only of owned and written samples, reference writes only by
 the host, reads only for a host access, an apply or a burst in est, and whole
@@ -110,10 +111,15 @@ clock measurement                Insertion delay and skew of est_clk and smp_clk
                                  the arrival of the port registers in every mode.
 split-edge netlist runs          The reset runs on the synthesized netlist, with every
                                  flop and SRAM pin that reads another domain's
-                                 asynchronous state taking either side of each
-                                 change, under six patterns of sides.
+                                 asynchronous state, and every reference SRAM pin
+                                 that the est reset can change between edges, taking
+                                 either side of each change, under seven patterns of
+                                 sides.
 reset runs on release 1.2        The first three new runs on release 1.2's RTL, and
                                  the split runs on its netlist, must fail.
+reset runs on release 1.4        reset_smp_apply_drop on release 1.4's RTL, and the
+                                 reference write under the est reset on its netlist,
+                                 must fail.
 ================================ =====================================================
 
 The sign-off command runs the testbench on the RTL and the netlists, with
