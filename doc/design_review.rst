@@ -378,8 +378,9 @@ weakest burst level.
        but the equal request and acknowledge end it as if smp had taken it,
        so APPLY shows an entry and threshold that smp does not hold.
      - medium
-     - est marks a request as open when it is sent, and the applied fields
-       change only when smp answers an open request.
+     - An apply whose request falls due while smp is in reset ends at once,
+       dropped, so the applied fields change only when smp answers a request
+       that was sent.
      - reset_smp_apply_drop; run record Release 1.5
 
 The review also recomputed these figures without finding a fault: the trigger

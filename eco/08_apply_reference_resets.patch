@@ -1,9 +1,9 @@
-Registered est reset for the est pipeline, and APPLY's fields on an answered request only
+Registered est reset for the est pipeline, and an APPLY dropped while smp is in reset
 
  rtl/bmt.sv                 | 41 +++++++++++++++++++++++++----------------
  rtl/bmt_edge_reset_sync.sv | 38 ++++++++++++++++++++++++++++++++++++++
- rtl/bmt_reference.sv       | 18 ++++++++++++++++--
- 3 files changed, 79 insertions(+), 18 deletions(-)
+ rtl/bmt_reference.sv       |  5 ++++-
+ 3 files changed, 67 insertions(+), 17 deletions(-)
 
 diff --git a/rtl/bmt.sv b/rtl/bmt.sv
 index 9f0a5ab..dafdce1 100644
@@ -165,52 +165,19 @@ index 0000000..fbe40e8
 +
 +endmodule
 diff --git a/rtl/bmt_reference.sv b/rtl/bmt_reference.sv
-index 6bfd410..daf4afd 100644
+index 6bfd410..431f431 100644
 --- a/rtl/bmt_reference.sv
 +++ b/rtl/bmt_reference.sv
-@@ -67,6 +67,7 @@ module bmt_reference
-   logic [31:0] dout1;
+@@ -231,8 +231,11 @@ module bmt_reference
+           end
+         end
  
-   logic request_q;
-+  logic request_open_q;
-   logic acknowledge;
-   logic [2:0] applied_entry_q;
-   logic [15:0] applied_threshold_q;
-@@ -236,7 +237,7 @@ module bmt_reference
++        // Drop the apply while smp is in reset
++        // The handshake is then held in reset, so the request is not sent and the
++        // equal toggles would show an answer that never came.
+         APPLY_SEND: begin
+-          apply_state_q <= APPLY_WAIT_ACK;
++          apply_state_q <= smp_state_n ? APPLY_WAIT_ACK : APPLY_IDLE;
          end
  
          APPLY_WAIT_ACK: begin
--          if (acknowledge == request_q) begin
-+          if (!request_open_q || acknowledge == request_q) begin
-             apply_state_q <= APPLY_IDLE;
-           end
-         end
-@@ -269,6 +270,19 @@ module bmt_reference
-     end
-   end
- 
-+  // Track a request that smp has not answered
-+  // An smp reset holds the handshake in reset, so a request due in that time is
-+  // never sent and the apply is dropped. Equal toggles then show nothing.
-+  always_ff @(posedge clk or negedge link_rst_n) begin
-+    if (!link_rst_n) begin
-+      request_open_q <= 1'b0;
-+    end else if (apply_state_q == APPLY_SEND) begin
-+      request_open_q <= 1'b1;
-+    end else if (acknowledge == request_q) begin
-+      request_open_q <= 1'b0;
-+    end
-+  end
-+
-   bmt_sync u_acknowledge_sync (
-     .clk   (clk),
-     .rst_n (link_rst_n),
-@@ -289,7 +303,7 @@ module bmt_reference
-     end else if (!smp_state_n) begin
-       applied_entry_q <= 3'd0;
-       applied_threshold_q <= 16'd0;
--    end else if (apply_state_q == APPLY_WAIT_ACK && acknowledge == request_q) begin
-+    end else if (apply_state_q == APPLY_WAIT_ACK && request_open_q && acknowledge == request_q) begin
-       applied_entry_q <= cfg_data.entry;
-       applied_threshold_q <= cfg_data.threshold;
-     end
