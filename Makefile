@@ -541,12 +541,14 @@ release14-synth: release14-source
 
 # Layout of 117.5 MHz
 # The delivered function, the patched copy that make eco-source writes, laid out afresh
-# in a folder of its own by the release's scripts and settings on the release's
-# floorplan, pin table and macro places, with est_clk at the release's 8.510 ns.
+# in a folder of its own by the release's scripts and settings, with the layer adjustments
+# of layout117/settings.tcl, on the release's floorplan, pin table and macro places, with
+# est_clk at the release's 8.510 ns.
 LAYOUT117_DIR := build/layout117
 LAYOUT117_FLOW := $(LAYOUT117_DIR)/flow
 PATCHED_RTL = $(ECO_SRC)/rtl/bmt_pkg.sv $(filter-out %/bmt_pkg.sv,$(sort $(wildcard $(ECO_SRC)/rtl/*.sv)))
-LAYOUT117_VARS = FLOW_DIR=$(LAYOUT117_FLOW) RTL="$(PATCHED_RTL)"
+LAYOUT117_FILE := layout117/settings.tcl
+LAYOUT117_VARS = FLOW_DIR=$(LAYOUT117_FLOW) RTL="$(PATCHED_RTL)" GRADE_SETTINGS=$(LAYOUT117_FILE)
 
 .PHONY: layout117 layout117-layout layout117-checks
 layout117:
