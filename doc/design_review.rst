@@ -368,9 +368,10 @@ weakest burst level.
        write at a mixed address, which corrupts an entry that the host never
        wrote.
      - high
-     - The capture's read side, the scheduler, the equalizer and the reference
-       take the est reset from a register of est_clk
-       (``bmt_edge_reset_sync``), so it reaches those pins only at an edge.
+     - The est pipeline (the capture's read side, the scheduler, the estimator,
+       the rotator, the equalizer, the EVM unit and the reference) takes the
+       est reset from a copy of its state in a register of est_clk
+       (``bmt_state_sync``), so it reaches those pins only at an edge.
      - reset_reference_write, under the split-edge netlist runs with the
        reference SRAM pins as sinks of the est reset; run record Release 1.5
    * - 34

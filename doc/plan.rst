@@ -42,9 +42,8 @@ bmt_occ             each     on-chip clock controller of est_clk and smp_clk
 bmt_clock_mux       apb      apb_clk or scan_clk
 bmt_clock_gate      est      latch-based clock gate with test enable
 bmt_sync            each     two-flop synchronizer
-bmt_reset_sync      smp, apb reset synchronizer with scan bypass
-bmt_edge_reset_sync est      reset synchronizer with a copy asserted at an edge, with scan bypass
-bmt_state_sync      each     copy of another domain's reset state, with scan bypass
+bmt_reset_sync      each     reset synchronizer with scan bypass
+bmt_state_sync      each     registered copy of a domain's reset state, with scan bypass
 =================== ======== ==============================================================
 
 The correlator length is the package constant ``N_TAPS`` (24 to 48), which sets
@@ -398,13 +397,15 @@ its handshake resets and its SRAM pins see another domain's reset only through
 that register, so an assertion reaches them at an edge of their own clock and
 never splits between flops. Data held for another domain (the APB access, the
 est answer and the configuration) has no reset, so a reset never changes it
-while the other side reads it. In est, the logic ahead of the reference SRAM
-pins (the capture's read side, the scheduler, the equalizer and the reference)
-takes its own reset from a register of est_clk that follows the synchronizer's
-first stage. It asserts at the first est_clk edge after ``est_rst_n`` falls and
-releases with the rest of est, because an assertion between edges could move
-the pins of an enabled macro and write a reference word that the host never
-wrote. Each reset must be held low for at least 100 ns, which is
+while the other side reads it. The est pipeline (the capture's read side, the
+scheduler, the estimator, the rotator, the equalizer, the EVM unit and the
+reference), whose logic reaches the reference SRAM pins, takes the est reset
+from such a copy in a register of est_clk as well. It asserts at the first
+est_clk edge after ``est_rst_n`` falls and releases two est_clk cycles after
+it rises, as the rest of est does, because an assertion between edges could
+move the pins of an enabled macro and write a reference word that the host
+never wrote. The record FIFO, the symbol store and the bridge keep the
+asynchronous assertion, so ``rec_tvalid`` falls at once. Each reset must be held low for at least 100 ns, which is
 five cycles of apb_clk, the slowest functional clock. Every
 receiving synchronizer is therefore cleared before the sender leaves reset.
 
@@ -854,8 +855,7 @@ Descriptor queue
 
 Reset length
     Every reset clears the flops of its domain asynchronously, but for the
-    est logic ahead of the reference SRAM pins, which it clears at the next
-    est_clk edge. The copies of its state in the other domains are asserted
+    est pipeline, which it clears at the next est_clk edge. The copies of its state in the other domains are asserted
     at their next edge. The minimum of 100 ns is five apb_clk cycles and more than eleven
     est_clk and smp_clk cycles, so every clock-gate latch and every SRAM
     select register of the domain has seen a clock edge while the reset is

@@ -1,16 +1,18 @@
-Registered est reset for the est pipeline, and an APPLY dropped while smp is in reset
+A registered est reset for the est pipeline, and an APPLY dropped while smp is in reset
 
- rtl/bmt.sv                 | 41 +++++++++++++++++++++++++----------------
- rtl/bmt_edge_reset_sync.sv | 38 ++++++++++++++++++++++++++++++++++++++
- rtl/bmt_reference.sv       |  5 ++++-
- 3 files changed, 67 insertions(+), 17 deletions(-)
+ rtl/bmt.sv           | 41 ++++++++++++++++++++++++++++-------------
+ rtl/bmt_reference.sv |  5 ++++-
+ 2 files changed, 32 insertions(+), 14 deletions(-)
 
 diff --git a/rtl/bmt.sv b/rtl/bmt.sv
-index 9f0a5ab..dafdce1 100644
+index 9f0a5ab..c96c63d 100644
 --- a/rtl/bmt.sv
 +++ b/rtl/bmt.sv
-@@ -61,6 +61,9 @@ module bmt
-   logic est_link_reset_n;
+@@ -58,9 +58,11 @@ module bmt
+   logic est_level_apb_n;
+   logic apb_state_est_n;
+   logic smp_link_reset_n;
+-  logic est_link_reset_n;
    logic apb_link_reset_n;
    logic est_apb_link_reset_n;
 +  logic est_edge_reset_n;
@@ -19,29 +21,30 @@ index 9f0a5ab..dafdce1 100644
  
    // Sample path
    logic [31:0] sample_data;
-@@ -261,11 +264,15 @@ module bmt
+@@ -282,6 +284,18 @@ module bmt
+     .rst_n_out (apb_reset_n)
    );
  
-   // Synchronize the domain resets
--  bmt_reset_sync u_reset_sync_est (
--    .clk       (est_core_clk),
--    .rst_n_in  (est_rst_n),
--    .scan_mode (scan_mode),
--    .rst_n_out (est_reset_n)
-+  // The est pipeline, whose logic reaches the reference SRAM pins, takes the reset
-+  // at an est_clk edge, so that an assertion between edges can't move a pin while
-+  // the macro is enabled and write a word that the host never wrote.
-+  bmt_edge_reset_sync u_reset_sync_est (
-+    .clk            (est_core_clk),
-+    .rst_n_in       (est_rst_n),
-+    .scan_mode      (scan_mode),
-+    .rst_n_out      (est_reset_n),
-+    .edge_rst_n_out (est_edge_reset_n)
-   );
++  // Copy the est reset state for the est pipeline
++  // The pipeline's logic reaches the reference SRAM pins, so it takes the est reset
++  // from a register of est_clk. An assertion between edges could otherwise move a pin
++  // while the macro is enabled and write a word that the host never wrote.
++  bmt_state_sync u_est_state_est (
++    .clk       (est_core_clk),
++    .rst_n_in  (est_rst_n),
++    .scan_mode (scan_mode),
++    .rst_n_out (est_edge_reset_n),
++    .state_n   ()
++  );
++
+   // Track the other domains' reset state
+   bmt_state_sync u_est_state_smp (
+     .clk       (smp_core_clk),
+@@ -317,9 +331,10 @@ module bmt
  
-   bmt_reset_sync u_reset_sync_smp (
-@@ -320,6 +327,8 @@ module bmt
-   assign est_link_reset_n = est_reset_n & smp_state_est_n;
+   // Hold both ends of each handshake in reset
+   assign smp_link_reset_n = smp_reset_n & est_state_smp_n;
+-  assign est_link_reset_n = est_reset_n & smp_state_est_n;
    assign apb_link_reset_n = apb_reset_n & est_state_apb_n;
    assign est_apb_link_reset_n = est_reset_n & apb_state_est_n;
 +  assign est_edge_link_reset_n = est_edge_reset_n & smp_state_est_n;
@@ -49,7 +52,7 @@ index 9f0a5ab..dafdce1 100644
  
    // Sample path and trigger
    bmt_ingress u_ingress (
-@@ -403,8 +412,8 @@ module bmt
+@@ -403,8 +418,8 @@ module bmt
      .run_length     (run_length),
      .release_toggle (release_toggle),
      .est_clk        (est_core_clk),
@@ -60,7 +63,7 @@ index 9f0a5ab..dafdce1 100644
      .read_start     (read_start),
      .read_offset    (read_offset),
      .read_ready     (read_ready),
-@@ -416,8 +425,8 @@ module bmt
+@@ -416,8 +431,8 @@ module bmt
    // Est pipeline
    bmt_scheduler u_scheduler (
      .clk                         (est_core_clk),
@@ -71,7 +74,7 @@ index 9f0a5ab..dafdce1 100644
      .smp_state_n                 (smp_state_est_n),
      .desc_request                (desc_request),
      .desc_data                   (desc_data),
-@@ -484,7 +493,7 @@ module bmt
+@@ -484,7 +499,7 @@ module bmt
  
    bmt_estimator u_estimator (
      .clk             (estimator_clk),
@@ -80,7 +83,7 @@ index 9f0a5ab..dafdce1 100644
      .flush           (pipeline_flush),
      .frequency_start (estimator_frequency_start),
      .phase_start     (estimator_phase_start),
-@@ -510,7 +519,7 @@ module bmt
+@@ -510,7 +525,7 @@ module bmt
  
    bmt_rotator u_rotator (
      .clk             (rotator_clk),
@@ -89,7 +92,7 @@ index 9f0a5ab..dafdce1 100644
      .flush           (pipeline_flush),
      .phase_start     (rotator_phase_start),
      .symbol_start    (rotator_symbol_start),
-@@ -533,7 +542,7 @@ module bmt
+@@ -533,7 +548,7 @@ module bmt
  
    bmt_equalizer u_equalizer (
      .clk                 (equalizer_clk),
@@ -98,7 +101,7 @@ index 9f0a5ab..dafdce1 100644
      .flush               (pipeline_flush),
      .training_start      (equalizer_training_start),
      .apply_start         (equalizer_apply_start),
-@@ -554,7 +563,7 @@ module bmt
+@@ -554,7 +569,7 @@ module bmt
  
    bmt_evm u_evm (
      .clk          (evm_clk),
@@ -107,7 +110,7 @@ index 9f0a5ab..dafdce1 100644
      .flush        (pipeline_flush),
      .start        (evm_start),
      .symbol_count (evm_symbol_count),
-@@ -584,9 +593,9 @@ module bmt
+@@ -584,9 +599,9 @@ module bmt
    // Reference library and symbol store
    bmt_reference u_reference (
      .clk                 (est_core_clk),
@@ -120,50 +123,6 @@ index 9f0a5ab..dafdce1 100644
      .smp_state_n         (smp_state_est_n),
      .ref_read_enable     (ref_read_enable),
      .ref_read_address    (ref_read_address),
-diff --git a/rtl/bmt_edge_reset_sync.sv b/rtl/bmt_edge_reset_sync.sv
-new file mode 100644
-index 0000000..fbe40e8
---- /dev/null
-+++ b/rtl/bmt_edge_reset_sync.sv
-@@ -0,0 +1,38 @@
-+// Reset synchronizer with a copy asserted at an edge
-+
-+module bmt_edge_reset_sync (
-+  input  logic clk,
-+  input  logic rst_n_in,
-+  input  logic scan_mode,
-+  output logic rst_n_out,
-+  output logic edge_rst_n_out
-+);
-+
-+  logic stage1_q;
-+  logic stage2_q;
-+  logic edge_q;
-+
-+  // Release two edges after the input rises
-+  always_ff @(posedge clk or negedge rst_n_in) begin
-+    if (!rst_n_in) begin
-+      stage1_q <= 1'b0;
-+      stage2_q <= 1'b0;
-+    end else begin
-+      stage1_q <= 1'b1;
-+      stage2_q <= stage1_q;
-+    end
-+  end
-+
-+  // Follow the first stage without reset
-+  // The copy asserts at the first edge after the input falls and releases at the
-+  // same edge as the second stage, so the logic that it clears changes SRAM pins
-+  // only at edges of this clock.
-+  always_ff @(posedge clk) begin
-+    edge_q <= stage1_q;
-+  end
-+
-+  // Hand the raw reset to the tester in scan mode
-+  assign rst_n_out = scan_mode ? rst_n_in : stage2_q;
-+  assign edge_rst_n_out = scan_mode ? rst_n_in : edge_q;
-+
-+endmodule
 diff --git a/rtl/bmt_reference.sv b/rtl/bmt_reference.sv
 index 6bfd410..431f431 100644
 --- a/rtl/bmt_reference.sv

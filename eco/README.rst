@@ -29,10 +29,10 @@ patch                            change
                                  answered with an aborted record
 07_reset_tests.patch             the copy's testbench tests of the four reset faults that
                                  patch 06 mends
-08_apply_reference_resets.patch  the est logic ahead of the reference SRAM pins takes the
-                                 est reset at an est_clk edge (``bmt_edge_reset_sync``),
-                                 and APPLY's applied fields change only on the answer to a
-                                 request that was sent
+08_apply_reference_resets.patch  the est pipeline, whose logic reaches the reference SRAM
+                                 pins, takes the est reset from a register of est_clk (a
+                                 ``bmt_state_sync``), and an apply whose request falls due
+                                 while smp is in reset is dropped
 09_apply_reference_tests.patch   the copy's testbench test of an smp reset across an apply
                                  (``reset_smp_apply_drop``)
 ================================ ==========================================================

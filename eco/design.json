@@ -3,7 +3,6 @@
   "files": [
     "build/eco/src/rtl/bmt_pkg.sv",
     "build/eco/src/rtl/bmt_sync.sv",
-    "build/eco/src/rtl/bmt_edge_reset_sync.sv",
     "build/eco/src/rtl/bmt_reset_sync.sv",
     "build/eco/src/rtl/bmt_state_sync.sv",
     "build/eco/src/rtl/bmt_clock_gate.sv",
