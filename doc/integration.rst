@@ -19,15 +19,70 @@ the smp_rst_n port; they were not measured again on release 1.1, and the
 port reference registers, feed points and chain orders of that layout
 differ.
 
+Release 1.5 (not released)
+--------------------------
+
+Release 1.5 mends two reset faults of release 1.4's function (run record
+Release 1.5) and builds both layouts again from the mended copy: at 117.5 MHz
+by ``make layout117`` into ``build/layout117/flow``, and as the 125 MHz grade
+by ``make grade`` into ``build/grade/flow``. Until its release run signs
+them off, the chip takes release 1.4's layouts. When it does, they replace
+release 1.4's in the chip's floorplan:
+
+* Ports, pins, pin order and outline are those of release 1.1, which the
+  sign-off command's frozen check holds, and the floorplan check finds all
+  236 pins at the positions of the pin table. The eight SRAMs stand where
+  release 1.1 has them.
+* Netlist, placement, clock trees, routing, GDS, SPEF, LEF abstract, Liberty
+  models and flat SDC are new. Take each layout's views from its own folder,
+  never mixed.
+* No behaviour at the ports changes beyond what the interface gives: the est
+  pipeline takes the est reset at the first est_clk edge after
+  ``est_rst_n`` falls, while ``rec_tvalid`` still falls at once.
+
+The clock arrivals at the registers in func (``make layout117-checks`` and
+``make grade-checks`` on the layouts of commit 792b809):
+
+========= ========= ========================== ==========================
+layout    clock     slow: min, mean, max (ns)  fast: min, mean, max (ns)
+========= ========= ========================== ==========================
+117.5 MHz est_clk   1.427, 1.511, 1.649        0.617, 0.655, 0.701
+117.5 MHz smp_clk   1.221, 1.284, 1.406        0.543, 0.578, 0.596
+117.5 MHz apb_clk   0.704, 0.708, 0.711        0.301, 0.302, 0.302
+grade     est_clk   1.428, 1.484, 1.552        0.629, 0.658, 0.682
+grade     smp_clk   1.152, 1.207, 1.311        0.514, 0.534, 0.554
+grade     apb_clk   0.615, 0.620, 0.624        0.264, 0.266, 0.267
+========= ========= ========================== ==========================
+
+The port budgets of the table in Port budgets keep their values in
+nanoseconds and count from each layout's own mean arrivals, so balance a
+neighbour's tree to the figures of the layout that the chip takes. The views
+read back within 20 ps (117.5 MHz) and 16 ps (grade) of the flat timing at
+each corner. The APB inputs' hold at zero external delay, counted from the
+block's clock pin, is at least -0.223 ns (slow) and -0.103 ns (fast) at
+117.5 MHz (``apb_pwdata[22]``), and +0.004 ns and -0.009 ns in the grade
+(``apb_paddr[12]``). A chip that feeds the 117.5 MHz layout's APB inputs
+from a register whose clock arrives at the block's pin, unbalanced, must
+give them 0.223 ns of hold.
+
+The window of ``scan_en`` at the pin after the scan_clk rise is 1.368 to
+21.512 ns (slow) and 0.609 to 20.673 ns (fast) at 117.5 MHz, and 1.407 to
+21.556 ns and 0.627 to 20.694 ns in the grade (``make scan-enable-timing``),
+so the tester's 1.5 to 20.5 ns lies inside all four. The least hold slack of
+``scan_en`` is 0.562 ns (slow) and 0.248 ns (fast) at 117.5 MHz, both at the
+OCC recording flops, and 0.480 ns (slow, OCC recording flops) and 0.213 ns
+(fast, scan flops) in the grade. The OCC simulation with routed delays
+passes at both corners on both layouts.
+
 Release 1.4
 -----------
 
 Release 1.4 mends four reset faults of release 1.2's function (run record
 Release 1.4) and lays the mended function out afresh twice: at 117.5 MHz by
 ``make layout117`` into ``build/layout117/flow``, and as the 125 MHz grade by
-``make grade`` into ``build/grade/flow``. Both take release 1.1's place in
-the chip's floorplan, and release 1.2's ECO and release 1.3's grade are
-replaced:
+``make grade`` into ``build/grade/flow``. Both took release 1.1's place in
+the chip's floorplan, and release 1.2's ECO and release 1.3's grade were
+replaced. Release 1.5 replaces both layouts in turn:
 
 * Ports, pins, pin order and outline are those of release 1.1. The sign-off
   command's frozen check holds them against release 1.1's final DEF, and the

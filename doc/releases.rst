@@ -21,6 +21,67 @@ release commit  what it adds                                    run record
 1.0     1a38a27 the first release, from a clean checkout        Clean-checkout sign-off
 ======= ======= =============================================== =========================
 
+Release 1.5 (not released)
+--------------------------
+
+Release 1.5 is not released yet: its layouts are built and its record runs
+are under way, and its release run of ``make signoff`` has not run. Until
+then the chip takes release 1.4.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 mends two faults of release 1.4's function (review rows 33 and
+34). APPLY's applied fields could show an apply that an smp reset had
+dropped, because equal request and acknowledge toggles ended an apply whose
+request was never sent. An est reset alone could write the host's word at
+another reference address, because it cleared the flops ahead of the
+reference SRAM pins between two edges, each through its own branch of the
+reset tree. An apply whose request falls due while smp is in reset is now
+dropped at once, so the fields change only when smp answers a request that
+was sent, and the est pipeline takes the est reset from a register of est_clk
+(a ``bmt_state_sync`` of est_clk), which asserts at the next edge and
+releases with the rest of est. The RTL change is patch 08 in eco/, and patch 09 adds the
+bench run reset_smp_apply_drop.
+
+Both layouts are built again from the mended copy with the release's
+scripts. Their global routes overflowed in and beside the reference pair's
+channel, so the grade gives the router more of Metal2, Metal3 and Metal5
+(grade/settings.tcl), and the 117.5 MHz layout takes the grade's routing
+settings of release 1.4 from a file of its own (layout117/settings.tcl).
+Both keep release 1.1's ports, pins, pin order and outline.
+
+Changes since release 1.4 (commit c012428):
+
+* The split-edge model also gives each reference SRAM pin either side of
+  every change that the est reset makes between edges, and ``make
+  split-check`` runs the reference write with the est reset alone under a
+  named pattern, pipeline-first.
+* ``make reset-bench-bad14`` and ``make split-check-bad14`` run the new tests
+  on release 1.4's source (``make release14-source``), where they must fail,
+  and CI runs them.
+* The interface says that an APB access whose answer est gave before an est
+  reset ends normally.
+
+Contents
+~~~~~~~~
+
+Release 1.5 contains what release 1.4 contains, with patches 08 and 09 in
+eco/ and the grade's new Metal2 adjustment.
+
+Release run
+~~~~~~~~~~~
+
+Not run yet.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+The README lists what is open. Release 1.5 closes release 1.4's item on the
+est reset's own split ahead of the reference SRAM pins. In the mended
+layouts the APB inputs need 0.223 ns of hold at 117.5 MHz, and 0.009 ns at
+the fast corner in the grade, if fed unbalanced (Integration, Release 1.5).
+
 Release 1.4
 -----------
 

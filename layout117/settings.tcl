@@ -9,7 +9,8 @@
 # gcell edge a track over at the south-west corner of the reference pair's channel, where
 # the nets into the channel run north along the column's west edge: on Metal4 with the
 # release's settings, then on Metal2 with Metal4's tracks all given. The grade routes the
-# same netlist on the same floorplan, and its settings clear that corner, so this layout
-# takes them: the full reroute, all of Metal4 and three quarters of Metal2.
+# same netlist on the same floorplan, and its settings of release 1.4 with three quarters
+# of Metal2 cleared that corner, so this layout takes them: the full reroute, all of
+# Metal4 and three quarters of Metal2.
 set groute_full_reroute 1
 set layer_adjustments {Metal2 0.25 Metal3 0.50 Metal4 0.00 Metal5 0.15}
