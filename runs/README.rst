@@ -57,6 +57,15 @@ grade_1_4                       c012428  routed     +0.336      0.000    +0.095 
 layout117_record (117.5 MHz)    8b26272  sign-off   +0.387      0.000    +0.066   0 edges   n/a     1,910,825
 grade_record_1_4 (125 MHz)      8b26272  sign-off   +0.214      0.000    +0.084   0 edges   n/a     1,923,047
 release_1_4 (PASS, both)        c012428  sign-off   +0.387      0.000    +0.066   0 edges   0       1,910,825
+grade_1_5_first (failed)        n/a      g. route   not read    not read not read 1 edge    not run not read
+layout117_1_5_m4 (failed)       n/a      g. route   not read    not read not read 1 edge    not run not read
+layout117_1_5_m2 (failed)       n/a      g. route   not read    not read not read 1 edge    not run not read
+grade_rec_1_5_crossing (failed) n/a      sign-off   not read    not read not read 0 edges   n/a     not read
+grade_1_5_m3 (failed)           n/a      g. route   not read    not read not read 15 edges  not run not read
+layout117_1_5                   792b809  routed     +0.178 cap  0.000    +0.097   0 edges   0       not read
+grade_1_5 (capture miss)        792b809  routed     -0.062 cap  -0.301   +0.106   0 edges   0       not read
+layout117_record_1_5            792b809  sign-off   +0.300      0.000    +0.093   0 edges   n/a     not read
+grade_slack_1_5 (slack only)    792b809  sign-off   +0.200      0.000    +0.082   0 edges   n/a     not read
 =============================== ======== ========== =========== ======== ======== ========= ======= ============
 
 The three failed runs of the revised RTL give the slack after the timing
@@ -140,7 +149,9 @@ bmt_117 and bmt_125 hold the figures of release 1.4's 117.5 MHz layout and
 grade, written by ``signoff run signoff/bmt_117.toml`` and
 ``signoff/bmt_125.toml --only`` (every check but drc) ``--record`` on the
 layouts of commit 8b26272, which the release run rebuilt byte for byte (run
-record Release 1.4).
+record Release 1.4). The bmt_117 rows were renewed by the same command on
+the 117.5 MHz layout of release 1.5 at commit 792b809 (run record Release
+1.5), and the bmt_125 rows still hold release 1.4's grade.
 
 The release 1.4 rows lay out the mended function (patch 06) afresh. The
 layout117_bypass row is the first 117.5 MHz layout, whose APB data users
@@ -154,3 +165,19 @@ release run of ``make signoff`` on a clean clone, which signed off both
 layouts; its figures are the 117.5 MHz layout's, and the grade's equal the
 grade_record_1_4 row. The area is the cells' and the SRAMs' together. Their
 record is Release 1.4.
+
+The release 1.5 rows lay out the function with patch 08. grade_1_5_first is
+the grade of the first form of the mend with release 1.4's settings, and the
+two layout117_1_5 failures the third form's 117.5 MHz layout with the
+release's settings and then with all of Metal4; each left one gcell edge a
+track over at the south-west corner of the reference pair's channel.
+grade_rec_1_5_crossing is the sign-off command's record run of the third
+form's grade, which failed the crossing check on the reset synchronizer's
+first stage feeding two flops. grade_1_5_m3 is the fourth form's grade with
+the settings before commit 792b809. layout117_1_5 and grade_1_5 give the
+flow's figures after the routed hold repair, in capture mode, where the
+grade's recovery check from ``est_rst_n`` to the capture's read registers
+misses. layout117_record_1_5 is the sign-off command's record run of the
+117.5 MHz layout (every check but drc), and grade_slack_1_5 its slack and
+electrical checks alone on the grade, which meet the recovery check that the
+flow's timing misses. Their record is Release 1.5.

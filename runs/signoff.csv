@@ -28,21 +28,21 @@ bmt_117,bench_verdict_latency_max,253
 bmt_117,bench_verdicts_on_time,10
 bmt_117,bench_weak_burst_evm,274
 bmt_117,bench_weak_burst_verdict,1
-bmt_117,cell_area_um2,1.04981e+06
+bmt_117,cell_area_um2,1.05451e+06
 bmt_117,core_area_um2,3.30619e+06
 bmt_117,die_area_um2,3.36845e+06
-bmt_117,excepted_endpoints,30774
+bmt_117,excepted_endpoints,30782
 bmt_117,exceptions,24
-bmt_117,hold_slack_ns,0.066289
-bmt_117,max_delays_ns,141.686
+bmt_117,hold_slack_ns,0.092708
+bmt_117,max_delays_ns,141.584
 bmt_117,period_ns,8.51
-bmt_117,power_mw,43.9348
-bmt_117,setup_slack_ns,0.38691
-bmt_117,synth_cells,63300
-bmt_117,timed_endpoints,53806
+bmt_117,power_mw,44.5187
+bmt_117,setup_slack_ns,0.299734
+bmt_117,synth_cells,63504
+bmt_117,timed_endpoints,53815
 bmt_117,trigger_latency_spread,0
 bmt_117,verdicts_missed,0
-bmt_117,wire_length_um,3.23567e+06
+bmt_117,wire_length_um,3.24749e+06
 bmt_125,bench_bursts,10
 bmt_125,bench_guard_samples,16
 bmt_125,bench_trigger_latency_max,9
