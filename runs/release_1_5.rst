@@ -188,7 +188,23 @@ The sign-off command's own timing of the same layout meets it:
 ``signoff run signoff/bmt_125.toml -j 4 --only slack,electrical`` passed
 (``figures: period_ns=8 setup_slack_ns=0.19956 hold_slack_ns=0.082493``,
 slack 57 of 57, electrical 28 of 28), as its extraction reads these nets
-faster than the flow's. The grade's record run remains to be run.
+faster than the flow's.
+
+The grade's record run, ``signoff run signoff/bmt_125.toml -j 6 --only``
+(every check but drc) ``--record`` on the same layout, ran from 12:14 to
+13:57 beside the drc runs below and ended::
+
+    SIGNOFF PARTIAL bmt_125 (not signed off): 29 passed; not applicable: rebuilt,
+    levels, faults, record; not run: drc
+    figures: ... synth_cells=63504 ... cell_area_um2=1.0739e+06
+    wire_length_um=3.2763e+06 power_mw=46.992 period_ns=8
+    setup_slack_ns=0.19956 hold_slack_ns=0.082493 ...
+
+It renewed the bmt_125 rows of runs/signoff.csv. Against release 1.4's
+grade, power on the workload rose from 44.51 to 46.99 mW, cell area from
+1.0620 to 1.0739 mm² and wire length from 3.214 to 3.276 m. Coverage,
+mutants, survivors and the crossing check read as in the 117.5 MHz run, and
+482 of 21,838 RTL compare points rest on random cycles.
 
 Earlier record runs on this work did not finish: the first pair, on the
 second form of the mend, stalled when the machine ran out of memory with a

@@ -51,22 +51,22 @@ bmt_125,bench_verdict_latency_max,189
 bmt_125,bench_verdicts_on_time,10
 bmt_125,bench_weak_burst_evm,274
 bmt_125,bench_weak_burst_verdict,1
-bmt_125,cell_area_um2,1.06203e+06
+bmt_125,cell_area_um2,1.07395e+06
 bmt_125,core_area_um2,3.30619e+06
 bmt_125,die_area_release_1_1,3.36845e+06
 bmt_125,die_area_um2,3.36845e+06
-bmt_125,excepted_endpoints,30774
+bmt_125,excepted_endpoints,30782
 bmt_125,exceptions,24
-bmt_125,hold_slack_ns,0.083805
-bmt_125,max_delays_ns,140.707
+bmt_125,hold_slack_ns,0.082493
+bmt_125,max_delays_ns,140.426
 bmt_125,period_ns,8
-bmt_125,power_mw,44.5094
-bmt_125,setup_slack_ns,0.213672
-bmt_125,synth_cells,63300
-bmt_125,timed_endpoints,53806
+bmt_125,power_mw,46.9916
+bmt_125,setup_slack_ns,0.19956
+bmt_125,synth_cells,63504
+bmt_125,timed_endpoints,53815
 bmt_125,trigger_latency_spread,0
 bmt_125,verdicts_missed,0
-bmt_125,wire_length_um,3.21411e+06
+bmt_125,wire_length_um,3.27633e+06
 bmt_eco,bench_bursts,10
 bmt_eco,bench_guard_samples,16
 bmt_eco,bench_trigger_latency_max,9
