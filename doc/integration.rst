@@ -19,15 +19,15 @@ the smp_rst_n port; they were not measured again on release 1.1, and the
 port reference registers, feed points and chain orders of that layout
 differ.
 
-Release 1.5 (not released)
---------------------------
+Release 1.5
+-----------
 
 Release 1.5 mends two reset faults of release 1.4's function (run record
 Release 1.5) and builds both layouts again from the mended copy: at 117.5 MHz
 by ``make layout117`` into ``build/layout117/flow``, and as the 125 MHz grade
-by ``make grade`` into ``build/grade/flow``. Until its release run signs
-them off, the chip takes release 1.4's layouts. When it does, they replace
-release 1.4's in the chip's floorplan:
+by ``make grade`` into ``build/grade/flow``. Its release run (commit
+7ab584f) signed both off, and they replace release 1.4's in the chip's
+floorplan:
 
 * Ports, pins, pin order and outline are those of release 1.1, which the
   sign-off command's frozen check holds, and the floorplan check finds all
@@ -41,7 +41,8 @@ release 1.4's in the chip's floorplan:
   ``est_rst_n`` falls, while ``rec_tvalid`` still falls at once.
 
 The clock arrivals at the registers in func (``make layout117-checks`` and
-``make grade-checks`` on the layouts of commit 792b809):
+``make grade-checks`` on the layouts of commit 792b809, which release 1.5's
+run rebuilt byte for byte):
 
 ========= ========= ========================== ==========================
 layout    clock     slow: min, mean, max (ns)  fast: min, mean, max (ns)

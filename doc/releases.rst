@@ -12,6 +12,8 @@ runs among them.
 ======= ======= =============================================== =========================
 release commit  what it adds                                    run record
 ======= ======= =============================================== =========================
+1.5     7ab584f two reset faults of 1.4 mended, both layouts    Release 1.5
+                anew
 1.4     c012428 four reset faults mended, both layouts built    Release 1.4
                 anew
 1.3     118c2c3 the 125 MHz grade (est_clk at 8.000 ns)         Release 1.3
@@ -21,12 +23,10 @@ release commit  what it adds                                    run record
 1.0     1a38a27 the first release, from a clean checkout        Clean-checkout sign-off
 ======= ======= =============================================== =========================
 
-Release 1.5 (not released)
---------------------------
+Release 1.5
+-----------
 
-Release 1.5 is not released yet: its layouts are built and its record runs
-are under way, and its release run of ``make signoff`` has not run. Until
-then the chip takes release 1.4.
+Release 1.5 is commit 7ab584f. Later commits change documents only.
 
 What changed and why
 ~~~~~~~~~~~~~~~~~~~~
@@ -67,20 +67,32 @@ Contents
 ~~~~~~~~
 
 Release 1.5 contains what release 1.4 contains, with patches 08 and 09 in
-eco/ and the grade's new Metal2 adjustment.
+eco/, the grade's new layer adjustments for the global router
+(grade/settings.tcl) and the 117.5 MHz layout's own settings
+(layout117/settings.tcl).
 
 Release run
 ~~~~~~~~~~~
 
-Not run yet.
+A fresh clone of commit 7ab584f ran ``make signoff SIGNOFF_FLAGS="--release
+-j 6"`` in 97 minutes 33 seconds: release 1.1's layout to GDS in 7 minutes
+5 seconds and its checksums, then the 117.5 MHz layout (6 minutes 42
+seconds to its picture, 71 minutes 27 seconds of sign-off, 8 minutes 15
+seconds of project checks) beside the grade (8 minutes 13 seconds, 74
+minutes 46 seconds, 7 minutes 21 seconds). Both ended SIGNOFF PASS with 31
+checks passed, and the project's checks passed on both. Both layouts equal
+the working build of commit 792b809 that the record runs signed off. The
+run record Release 1.5 gives the figures and the CI rehearsal.
 
-What stays open
-~~~~~~~~~~~~~~~
+What stayed open
+~~~~~~~~~~~~~~~~
 
 The README lists what is open. Release 1.5 closes release 1.4's item on the
 est reset's own split ahead of the reference SRAM pins. In the mended
 layouts the APB inputs need 0.223 ns of hold at 117.5 MHz, and 0.009 ns at
 the fast corner in the grade, if fed unbalanced (Integration, Release 1.5).
+The kit's extra DRC rules have not ended on release 1.5's layouts, whose
+main decks pass.
 
 Release 1.4
 -----------

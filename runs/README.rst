@@ -62,10 +62,12 @@ layout117_1_5_m4 (failed)       n/a      g. route   not read    not read not rea
 layout117_1_5_m2 (failed)       n/a      g. route   not read    not read not read 1 edge    not run not read
 grade_rec_1_5_crossing (failed) n/a      sign-off   not read    not read not read 0 edges   n/a     not read
 grade_1_5_m3 (failed)           n/a      g. route   not read    not read not read 15 edges  not run not read
-layout117_1_5                   792b809  routed     +0.178 cap  0.000    +0.097   0 edges   0       not read
-grade_1_5 (capture miss)        792b809  routed     -0.062 cap  -0.301   +0.106   0 edges   0       not read
-layout117_record_1_5            792b809  sign-off   +0.300      0.000    +0.093   0 edges   n/a     not read
-grade_slack_1_5 (slack only)    792b809  sign-off   +0.200      0.000    +0.082   0 edges   n/a     not read
+layout117_1_5                   792b809  routed     +0.178 cap  0.000    +0.097   0 edges   0       1,915,530
+grade_1_5 (capture miss)        792b809  routed     -0.062 cap  -0.301   +0.106   0 edges   0       1,934,964
+layout117_record_1_5            792b809  sign-off   +0.300      0.000    +0.093   0 edges   n/a     1,915,530
+grade_slack_1_5 (slack only)    792b809  sign-off   +0.200      0.000    +0.082   0 edges   n/a     1,934,964
+grade_record_1_5 (125 MHz)      792b809  sign-off   +0.200      0.000    +0.082   0 edges   n/a     1,934,964
+release_1_5 (PASS, both)        7ab584f  sign-off   +0.300      0.000    +0.093   0 edges   0       1,915,530
 =============================== ======== ========== =========== ======== ======== ========= ======= ============
 
 The three failed runs of the revised RTL give the slack after the timing
@@ -149,9 +151,9 @@ bmt_117 and bmt_125 hold the figures of release 1.4's 117.5 MHz layout and
 grade, written by ``signoff run signoff/bmt_117.toml`` and
 ``signoff/bmt_125.toml --only`` (every check but drc) ``--record`` on the
 layouts of commit 8b26272, which the release run rebuilt byte for byte (run
-record Release 1.4). The bmt_117 rows were renewed by the same command on
-the 117.5 MHz layout of release 1.5 at commit 792b809 (run record Release
-1.5), and the bmt_125 rows still hold release 1.4's grade.
+record Release 1.4). Both were renewed by the same command on the layouts
+of release 1.5 at commit 792b809, which its release run rebuilt byte for
+byte (run record Release 1.5).
 
 The release 1.4 rows lay out the mended function (patch 06) afresh. The
 layout117_bypass row is the first 117.5 MHz layout, whose APB data users
@@ -180,4 +182,10 @@ grade's recovery check from ``est_rst_n`` to the capture's read registers
 misses. layout117_record_1_5 is the sign-off command's record run of the
 117.5 MHz layout (every check but drc), and grade_slack_1_5 its slack and
 electrical checks alone on the grade, which meet the recovery check that the
-flow's timing misses. Their record is Release 1.5.
+flow's timing misses. grade_record_1_5 is the grade's record run. Those two
+record runs renewed the bmt_117 and bmt_125 rows of runs/signoff.csv. The
+release_1_5 row is the release run of ``make signoff`` on a clean clone,
+which signed off both layouts; its figures are the 117.5 MHz layout's, and
+the grade's equal the grade_record_1_5 row. The area of the rows of commits
+792b809 and 7ab584f is the cells' and the SRAMs' together as the sign-off
+command read it on those DEFs. Their record is Release 1.5.

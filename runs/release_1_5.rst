@@ -215,17 +215,113 @@ run was stopped after its grade's crossing failure.
 Extra DRC rules
 ~~~~~~~~~~~~~~~
 
-``signoff run signoff/bmt_117.toml -j 2 --only drc`` on the 117.5 MHz layout
-of commit 792b809 finished the front-end, back-end and wells decks with no
-marker (``front``, ``back`` and ``wells`` reports with 0 items), and was
-stopped in the kit's extra rules to leave memory for the record and CI runs.
-It gives no verdict.
+``signoff run signoff/bmt_117.toml -j 2 --only drc --out build/drc_117``
+and the same for ``signoff/bmt_125.toml`` (``build/drc_grade``), without
+``--release`` and so with the kit's extra rules, ran on the layouts of
+commit 792b809, which the release run below rebuilt byte for byte. They
+started at 12:15 and 12:25. Both finished the front-end, back-end and wells
+decks with no marker (``front``, ``back`` and ``wells`` reports with 0
+items) by 12:37 and 12:47, and went on into the extra rules. The grade's run
+was stopped at 14:32, after 1 hour 45 minutes in the extra rules, when free
+memory fell to 3.4 GB during the release run's sign-off, to keep the release
+run from running out of memory. When this record was written the 117.5 MHz
+run was still in the extra rules (one thread, flat, over 3 hours 15
+minutes by 15:55), which log nothing until they end. Neither run has given
+a verdict, and the README lists the extra rules as open.
 
 Release run
 -----------
 
-Not run. It must follow the record runs on a clean clone, and did not fit
-before this record was written.
+A fresh clone of commit 7ab584f with an empty build folder ran ``make
+signoff SIGNOFF_FLAGS="--release -j 6"`` at the Makefile's thread counts,
+from 13:57:08 to 15:34:41 (97 minutes 33 seconds), beside the two drc runs
+above (the grade's stopped at 14:32).
+
+========================================== ============ ============ ===========
+part                                       start        end          time
+========================================== ============ ============ ===========
+release 1.1's layout, empty folder to GDS  13:57:08     14:04:13     7 min 5 s
+release 1.1's checksums, the patched copy  14:04:13     14:04:21     8 s
+117.5 MHz: layout, empty folder to picture 14:04:21     14:11:03     6 min 42 s
+117.5 MHz: sign-off command                14:11:03     15:22:30     71 min 27 s
+117.5 MHz: project checks                  15:22:30     15:30:45     8 min 15 s
+grade: layout, empty folder to picture     14:04:21     14:12:34     8 min 13 s
+grade: sign-off command                    14:12:34     15:27:20     74 min 46 s
+grade: project checks                      15:27:20     15:34:41     7 min 21 s
+========================================== ============ ============ ===========
+
+The times come from the make's own time stamps and the dates of the files
+that each part writes last. The runs shared the machine's 15 cores.
+
+The make's lines that decide (each check's other lines are in the log)::
+
+    build/flow/5_final.def: OK
+    build/flow/1_synth.v: OK
+    SIGNOFF PASS bmt_117: 31 passed; not applicable: rebuilt, levels, faults
+    project checks on build/layout117/flow (117.5 MHz) passed
+    SIGNOFF PASS bmt_125: 31 passed; not applicable: rebuilt, levels, faults
+    project checks on build/grade/flow (grade) passed
+    sign-off and the project's checks passed: 117.5 MHz layout and 125 MHz grade
+
+Both record checks passed (25 and 26 items), against the rows that the
+record runs above wrote.
+
+Figures of the checks
+~~~~~~~~~~~~~~~~~~~~~
+
+Both layouts gave the figures of their record runs, and their final DEFs,
+final netlists and pictures equal those of the working build of commit
+792b809 that the pictures and the record runs used (same MD5).
+
+=========================================== ======================== ========================
+figure                                      117.5 MHz                grade
+=========================================== ======================== ========================
+setup, hold (sign-off)                      +0.300, +0.093 ns        +0.200, +0.082 ns
+placed cells, synthesized cells             73,081, 63,504           74,222, 63,504
+verdict latency, trigger latency            253, 9                   189, 9
+weak burst EVM field, verdict               274, 1                   274, 1
+line and branch coverage                    99.3%, 98.8%             99.3%, 98.8%
+mutants caught by the design's bench        86.7%, control 85.0%     86.7%, control 85.0%
+RTL compare points on random cycles         482 of 21,838            482 of 21,838
+static drop, VDD and VSS                    0.068%, 0.066%           0.079%, 0.086%
+power on the workload                       44.52 mW                 46.99 mW
+utilization at the floorplan, chains        52.48%, 8 (8.7%)         52.48%, 8 (8.7%)
+insertion, skew (func, slow)                1.732/1.476, 0.242/0.204 1.630/1.377, 0.155/0.192
+``scan_en`` window at the pin, slow         1.368 to 21.512 ns       1.407 to 21.556 ns
+``scan_en`` window at the pin, fast         0.609 to 20.673 ns       0.627 to 20.694 ns
+``scan_en`` hold at the scan flops, slow    1.100, 0.448 ns          0.503, 0.213 ns
+and fast
+least ``scan_en`` hold, slow and fast       0.562, 0.248 ns          0.480, 0.213 ns
+views against flat timing, largest          20 ps                    16 ps
+split runs                                  48 of 48                 48 of 48
+=========================================== ======================== ========================
+
+Insertion and skew are est_clk/smp_clk in ns. The least ``scan_en`` hold is
+at the OCC recording flops, except the grade's at the fast corner, which is
+at the scan flops. Under ``--release`` the design's own bench leaves seven
+mutants (0, 1, 16, 23, 95, 99 and 103 of this draw), the kinds of release
+1.4's seven. The extra bench catches 16 (an OCC pulse count) and 99 (the
+reference SRAM's enable), so the record runs, whose notes count both
+benches, list the other five.
+The document Testbench gives the reasons for the other five under Mutant
+survivors. The APB inputs' hold at zero external delay is the integration
+notes' (Release 1.5), read on the same layouts.
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit 7ab584f, with an empty HOME and a
+minimal environment, passed in 1,061 seconds after the release run, beside
+the 117.5 MHz drc run. It ran the split and reset runs and their bad runs::
+
+    PASS split-check: 48 runs
+    PASS reset-bench-bad14: the reset test failed on release 1.4's RTL
+    PASS reset-bench-bad: the reset tests failed on release 1.2's RTL
+    PASS split-check-bad14: the split runs failed on release 1.4's netlist
+    PASS split-check-bad: the split runs failed on release 1.2's netlist
+
+Its FAIL lines are those of the bad runs, each on the source or netlist of
+release 1.2 or 1.4, as the bad runs require.
 
 What was not checked
 --------------------

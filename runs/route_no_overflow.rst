@@ -61,4 +61,4 @@ Figures are the flow's own, setup at the slow corner and hold at both, with
 and each incremental route after it left none. Detailed routing ended with
 no violation and no antenna net: 2,960,881 um of wire and 509,318 vias, on
 Metal2 to Metal5. A picture of this routed layout was committed with this
-record (commit 85354f3); runs/bmt_routed.png now shows the 117.5 MHz layout of release 1.4.
+record (commit 85354f3); runs/bmt_routed.png now shows the 117.5 MHz layout of release 1.5.
