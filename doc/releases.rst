@@ -91,8 +91,9 @@ The README lists what is open. Release 1.5 closes release 1.4's item on the
 est reset's own split ahead of the reference SRAM pins. In the mended
 layouts the APB inputs need 0.223 ns of hold at 117.5 MHz, and 0.009 ns at
 the fast corner in the grade, if fed unbalanced (Integration, Release 1.5).
-The kit's extra DRC rules have not ended on release 1.5's layouts, whose
-main decks pass.
+The kit's extra DRC rules pass on the 117.5 MHz layout (862 rules, no
+marker, in a run of their own) and were not run to the end on the grade,
+whose main decks pass.
 
 Release 1.4
 -----------

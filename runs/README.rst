@@ -68,6 +68,7 @@ layout117_record_1_5            792b809  sign-off   +0.300      0.000    +0.093 
 grade_slack_1_5 (slack only)    792b809  sign-off   +0.200      0.000    +0.082   0 edges   n/a     1,934,964
 grade_record_1_5 (125 MHz)      792b809  sign-off   +0.200      0.000    +0.082   0 edges   n/a     1,934,964
 release_1_5 (PASS, both)        7ab584f  sign-off   +0.300      0.000    +0.093   0 edges   0       1,915,530
+drc_117_1_5 (117.5 MHz, PASS)   792b809  drc        n/a         n/a      n/a      n/a       0       n/a
 =============================== ======== ========== =========== ======== ======== ========= ======= ============
 
 The three failed runs of the revised RTL give the slack after the timing
@@ -186,6 +187,8 @@ flow's timing misses. grade_record_1_5 is the grade's record run. Those two
 record runs renewed the bmt_117 and bmt_125 rows of runs/signoff.csv. The
 release_1_5 row is the release run of ``make signoff`` on a clean clone,
 which signed off both layouts; its figures are the 117.5 MHz layout's, and
-the grade's equal the grade_record_1_5 row. The area of the rows of commits
-792b809 and 7ab584f is the cells' and the SRAMs' together as the sign-off
-command read it on those DEFs. Their record is Release 1.5.
+the grade's equal the grade_record_1_5 row. drc_117_1_5 is the sign-off
+command's drc check with the kit's extra rules on the 117.5 MHz layout. The
+area of the rows of commits 792b809 and 7ab584f is the cells' and the SRAMs'
+together as the sign-off command read it on those DEFs. Their record is
+Release 1.5.

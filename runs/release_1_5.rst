@@ -224,10 +224,19 @@ decks with no marker (``front``, ``back`` and ``wells`` reports with 0
 items) by 12:37 and 12:47, and went on into the extra rules. The grade's run
 was stopped at 14:32, after 1 hour 45 minutes in the extra rules, when free
 memory fell to 3.4 GB during the release run's sign-off, to keep the release
-run from running out of memory. When this record was written the 117.5 MHz
-run was still in the extra rules (one thread, flat, over 3 hours 15
-minutes by 15:55), which log nothing until they end. Neither run has given
-a verdict, and the README lists the extra rules as open.
+run from running out of memory; it gave no verdict, and the README lists
+the grade's extra rules as open. The 117.5 MHz run ran the extra rules in one
+thread, flat, and ended at 16:50 (16,628 s in all)::
+
+    PASS  drc          3 of 3 items passed, 16628 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist,
+            RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+            note: density was not checked
+    SIGNOFF PARTIAL bmt_117 (not signed off): 1 passed; not run: ...
+
+Its deck item reads "ran 862 KLayout rules", and the extra rules' report
+holds no marker, so the 117.5 MHz layout of release 1.5 passes the kit's
+main and extra rules.
 
 Release run
 -----------
