@@ -731,18 +731,19 @@ and at any time. Each must be held low for at least 100 ns, which is five
 apb_clk cycles and more than eleven est_clk and smp_clk cycles. What each
 reset alone does is given in the specification.
 
-In func mode every reset is asserted at once in its own domain and released
-through a two-flop synchronizer. Each other domain keeps a copy of it in a
-register of its own clock, which takes the assertion at that clock's next
-edge and the release two edges after the reset rises, so you need not time
-either edge against any clock. The constraints still bound the spread of the
-release to one period of the domain's clock. Each reset port has an input
-delay of half its domain's period, counted from the mean clock arrival at
-the registers like every other input delay. A maximum delay from the port
-ignores the tree at its capture end, so it is the period plus the mean
-arrival (9.977 ns for ``est_rst_n``, 10.156 ns for ``smp_rst_n`` and 20.617
-ns for ``apb_rst_n`` on the layout of commit 1af2705). The release then has
-half a period inside the block. There is no removal check.
+In func mode every reset is asserted at once in its own domain, except in the
+est pipeline, which takes ``est_rst_n`` at the next est_clk edge. Every reset
+is released through a two-flop synchronizer. Each other domain keeps a copy of
+it in a register of its own clock, which takes the assertion at that clock's
+next edge and the release two edges after the reset rises, so you need not
+time either edge against any clock. The constraints still bound the spread of
+the release to one period of the domain's clock. Each reset port has an input
+delay of half its domain's period, counted from the mean clock arrival at the
+registers like every other input delay. A maximum delay from the port ignores
+the tree at its capture end, so it is the period plus the mean arrival (9.977
+ns for ``est_rst_n``, 10.156 ns for ``smp_rst_n`` and 20.617 ns for
+``apb_rst_n`` on the layout of commit 1af2705). The release then has half a
+period inside the block. There is no removal check.
 
 In scan mode the synchronizers are bypassed and each reset pin reaches every
 flop of its domain directly, so the tester controls the resets. In shift

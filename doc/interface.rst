@@ -134,10 +134,12 @@ sends the configuration to smp. APPLY reads busy until smp has acknowledged.
 Its applied fields show the entry and threshold that smp holds. They change
 when the acknowledge arrives, and read zero after an est reset and while smp
 holds no configuration.
-A write to APPLY while busy, or while smp is in reset, ends with PSLVERR. smp
-takes a new configuration only while no burst window is open, so a
-reconfiguration during a burst applies after its last sample. Taking it clears
-the energy sums and starts the refill count.
+A write to APPLY while busy, or while smp is in reset, ends with PSLVERR. est
+judges the reset when the write reaches it, so a write whose setup phase comes
+less than three apb_clk cycles before smp_rst_n falls or rises can end either
+way (either). smp takes a new configuration only while no burst window is
+open, so a reconfiguration during a burst applies after its last sample.
+Taking it clears the energy sums and starts the refill count.
 
 Shared resources
 ----------------
